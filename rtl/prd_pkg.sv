@@ -35,7 +35,7 @@ package prd_pkg;
     attempt_cfg_t    attempt;
     loop_cfg_t       loop;
     logic [15:0]     half_spacing;
-    cell_cfg_t [2:0] cell;
+    cell_cfg_t [2:0] cells;
   } setup_t;
 
   // ---- Broadcast from the input stage to the lanes (stage 3 register) ------
