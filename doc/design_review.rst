@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. design_review.rst: review findings against the PRD plan
+.. ===========================================================================
+
+======================
+PRD design review
+======================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work started,
+by reviewers with no part in it, who worked concrete cases through it and
+reported only faults with a failing case. A second review of the plan
+followed. This document keeps each finding, its severity, the fix in the
+specification and the test or run that covers it. Bench runs are named
+``run:NAME`` (``tests/cases/NAME.hex``), flow runs by their record in
+``runs/``.
+
+2 Serious findings
+==================
+
+The table lists the serious findings of the first review.
+
+=====  ==================================================  ==========================================  =======================================
+id     failing case                                        fix                                         covered by
+=====  ==================================================  ==========================================  =======================================
+R1     A ranking retires the lane that is still            The leader and the streaming lane are       ``run:lte_track`` (attempt on a
+       streaming an attempt; its frozen output register,   never retired; the output stage selects by  repetition whose ranking names a new
+       ORed at the output, corrupts the new leader's       its own one-hot register                    leader and retires the old one)
+       output
+R2     A retired lane keeps a stale metric and is named    Retired and unused lanes enter the sort     ``run:scale`` (retirement before a
+       leader after a scale change                         with the enable bit clear and metric 0      scale change, leader checked after)
+R3     The first repetition uses the previous occasion's   Leader, estimates and sums reset at         ``run:cells`` (occasion after one of
+       leader and estimates                                ``re_occ_start``; RE before the first       another cell, attempt on repetition 1)
+                                                           estimate are output as zero
+R4     The phase detector pairs sums across occasions      Per-repetition derotated sums seven         ``run:nbiot_track``, ``run:lte_track``
+       and of unequal depth                                symbols apart; no update at the first       (steps converge in both allocations)
+                                                           DMRS symbol of an occasion
+R5     LTE-M DMRS changes its cyclic shift per slot and    Starting slot per occasion (``re_slot``);   ``run:lte_track`` (hopping enabled
+       may hop; a fixed shift loses the DMRS sum           per-slot ``n_cs``, ``u`` and ``v`` from     over several repetitions)
+                                                           the Gold sequence
+R6     Synthesis-inserted clock gates tie the test         Clock gates written in the RTL with test    scan shift simulation (later stage);
+       enable low, so shift misses edges                   enable on ``scan_en``; none inserted        CI check that no ICG SE pin is tied
+R7     A CRC pass for an ended occasion drops the next     The drop order carries the tag and is       ``run:crc`` (pass for A in each cycle
+       one                                                 applied once, to the occasion open in       from s-2 to s+8 around B's start)
+                                                           cycle n+3; the start wins
+R8     A core reset alone leaves the core with defaults    Core reset state synchronized to APB;       ``run:reset_core``
+       while APB reads the programmed values               committed set resent; occasions rejected
+                                                           until it arrives
+R9     Wide products make each lane 13,000 to 22,000       Block-floated sums of 12 to 16 bits, one    first synthesis cell count (``runs/``)
+       cells                                               multiplier per antenna pair
+R10    SRAMs flipped in Y put clock and control pins far   No flip in Y: antenna 0 MY, antenna 1 R0    placement and clock-tree runs (SRAM
+       from the rows                                                                                   clock-pin slew, hold at SRAM inputs)
+R11    A 14 um channel leaves rows too short for taps      Channels are routing only under hard        CI floorplan check; placement tap check
+                                                           blockage
+R12    The full sort does not fit the 24-cycle loop        Retire flags from one level of compares     ``run:workload`` (``track_cycles``);
+                                                           against a power-of-two threshold; the       placed timing of the tracking path
+                                                           sort runs off the loop
+=====  ==================================================  ==========================================  =======================================
+
+3 Minor findings
+================
+
+The table lists the minor findings of the first review.
+
+=====  ==================================================  ==========================================
+id     failing case                                        fix
+=====  ==================================================  ==========================================
+M1     A two-write setup change meets an occasion start    Commit register; the core loads a complete
+       between its writes                                  committed set only
+M2     A stream gap puts a read and a write-back on the    Gaps only between subcarriers; a one-word
+       single SRAM port in one cycle                       write-back buffer; broken pairs end the
+                                                           occasion
+M3     Scaling from the second repetition wastes three     Scaling starts after the eighth repetition
+       bits
+M4     Missing markers let the counters wrap and rewrite   The ingress holds every RE to the grid; the
+       word 0                                              count saturates; a fault ends the occasion
+M5     Reset synchronizer stages with asynchronous clear   Both stay out of the chains
+       have no scan flop on the kit
+M6     At a scale change the held estimate is twice the    The estimate is halved with the data
+       data scale
+M7     Start offsets in whole spacings truncate for an     Offsets in half-spacing units
+       even lane count
+M8     Counted from antenna 0 the latency is 16 cycles     Stated; no stage may be added
+M9     The scan flops' area was missing from the core      Core sized from the synthesized netlist
+       size
+M10    No power figure stood behind the grid               Supplies modelled at bump points; M8 and M9
+                                                           sized from a power estimate
+=====  ==================================================  ==========================================
+
+4 Second review
+===============
+
+The table lists the findings of the second review and how each was settled.
+
+=====  ==================================================  ==========================================  =======================================
+id     failing case                                        outcome                                     covered by
+=====  ==================================================  ==========================================  =======================================
+S1     The occasion's starting slot had no port; a         Fixed: ``re_slot[4:0]`` is read with        ``run:cells`` (occasions of one cell
+       register cannot follow occasions 32 cycles apart    ``re_occ_start``                            with different starting slots)
+S2     A dropped attempt ends without ``sym_last`` and     Fixed in the interface: no ``sym_last``;    ``run:crc``, ``run:faults``
+       the decoder cannot tell                             the decoder discards an attempt on a new
+                                                           tag or index 0
+S3     An asynchronously asserted reset reaches            Fixed: two plain flops behind each          ``run:reset_core``, ``run:reset_apb``
+       synchronous logic mid-cycle and corrupts outputs    synchronizer make both edges synchronous
+S4     A resend after a core reset sends a half-edited     Fixed: commit copies staging into a         ``run:reset_core`` (reset after a
+       staging set                                         committed set on ``apb_clk``, the only set  commit, staging edited afterwards)
+                                                           sent
+=====  ==================================================  ==========================================  =======================================
