@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# gen_cases.py: writes the PRD test cases to tests/cases
+# ===========================================================================
+
+import argparse
+import pathlib
+import sys
+from dataclasses import replace
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from case_file import Case  # noqa: E402
+from prd_model import (ADDR_ATTEMPT, ADDR_CELL, ADDR_COUNT0, ADDR_COUNT1,  # noqa: E402
+                       ADDR_COUNT2, ADDR_CTRL, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS,
+                       ADDR_LANE, ADDR_LAST, ADDR_LOOP, ADDR_OFFSET, ADDR_RANK, ADDR_STATE,
+                       LTE_M, NB_IOT, Cell, Inputs, Setup, registers_from_setup)
+from stimulus import Channel, Transmitter, occasion_inputs  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+OCCASION_GAP = 32
+
+# ---------------------------------------------------------------------------
+# Cells and setups
+# ---------------------------------------------------------------------------
+
+CELL_PLAIN = Cell(n_id=69, alloc=LTE_M, cs_base=2)
+CELL_GROUP = Cell(n_id=123, alloc=LTE_M, grp_hop=1, seq_hop=1, cs_hop=1, delta_ss=5, cs_base=3)
+CELL_SEQUENCE = Cell(n_id=301, alloc=LTE_M, seq_hop=1, cs_hop=1, delta_ss=17, cs_base=9)
+CELL_NBIOT = Cell(n_id=77, alloc=NB_IOT, grp_hop=1, cs_hop=1, delta_ss=2, cs_base=14)
+CELL_NBIOT_PLAIN = Cell(n_id=450, alloc=NB_IOT, delta_ss=29, cs_base=5)
+
+SETUP_BASE = Setup(cells=(CELL_GROUP, CELL_SEQUENCE, CELL_NBIOT), half_spacing=768,
+                   loop_shift=4, retire_shift=1, retire_en=1, first=1, period=1)
+
+
+def with_crc(inputs, passed, tag):
+    return replace(inputs, crc_valid=1, crc_pass=int(passed), crc_tag=tag)
+
+
+def gap(case, cycles):
+    for _ in range(cycles):
+        case.step()
+
+
+def rankings(case):
+    return [entry for entry in case.core.trace if entry[0] == "rank"]
+
+
+def wait_for_start(case, events):
+    """Idle until 33 cycles after the last accepted RE, with CRC passes at offsets from the start."""
+    start = case.core.last_accepted + 33
+    assert case.cycles <= start + min(events, default=0)
+    while case.cycles < start:
+        tag = events.get(case.cycles - start)
+        case.step(with_crc(Inputs(), True, tag) if tag is not None else None)
+
+
+def occasion(case, transmitter, reps, cell_index, tag, **options):
+    case.stream(occasion_inputs(transmitter, reps, cell_index, tag, **options))
+
+
+def truncated_occasion(case, transmitter, cell_index, tag, stop_pair, antenna=0,
+                       passes=None, tail_pairs=3):
+    """One repetition cut by its own CRC pass, applied at pair stop_pair on the antenna given."""
+    stream = occasion_inputs(transmitter, 1, cell_index, tag)
+    landing = 2 * stop_pair + antenna
+    stream[landing - 3] = with_crc(stream[landing - 3], True, tag)
+    for index, (passed, other_tag) in (passes or {}).items():
+        stream[index] = with_crc(stream[index], passed, other_tag)
+    case.stream(stream[:landing + 2 * tail_pairs])
+
+
+def nbiot_user(seed, offset=-0.02, cell=CELL_NBIOT, slot=3, noise=120.0):
+    return Transmitter(cell, slot, Channel(gains=(0.9, -0.5 + 0.6j), offset=offset,
+                                           noise=noise), seed)
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+def case_smoke():
+    case = Case("smoke", "one LTE-M occasion, two repetitions, attempt on each")
+    setup = replace(SETUP_BASE, cells=(CELL_PLAIN, CELL_SEQUENCE, CELL_NBIOT),
+                    half_spacing=512, loop_shift=3, retire_shift=4)
+    case.program(setup)
+    user = Transmitter(CELL_PLAIN, 0, Channel(offset=400 / 65536), seed=11)
+    occasion(case, user, 2, 0, 0x5A)
+    case.check_status()
+    return case
+
+
+def case_lte_track():
+    case = Case("lte_track", "LTE-M with hopping, leader change and retirement")
+    case.program(SETUP_BASE)
+    user = Transmitter(CELL_GROUP, 7, Channel(offset=3600 / 65536), seed=3)
+    occasion(case, user, 5, 0, 0x21)
+    first, second = rankings(case)[:2]
+    old_leader = first[2]
+    assert first[3][0] != old_leader and first[5] >> old_leader & 1
+    assert not second[5] >> old_leader & 1
+    case.check_status()
+    return case
+
+
+def case_nbiot_track():
+    case = Case("nbiot_track", "NB-IoT six 12-tone units, step convergence")
+    setup = replace(SETUP_BASE, loop_shift=3, retire_shift=2)
+    case.program(setup)
+    user = Transmitter(CELL_NBIOT, 12, Channel(gains=(0.8, 0.6 - 0.5j),
+                                               offset=-1800 / 65536), seed=5)
+    occasion(case, user, 3, 2, 0x44)
+    leader = case.core.lanes[case.core.leader]
+    assert abs(leader.step - (65536 - 1800)) < 150
+    case.check_status()
+    return case
+
+
+def case_scale():
+    case = Case("scale", "17 repetitions, scale changes at 9 and 17")
+    setup = replace(SETUP_BASE, half_spacing=640, loop_shift=5, retire_shift=2)
+    case.program(setup)
+    user = Transmitter(CELL_GROUP, 15, Channel(gains=(1.2, 0.4 + 0.9j), amplitude=650.0,
+                                               offset=-2500 / 65536, noise=200.0), seed=17)
+    occasion(case, user, 17, 0, 0x99)
+    before_scale = rankings(case)[:8]
+    assert before_scale[-1][5] != (1 << 6) - 1
+    case.check_status()
+    return case
+
+
+def case_cells():
+    case = Case("cells", "occasions of all three cells, 32 cycles apart")
+    case.program(SETUP_BASE)
+    users = (
+        (Transmitter(CELL_GROUP, 2, Channel(offset=1200 / 65536), seed=21), 0, 0x10, 2),
+        (Transmitter(CELL_SEQUENCE, 11, Channel(gains=(0.6j, 1.1), offset=-2900 / 65536),
+                     seed=22), 1, 0x11, 2),
+        (Transmitter(CELL_NBIOT, 19, Channel(gains=(0.7, 0.7), offset=300 / 65536),
+                     seed=23), 2, 0x12, 1),
+    )
+    for index, (user, cell_index, tag, reps) in enumerate(users):
+        if index:
+            gap(case, OCCASION_GAP)
+        occasion(case, user, reps, cell_index, tag)
+    case.check_status()
+    return case
+
+
+def case_crc():
+    case = Case("crc", "CRC pass, fail and late passes around a start")
+    setup = replace(SETUP_BASE, cells=(CELL_GROUP, CELL_SEQUENCE, CELL_NBIOT_PLAIN))
+    case.program(setup)
+
+    # pass and fail inside an LTE-M occasion
+    user = Transmitter(CELL_GROUP, 4, Channel(offset=900 / 65536), seed=31)
+    stream = occasion_inputs(user, 1, 0, 0x70)
+    stream[400] = with_crc(stream[400], False, 0x70)
+    stream[401] = with_crc(stream[401], False, 0x3F)
+    stream[1500] = with_crc(stream[1500], True, 0x6F)
+    stream[1700] = with_crc(stream[1700], True, 0x70)
+    case.stream(stream[:1706])
+
+    # late pass for the previous occasion at s+k around each start s
+    previous = 0x70
+    for k in range(-2, 9):
+        tag = 0x80 + k + 2
+        user = nbiot_user(40 + k, offset=(150 * k) / 65536, cell=CELL_NBIOT_PLAIN, slot=k + 2)
+        events = {k: previous} if k < 0 else {}
+        if k == -2:
+            events[-3] = tag
+        wait_for_start(case, events)
+        stream = occasion_inputs(user, 1, 2, tag)
+        if k >= 0:
+            stream[k] = with_crc(stream[k], True, previous)
+        landing = 2 * (130 + 3 * k) + k % 2
+        stream[landing - 3] = with_crc(stream[landing - 3], True, tag)
+        case.stream(stream[:landing + 4])
+        previous = tag
+
+    # pass after the last RE of a complete occasion
+    gap(case, OCCASION_GAP)
+    user = nbiot_user(52, cell=CELL_NBIOT_PLAIN, slot=0)
+    stream = occasion_inputs(user, 1, 2, 0xC3)
+    case.stream(stream)
+    case.step(with_crc(Inputs(), True, 0xC3))
+    case.check_status()
+    return case
+
+
+def case_faults():
+    case = Case("faults", "malformed, early and unconfigured occasions")
+    user = nbiot_user(61)
+    case.idle(20)
+    stream = occasion_inputs(user, 1, 0, 0xE0)
+    case.stream(stream[:24])
+    case.drain()
+    case.program(SETUP_BASE)
+
+    # rejected starts
+    for cell_index, slot, tag in ((3, 5, 0xE1), (2, 20, 0xE2)):
+        stream = occasion_inputs(nbiot_user(62, slot=slot), 1, cell_index, tag)
+        case.stream(stream[:48])
+        gap(case, OCCASION_GAP)
+    stream = occasion_inputs(nbiot_user(63), 1, 2, 0xE3)
+    stream[0] = replace(stream[0], dmrs=1)
+    case.stream(stream[:48])
+    gap(case, OCCASION_GAP)
+
+    # broken antenna pair in an attempt, then a start 32 cycles after its last RE
+    stream = occasion_inputs(nbiot_user(64), 1, 2, 0xE4)
+    case.stream(stream[:2 * 110 + 1])
+    gap(case, 31)
+    stream = occasion_inputs(nbiot_user(65), 1, 2, 0xE5)
+    case.stream(stream[:40])
+    gap(case, OCCASION_GAP)
+    stream = occasion_inputs(nbiot_user(66), 1, 2, 0xE6)
+
+    # missing symbol end marker
+    stream[2 * 12 * 5 - 1] = replace(stream[2 * 12 * 5 - 1], sym_end=0)
+    case.stream(stream[:2 * 12 * 6])
+    gap(case, OCCASION_GAP)
+
+    # wrong DMRS marker
+    stream = occasion_inputs(nbiot_user(67), 1, 2, 0xE7)
+    stream[2 * 12 * 3 + 4] = replace(stream[2 * 12 * 3 + 4], dmrs=0)
+    case.stream(stream[:2 * 12 * 4])
+    gap(case, OCCASION_GAP)
+
+    # antenna 1 without antenna 0, after a legal gap between subcarriers
+    stream = occasion_inputs(nbiot_user(68), 1, 2, 0xE8)
+    case.stream(stream[:2 * 100])
+    gap(case, 5)
+    case.stream(stream[2 * 100 + 1:2 * 104])
+    gap(case, OCCASION_GAP)
+
+    # start marker inside an open occasion
+    stream = occasion_inputs(nbiot_user(69), 1, 2, 0xE9)
+    intruder = occasion_inputs(nbiot_user(70), 1, 2, 0xEA)
+    case.stream(stream[:2 * 130] + intruder[:30])
+    gap(case, OCCASION_GAP)
+
+    # complete occasion after the faults
+    occasion(case, nbiot_user(71, offset=0.01), 1, 2, 0xEB)
+    case.check_status()
+    return case
+
+
+def case_workload():
+    case = Case("workload", "sustained back-to-back repetitions, both allocations")
+    setup = replace(SETUP_BASE, retire_shift=3)
+    case.program(setup)
+    users = (
+        (Transmitter(CELL_GROUP, 1, Channel(offset=2000 / 65536), seed=81), 0, 0x01, 3),
+        (Transmitter(CELL_NBIOT, 6, Channel(gains=(0.5, 1.0j), offset=-700 / 65536),
+                     seed=82), 2, 0x02, 3),
+        (Transmitter(CELL_SEQUENCE, 13, Channel(gains=(1.0, -0.3), offset=150 / 65536),
+                     seed=83), 1, 0x03, 2),
+    )
+    for index, (user, cell_index, tag, reps) in enumerate(users):
+        if index:
+            gap(case, OCCASION_GAP)
+        occasion(case, user, reps, cell_index, tag)
+    case.check_status()
+    return case
+
+
+def sweep_setup(k):
+    cell = replace(CELL_NBIOT, n_id=10 + 7 * k, cs_base=k % 16)
+    return replace(SETUP_BASE, cells=(CELL_GROUP, CELL_SEQUENCE, cell),
+                   half_spacing=256 + 32 * k, loop_shift=3 + k % 3)
+
+
+def case_reset_core():
+    case = Case("reset_core", "core reset at boot, in traffic and after commits")
+    case.core_reset(8)
+    gap(case, 8)
+    case.drain()
+    case.program(SETUP_BASE)
+
+    # reset in mid-traffic, then a start in the first cycle after it ends
+    user = Transmitter(CELL_GROUP, 9, Channel(offset=1000 / 65536), seed=91)
+    stream = occasion_inputs(user, 2, 0, 0x31)
+    case.stream(stream[:1500])
+    case.core_reset(8)
+    gap(case, 4)
+    rejected = occasion_inputs(nbiot_user(92), 1, 2, 0x32)
+    case.stream(rejected[:48])
+    case.idle(100)
+    case.wait_config()
+
+    # occasion on the resent setup
+    occasion(case, Transmitter(CELL_GROUP, 9, Channel(offset=1000 / 65536), seed=93),
+             1, 0, 0x33)
+    case.check_status()
+
+    # reset k cycles after a commit
+    for k in range(41):
+        setup = sweep_setup(k)
+        for address, value in sorted(registers_from_setup(setup).items()):
+            case.apb_write(address, value)
+        case.commit()
+        gap(case, k)
+        case.core_reset(8)
+        case.idle(100)
+        case.wait_config()
+        user = nbiot_user(100 + k, offset=(60 * k - 1200) / 65536, slot=k % 20)
+        truncated_occasion(case, user, 2, 0x40 + k, stop_pair=72 + 2 * (k % 5),
+                           antenna=k % 2)
+        case.drain()
+    case.check_status()
+    return case
+
+
+def case_reset_apb():
+    case = Case("reset_apb", "APB reset in traffic, both resets together")
+    case.program(SETUP_BASE)
+
+    # APB reset inside an occasion, during a gap between subcarriers
+    user = Transmitter(CELL_SEQUENCE, 5, Channel(offset=-800 / 65536), seed=111)
+    stream = occasion_inputs(user, 2, 1, 0x51)
+    split = 2 * (72 + 30)
+    case.stream(stream[:split])
+    case.drain()
+    case.apb_reset(8)
+    case.apb_read(ADDR_ID)
+    case.apb_write(ADDR_IRQ_ENABLE, 0x5)
+    case.apb_read(ADDR_IRQ_ENABLE)
+    case.stream(stream[split:])
+    case.check_status((ADDR_STATE, ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_LAST,
+                       ADDR_LANE, ADDR_RANK))
+    for address in (*ADDR_CELL, ADDR_OFFSET, ADDR_LOOP, ADDR_ATTEMPT):
+        case.apb_read(address)
+
+    # the core keeps its setup through the APB reset
+    gap(case, OCCASION_GAP)
+    occasion(case, nbiot_user(112, offset=0.015), 1, 2, 0x52)
+    case.drain()
+
+    # both resets together, then a fresh setup
+    case.apb_reset(8)
+    case.core_reset(8)
+    case.idle(100)
+    case.apb_read(ADDR_STATE)
+    setup = replace(SETUP_BASE, cells=(CELL_PLAIN, CELL_SEQUENCE, CELL_NBIOT_PLAIN),
+                    half_spacing=300, first=2, period=0)
+    case.program(setup)
+    occasion(case, nbiot_user(113, cell=CELL_NBIOT_PLAIN, slot=17), 2, 2, 0x53)
+    case.check_status((ADDR_STATE, ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_LAST,
+                       ADDR_LANE, ADDR_RANK))
+    return case
+
+
+def case_regs():
+    case = Case("regs", "register reset values, access and status")
+    case.idle(100)
+
+    # reset values
+    for address in (ADDR_ID, ADDR_CTRL, ADDR_STATE, *ADDR_CELL, ADDR_OFFSET, ADDR_LOOP,
+                    ADDR_ATTEMPT, ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_LAST,
+                    ADDR_LANE, ADDR_RANK, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE):
+        case.apb_read(address)
+
+    # read and write
+    for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000000):
+        for address in (*ADDR_CELL, ADDR_OFFSET, ADDR_LOOP, ADDR_ATTEMPT, ADDR_IRQ_ENABLE):
+            case.apb_write(address, pattern)
+            case.apb_read(address)
+    for address in (ADDR_ID, ADDR_STATE, ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_LAST,
+                    ADDR_LANE, ADDR_RANK):
+        case.apb_write(address, 0xFFFFFFFF)
+        case.apb_read(address)
+    case.apb_read(ADDR_CTRL)
+
+    # unmapped addresses
+    for address in (0x00C, 0x01C, 0x02C, 0x030, 0x058, 0x05C, 0x068, 0x100, 0xFFC):
+        case.apb_write(address, 0x12345678)
+        case.apb_read(address)
+
+    # setup, occasions and status
+    case.program(SETUP_BASE)
+    case.apb_read(ADDR_STATE)
+    user = nbiot_user(121)
+    truncated_occasion(case, user, 2, 0x61, stop_pair=90)
+    gap(case, OCCASION_GAP)
+    case.stream(occasion_inputs(nbiot_user(122), 1, 3, 0x62)[:20])
+    gap(case, OCCASION_GAP)
+    occasion(case, nbiot_user(123, offset=-0.01), 1, 2, 0x63)
+    case.step(with_crc(Inputs(), False, 0x63))
+    case.check_status()
+
+    # interrupt status and enable
+    case.apb_write(ADDR_IRQ_ENABLE, 0x7)
+    case.apb_read(ADDR_IRQ_ENABLE)
+    case.apb_write(ADDR_IRQ_STATUS, 0x1)
+    case.apb_read(ADDR_IRQ_STATUS)
+    case.apb_write(ADDR_IRQ_STATUS, 0x6)
+    case.apb_read(ADDR_IRQ_STATUS)
+    gap(case, OCCASION_GAP)
+    truncated_occasion(case, nbiot_user(124), 2, 0x64, stop_pair=80, antenna=1)
+    case.check_status((ADDR_COUNT0, ADDR_COUNT1, ADDR_IRQ_STATUS))
+    case.apb_write(ADDR_IRQ_STATUS, 0x7)
+    case.apb_read(ADDR_IRQ_STATUS)
+    return case
+
+
+CASES = {
+    "smoke": case_smoke,
+    "lte_track": case_lte_track,
+    "nbiot_track": case_nbiot_track,
+    "scale": case_scale,
+    "cells": case_cells,
+    "crc": case_crc,
+    "faults": case_faults,
+    "workload": case_workload,
+    "reset_core": case_reset_core,
+    "reset_apb": case_reset_apb,
+    "regs": case_regs,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the PRD test cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--summary", action="store_true", help="print cycles per case")
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for name in arguments.names or CASES:
+        case = CASES[name]()
+        case.write(arguments.out)
+        total += case.cycles
+        if arguments.summary:
+            print(f"{name:12s} {case.cycles:8d} core cycles  {len(case.words):8d} words")
+    if arguments.summary:
+        print(f"{'total':12s} {total:8d} core cycles")
+
+
+if __name__ == "__main__":
+    main()
