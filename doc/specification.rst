@@ -495,11 +495,12 @@ symbol: ``dtheta_valid`` with ``dtheta`` for every DMRS symbol but the first
 of the occasion, and ``metric_valid`` with ``metric`` for the last DMRS
 symbol of a repetition. A lane loads a ``step`` with ``step_load`` from
 ``track_lane_t`` through its return register in cycle 17 into its step
-register in cycle 18, and clears its enable the same way on ``retire``. The
-phase of a symbol is formed with the step register's value at the moment
-that symbol's first RE reaches the derotator. The NCO looks ahead, so a step
-loaded in cycle 18 is used by a symbol whose first RE reaches the derotator
-in cycle 29 or later.
+register in cycle 18, and clears its enable the same way on ``retire``. A
+step formed after DMRS symbol ``t_d`` is used from symbol ``t_d + 2`` on
+(section 2.4), also when the stream pauses: a step that arrives before the
+first RE of symbol ``t_d + 1`` has reached the derotator is held until it
+has. The NCO looks ahead, so a step loaded in cycle 18 is used by a symbol
+whose first RE reaches the derotator in cycle 29 or later.
 
 8.3 Tracking unit
 -----------------
