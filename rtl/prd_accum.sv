@@ -1,0 +1,228 @@
+// ===========================================================================
+// prd_accum.sv: repetition accumulation in the two antenna SRAMs
+// ===========================================================================
+
+module prd_accum
+  import prd_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               flush,
+  input  logic               scan_en,
+  input  logic               lane_en,
+  input  logic               read_valid,
+  input  logic               read_ant,
+  input  logic [7:0]         read_word,
+  input  logic               valid,
+  input  logic               ant,
+  input  logic [1:0]         pos,
+  input  logic [7:0]         word,
+  input  logic               rep_first,
+  input  logic               scale_change,
+  input  logic signed [12:0] scaled_i,
+  input  logic signed [12:0] scaled_q,
+  input  logic               est_valid,
+  input  logic [11:0]        est_h0_i,
+  input  logic [11:0]        est_h0_q,
+  input  logic [11:0]        est_h1_i,
+  input  logic [11:0]        est_h1_q,
+  output logic signed [15:0] acc_i,
+  output logic signed [15:0] acc_q,
+  output lane_out_t          lane_out
+);
+
+  logic               acc_valid;
+  logic               acc_ant;
+  logic [31:0]        old_slot_by_ant [2];
+  logic [31:0]        old_slot;
+  logic signed [15:0] old_i;
+  logic signed [15:0] old_q;
+  logic signed [15:0] new_i;
+  logic signed [15:0] new_q;
+  logic [1:0]         acc_pos;
+  logic [7:0]         acc_word;
+  logic [31:0]        pair_ant0;
+  logic [31:0]        pair_ant1;
+  logic               pair_full;
+  logic               pair_ant0_clk;
+  logic               pair_ant1_clk;
+  logic               out_clk;
+
+  function automatic logic signed [15:0] accumulate(
+    input logic signed [15:0] old,
+    input logic signed [12:0] scaled,
+    input logic               first,
+    input logic               halve
+  );
+    logic signed [17:0] old_term;
+    logic               carry;
+    logic signed [17:0] sum;
+    if (first)
+      old_term = 18'sd0;
+    else if (halve)
+      old_term = 18'(old >>> 1);
+    else
+      old_term = 18'(old);
+    carry = !first && halve && old[0];
+    sum   = old_term + 18'(scaled) + 18'(carry);
+    if (sum > 18'sd32767)
+      return 16'sd32767;
+    else if (sum < -18'sd32768)
+      return -16'sd32768;
+    else
+      return 16'(sum);
+  endfunction
+
+  // ---- Antenna SRAMs
+  // A word is read for its first RE and written back after its fourth. The
+  // read wins the single port, and a write that meets it waits one cycle
+  // in its write register, which the next word does not touch before then.
+  for (genvar a = 0; a < 2; a++) begin : antenna
+    logic         read_issue;
+    logic         read_returned;
+    logic         write_pending;
+    logic         write_go;
+    logic [7:0]   write_word;
+    logic [127:0] write_data;
+    logic [127:0] read_data;
+    logic [127:0] old_word;
+    logic         old_clk;
+    logic [3:0]   slot_clk;
+
+    assign read_issue = read_valid && (read_ant == 1'(a));
+    assign write_go   = write_pending && !read_issue;
+
+    prd_sram sram (
+      .clk   (clk),
+      .ce    (lane_en && (read_issue || write_go)),
+      .we    (write_go),
+      .addr  (read_issue ? read_word : write_word),
+      .wdata (write_data),
+      .rdata (read_data)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst || flush)
+        read_returned <= 1'b0;
+      else
+        read_returned <= read_issue;
+    end
+
+    prd_clock_gate old_gate (
+      .clk       (clk),
+      .enable    (read_returned),
+      .scan_en   (scan_en),
+      .gated_clk (old_clk)
+    );
+
+    always_ff @(posedge old_clk) begin
+      old_word <= read_data;
+    end
+
+    assign old_slot_by_ant[a] = old_word[32*pos +: 32];
+
+    for (genvar slot = 0; slot < 4; slot++) begin : write_register
+      logic [31:0] slot_data;
+
+      prd_clock_gate slot_gate (
+        .clk       (clk),
+        .enable    (acc_valid && (acc_ant == 1'(a)) && (acc_pos == 2'(slot))),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk[slot])
+      );
+
+      always_ff @(posedge slot_clk[slot]) begin
+        slot_data <= {acc_q, acc_i};
+      end
+
+      assign write_data[32*slot +: 32] = slot_data;
+    end
+
+    always_ff @(posedge slot_clk[3]) begin
+      write_word <= acc_word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || flush)
+        write_pending <= 1'b0;
+      else if (acc_valid && (acc_ant == 1'(a)) && (acc_pos == 2'd3))
+        write_pending <= 1'b1;
+      else if (write_go)
+        write_pending <= 1'b0;
+    end
+  end
+
+  // ---- Accumulation
+  assign old_slot = old_slot_by_ant[ant];
+  assign old_i    = old_slot[15:0];
+  assign old_q    = old_slot[31:16];
+  assign new_i    = accumulate(old_i, scaled_i, rep_first, scale_change);
+  assign new_q    = accumulate(old_q, scaled_q, rep_first, scale_change);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      acc_valid <= 1'b0;
+    else
+      acc_valid <= valid;
+  end
+
+  always_ff @(posedge clk) begin
+    acc_ant  <= ant;
+    acc_pos  <= pos;
+    acc_word <= word;
+    acc_i    <= new_i;
+    acc_q    <= new_q;
+  end
+
+  // ---- Antenna pair register
+  prd_clock_gate pair_ant0_gate (
+    .clk       (clk),
+    .enable    (acc_valid && !acc_ant),
+    .scan_en   (scan_en),
+    .gated_clk (pair_ant0_clk)
+  );
+
+  prd_clock_gate pair_ant1_gate (
+    .clk       (clk),
+    .enable    (acc_valid && acc_ant),
+    .scan_en   (scan_en),
+    .gated_clk (pair_ant1_clk)
+  );
+
+  always_ff @(posedge pair_ant0_clk) begin
+    pair_ant0 <= {acc_q, acc_i};
+  end
+
+  always_ff @(posedge pair_ant1_clk) begin
+    pair_ant1 <= {acc_q, acc_i};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      pair_full <= 1'b0;
+    else
+      pair_full <= acc_valid && acc_ant;
+  end
+
+  // ---- Lane output register
+  // The gate also opens in reset so that est_valid starts cleared.
+  prd_clock_gate out_gate (
+    .clk       (clk),
+    .enable    (pair_full || rst),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    lane_out.acc0_i    <= pair_ant0[15:0];
+    lane_out.acc0_q    <= pair_ant0[31:16];
+    lane_out.acc1_i    <= pair_ant1[15:0];
+    lane_out.acc1_q    <= pair_ant1[31:16];
+    lane_out.est_valid <= est_valid && !rst;
+    lane_out.h0_i      <= est_h0_i;
+    lane_out.h0_q      <= est_h0_q;
+    lane_out.h1_i      <= est_h1_i;
+    lane_out.h1_q      <= est_h1_q;
+  end
+
+endmodule
