@@ -23,25 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prd_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/prd_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/prd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=smoke"]
+    "plusargs": [
+      "+case=smoke",
+      "+case=lte_track",
+      "+case=nbiot_track",
+      "+case=scale",
+      "+case=cells",
+      "+case=crc",
+      "+case=faults",
+      "+case=workload",
+      "+case=reset_core",
+      "+case=reset_apb",
+      "+case=regs"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/prd_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -33,16 +33,19 @@ module prd_accum
 
   logic               acc_valid;
   logic               acc_ant;
+  logic [1:0]         acc_pos;
   logic [31:0]        old_slot_by_ant [2];
   logic [31:0]        old_slot;
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
   logic signed [15:0] new_i;
   logic signed [15:0] new_q;
-  logic [1:0]         acc_pos;
-  logic [7:0]         acc_word;
+  logic               read_request;
+  logic               read_request_ant;
+  logic [7:0]         read_request_word;
   logic [31:0]        pair_ant0;
   logic [31:0]        pair_ant1;
+  logic [31:0]        pair_by_ant [2];
   logic               pair_full;
   logic               pair_ant0_clk;
   logic               pair_ant1_clk;
@@ -73,83 +76,107 @@ module prd_accum
       return 16'(sum);
   endfunction
 
+  // ---- Read request, cycle 5
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      read_request <= 1'b0;
+    else
+      read_request <= read_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    read_request_ant  <= read_ant;
+    read_request_word <= read_word;
+  end
+
+  assign pair_by_ant[0] = pair_ant0;
+  assign pair_by_ant[1] = pair_ant1;
+
   // ---- Antenna SRAMs
-  // A word is read for its first RE and written back after its fourth. The
-  // read wins the single port, and a write that meets it waits one cycle
-  // in its write register, which the next word does not touch before then.
+  // One word register per antenna holds the old word as read and takes each
+  // new RE in its slot once the old one is used. The read is issued in cycle
+  // 5, so its data is captured in the cycle in which the previous word is
+  // written back, and that write still sees the previous word. Slot 3 is
+  // written from the acc register, or from the pair register when the write
+  // waits one cycle for a read.
   for (genvar a = 0; a < 2; a++) begin : antenna
     logic         read_issue;
     logic         read_returned;
+    logic         write_now;
     logic         write_pending;
     logic         write_go;
     logic [7:0]   write_word;
     logic [127:0] write_data;
     logic [127:0] read_data;
-    logic [127:0] old_word;
-    logic         old_clk;
+    logic [127:0] word_data;
     logic [3:0]   slot_clk;
+    logic         word_clk;
 
-    assign read_issue = read_valid && (read_ant == 1'(a));
-    assign write_go   = write_pending && !read_issue;
+    assign read_issue = read_request && (read_request_ant == 1'(a));
+    assign write_now  = acc_valid && (acc_ant == 1'(a)) && (acc_pos == 2'd3);
+    assign write_go   = (write_now && !read_issue) || write_pending;
+
+    assign write_data[95:0]   = word_data[95:0];
+    assign write_data[127:96] = write_pending ? pair_by_ant[a] : {acc_q, acc_i};
 
     prd_sram sram (
       .clk   (clk),
       .ce    (lane_en && (read_issue || write_go)),
       .we    (write_go),
-      .addr  (read_issue ? read_word : write_word),
+      .addr  (read_issue ? read_request_word : write_word),
       .wdata (write_data),
       .rdata (read_data)
     );
 
     always_ff @(posedge clk) begin
-      if (rst || flush)
+      if (rst || flush) begin
         read_returned <= 1'b0;
-      else
+        write_pending <= 1'b0;
+      end else begin
         read_returned <= read_issue;
+        write_pending <= write_now && read_issue;
+      end
     end
 
-    prd_clock_gate old_gate (
-      .clk       (clk),
-      .enable    (read_returned),
-      .scan_en   (scan_en),
-      .gated_clk (old_clk)
-    );
-
-    always_ff @(posedge old_clk) begin
-      old_word <= read_data;
-    end
-
-    assign old_slot_by_ant[a] = old_word[32*pos +: 32];
-
-    for (genvar slot = 0; slot < 4; slot++) begin : write_register
+    for (genvar slot = 0; slot < 4; slot++) begin : word_slot
+      logic        new_value;
       logic [31:0] slot_data;
+
+      assign word_data[32*slot +: 32] = slot_data;
+
+      if (slot < 3) begin : takes_new
+        assign new_value = valid && (ant == 1'(a)) && (pos == 2'(slot));
+      end else begin : old_only
+        assign new_value = 1'b0;
+      end
 
       prd_clock_gate slot_gate (
         .clk       (clk),
-        .enable    (acc_valid && (acc_ant == 1'(a)) && (acc_pos == 2'(slot))),
+        .enable    (read_returned || new_value),
         .scan_en   (scan_en),
         .gated_clk (slot_clk[slot])
       );
 
       always_ff @(posedge slot_clk[slot]) begin
-        slot_data <= {acc_q, acc_i};
+        if (read_returned)
+          slot_data <= read_data[32*slot +: 32];
+        else
+          slot_data <= {new_q, new_i};
       end
-
-      assign write_data[32*slot +: 32] = slot_data;
     end
 
-    always_ff @(posedge slot_clk[3]) begin
-      write_word <= acc_word;
+    prd_clock_gate word_gate (
+      .clk       (clk),
+      .enable    (valid && (ant == 1'(a)) && (pos == 2'd3)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      write_word <= word;
     end
 
-    always_ff @(posedge clk) begin
-      if (rst || flush)
-        write_pending <= 1'b0;
-      else if (acc_valid && (acc_ant == 1'(a)) && (acc_pos == 2'd3))
-        write_pending <= 1'b1;
-      else if (write_go)
-        write_pending <= 1'b0;
-    end
+    assign old_slot_by_ant[a] = word_data[32*pos +: 32];
   end
 
   // ---- Accumulation
@@ -167,11 +194,10 @@ module prd_accum
   end
 
   always_ff @(posedge clk) begin
-    acc_ant  <= ant;
-    acc_pos  <= pos;
-    acc_word <= word;
-    acc_i    <= new_i;
-    acc_q    <= new_q;
+    acc_ant <= ant;
+    acc_pos <= pos;
+    acc_i   <= new_i;
+    acc_q   <= new_q;
   end
 
   // ---- Antenna pair register

@@ -58,21 +58,27 @@ module prd_dmrs_corr
     return next;
   endfunction
 
-  function automatic logic [15:0] symmetric_top(input logic signed [23:0] value);
+  function automatic logic signed [15:0] symmetric_top(input logic signed [23:0] value);
     logic signed [15:0] top;
     top = 16'(value >>> 8);
     if (top == -16'sd32768)
-      return 16'h8001;
+      return -16'sd32767;
     else
       return top;
   endfunction
 
   logic               corr_clk;
-  logic               sum_clk;
   logic               hold_clk;
   logic               chat_clk;
+  logic               est_clk;
   logic               pipe_clk;
-  logic               track_clk;
+  logic               p_clk;
+  logic               square_clk;
+  logic               metric_clk;
+  logic               dtheta_clk;
+  logic [1:0]         h_clk;
+  logic [1:0]         c_clk;
+  logic [1:0]         d_clk;
 
   logic               s8_valid;
   logic               s8_ant;
@@ -85,51 +91,49 @@ module prd_dmrs_corr
   logic               s8_scale_change;
   logic signed [12:0] s8_y_i;
   logic signed [12:0] s8_y_q;
-  logic signed [24:0] s8_product_ii;
-  logic signed [24:0] s8_product_qq;
-  logic signed [24:0] s8_product_qi;
-  logic signed [24:0] s8_product_iq;
+  logic signed [25:0] s8_product_i;
+  logic signed [25:0] s8_product_q;
   logic signed [11:0] chat_i [2];
   logic signed [11:0] chat_q [2];
   logic signed [11:0] chat_sel_i;
   logic signed [11:0] chat_sel_q;
+  logic               s8_sum;
+  logic               s8_rep;
+  logic               s8_halve;
+  logic               s8_metric;
 
   logic signed [22:0] h_i [2];
   logic signed [22:0] h_q [2];
   logic signed [19:0] c_i [2];
   logic signed [19:0] c_q [2];
-  logic signed [33:0] p_i;
-  logic signed [33:0] p_q;
-  logic               done;
-  logic               done_first;
-  logic               done_last;
-  logic               s8_halve;
-  logic               s8_rep;
-
-  logic signed [22:0] held_i [2];
-  logic signed [22:0] held_q [2];
   logic signed [23:0] d_i [2];
   logic signed [23:0] d_q [2];
-  logic signed [23:0] d_next_i [2];
-  logic signed [23:0] d_next_q [2];
-  logic [15:0]        ds_i [2];
-  logic [15:0]        ds_q [2];
-  logic [3:0]         chat_shift;
-  logic [3:0]         chat_shift_next;
+  logic signed [22:0] h_next_i;
+  logic signed [22:0] h_next_q;
+  logic signed [19:0] c_next_i;
+  logic signed [19:0] c_next_q;
+  logic signed [23:0] d_next_i;
+  logic signed [23:0] d_next_q;
+  logic signed [33:0] p_i;
+  logic signed [33:0] p_q;
+
+  logic               done;
+  logic               done_first;
+  logic               halved;
   logic               chat_load;
+  logic signed [22:0] norm_in [4];
+  logic [3:0]         norm_shift;
+  logic [11:0]        norm_out [4];
   logic [4:0]         p_shift;
   logic signed [15:0] phat_i;
   logic signed [15:0] phat_q;
   logic signed [15:0] x0;
   logic signed [15:0] y0;
-  logic [3:0]         est_shift;
 
   logic               cordic_10;
   logic               cordic_11;
   logic               cordic_12;
-  logic               metric_10;
-  logic               metric_11;
-  logic               metric_12;
+  logic [3:0]         square_turn;
   cordic_t            start_state;
   cordic_t            state_11;
   cordic_t            state_12;
@@ -143,22 +147,15 @@ module prd_dmrs_corr
   logic signed [17:0] y_6;
   logic [15:0]        angle_6;
   logic [15:0]        final_angle;
-  logic signed [15:0] square_in_i;
-  logic signed [15:0] square_in_q;
-  logic signed [31:0] square_full_i;
-  logic signed [31:0] square_full_q;
-  logic [31:0]        square_i;
-  logic [31:0]        square_q;
-  logic [31:0]        energy_ant0;
+  logic signed [23:0] square_sum;
+  logic signed [15:0] square_in;
+  logic [31:0]        square;
   logic [15:0]        dtheta;
   logic [31:0]        metric;
   logic               dtheta_valid;
   logic               metric_valid;
 
-  // ---- Phase product, one RE per cycle
-  assign chat_sel_i = chat_i[ant];
-  assign chat_sel_q = chat_q[ant];
-
+  // ---- Stage 8 controls
   always_ff @(posedge clk) begin
     if (rst || flush)
       s8_valid <= 1'b0;
@@ -177,6 +174,15 @@ module prd_dmrs_corr
     s8_scale_change <= scale_change;
   end
 
+  assign s8_sum    = s8_valid && s8_dmrs;
+  assign s8_rep    = s8_valid && s8_rep_start;
+  assign s8_halve  = s8_rep && s8_scale_change;
+  assign s8_metric = s8_sum && s8_sym_end && s8_last;
+
+  // ---- Phase product, one RE per cycle
+  assign chat_sel_i = chat_i[ant];
+  assign chat_sel_q = chat_q[ant];
+
   prd_clock_gate corr_gate (
     .clk       (clk),
     .enable    (valid && dmrs),
@@ -185,72 +191,192 @@ module prd_dmrs_corr
   );
 
   always_ff @(posedge corr_clk) begin
-    s8_y_i        <= y_i;
-    s8_y_q        <= y_q;
-    s8_product_ii <= y_i * chat_sel_i;
-    s8_product_qq <= y_q * chat_sel_q;
-    s8_product_qi <= y_q * chat_sel_i;
-    s8_product_iq <= y_i * chat_sel_q;
+    s8_y_i       <= y_i;
+    s8_y_q       <= y_q;
+    s8_product_i <= 26'(y_i * chat_sel_i) + 26'(y_q * chat_sel_q);
+    s8_product_q <= 26'(y_q * chat_sel_i) - 26'(y_i * chat_sel_q);
   end
 
-  // ---- Symbol sums
-  // The first RE of a DMRS symbol restarts every sum. It is an antenna 0
-  // RE, so the antenna 1 sums restart from zero.
-  prd_clock_gate sum_gate (
+  // ---- Symbol and repetition sums
+  // One adder per component serves both antennas. The first RE of a DMRS
+  // symbol is an antenna 0 RE, and it also clears the antenna 1 sums.
+  assign h_next_i = (s8_sym_start ? 23'sd0 : h_i[s8_ant]) + 23'(acc_i);
+  assign h_next_q = (s8_sym_start ? 23'sd0 : h_q[s8_ant]) + 23'(acc_q);
+  assign c_next_i = (s8_sym_start ? 20'sd0 : c_i[s8_ant]) + 20'(s8_y_i);
+  assign c_next_q = (s8_sym_start ? 20'sd0 : c_q[s8_ant]) + 20'(s8_y_q);
+  assign d_next_i = d_i[s8_ant] + 24'(acc_i);
+  assign d_next_q = d_q[s8_ant] + 24'(acc_q);
+
+  for (genvar a = 0; a < 2; a++) begin : antenna_sum
+    logic signed [22:0] h_i_reg;
+    logic signed [22:0] h_q_reg;
+    logic signed [19:0] c_i_reg;
+    logic signed [19:0] c_q_reg;
+    logic signed [23:0] d_i_reg;
+    logic signed [23:0] d_q_reg;
+
+    assign h_i[a] = h_i_reg;
+    assign h_q[a] = h_q_reg;
+    assign c_i[a] = c_i_reg;
+    assign c_q[a] = c_q_reg;
+    assign d_i[a] = d_i_reg;
+    assign d_q[a] = d_q_reg;
+
+    prd_clock_gate h_gate (
+      .clk       (clk),
+      .enable    ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || s8_halve),
+      .scan_en   (scan_en),
+      .gated_clk (h_clk[a])
+    );
+
+    prd_clock_gate c_gate (
+      .clk       (clk),
+      .enable    (s8_sum && (s8_sym_start || (s8_ant == 1'(a)))),
+      .scan_en   (scan_en),
+      .gated_clk (c_clk[a])
+    );
+
+    prd_clock_gate d_gate (
+      .clk       (clk),
+      .enable    ((s8_sum && (s8_ant == 1'(a))) || s8_rep),
+      .scan_en   (scan_en),
+      .gated_clk (d_clk[a])
+    );
+
+    // The estimate is halved in place. No DMRS RE meets a repetition start.
+    always_ff @(posedge h_clk[a]) begin
+      if (s8_halve) begin
+        h_i_reg <= (h_i_reg >>> 1) + $signed(23'(h_i_reg[0]));
+        h_q_reg <= (h_q_reg >>> 1) + $signed(23'(h_q_reg[0]));
+      end else if (s8_ant == 1'(a)) begin
+        h_i_reg <= h_next_i;
+        h_q_reg <= h_next_q;
+      end else begin
+        h_i_reg <= 23'sd0;
+        h_q_reg <= 23'sd0;
+      end
+    end
+
+    always_ff @(posedge c_clk[a]) begin
+      if (s8_ant == 1'(a)) begin
+        c_i_reg <= c_next_i;
+        c_q_reg <= c_next_q;
+      end else begin
+        c_i_reg <= 20'sd0;
+        c_q_reg <= 20'sd0;
+      end
+    end
+
+    // D is the sum of every DMRS acc of the repetition, which equals the
+    // sum of H over its DMRS symbols.
+    always_ff @(posedge d_clk[a]) begin
+      if (s8_rep) begin
+        d_i_reg <= 24'sd0;
+        d_q_reg <= 24'sd0;
+      end else begin
+        d_i_reg <= d_next_i;
+        d_q_reg <= d_next_q;
+      end
+    end
+  end
+
+  prd_clock_gate p_gate (
     .clk       (clk),
-    .enable    (s8_valid && s8_dmrs),
+    .enable    (s8_sum),
     .scan_en   (scan_en),
-    .gated_clk (sum_clk)
+    .gated_clk (p_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    for (int a = 0; a < 2; a++) begin
-      h_i[a] <= (s8_sym_start ? 23'sd0 : h_i[a]) + ((s8_ant == 1'(a)) ? 23'(acc_i) : 23'sd0);
-      h_q[a] <= (s8_sym_start ? 23'sd0 : h_q[a]) + ((s8_ant == 1'(a)) ? 23'(acc_q) : 23'sd0);
-      c_i[a] <= (s8_sym_start ? 20'sd0 : c_i[a]) + ((s8_ant == 1'(a)) ? 20'(s8_y_i) : 20'sd0);
-      c_q[a] <= (s8_sym_start ? 20'sd0 : c_q[a]) + ((s8_ant == 1'(a)) ? 20'(s8_y_q) : 20'sd0);
-    end
-    p_i <= (s8_sym_start ? 34'sd0 : p_i) + 34'(s8_product_ii) + 34'(s8_product_qq);
-    p_q <= (s8_sym_start ? 34'sd0 : p_q) + 34'(s8_product_qi) - 34'(s8_product_iq);
+  always_ff @(posedge p_clk) begin
+    p_i <= (s8_sym_start ? 34'sd0 : p_i) + 34'(s8_product_i);
+    p_q <= (s8_sym_start ? 34'sd0 : p_q) + 34'(s8_product_q);
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush)
-      done <= 1'b0;
-    else
-      done <= s8_valid && s8_dmrs && s8_sym_end;
+    if (rst || flush) begin
+      done      <= 1'b0;
+      halved    <= 1'b0;
+      chat_load <= 1'b0;
+    end else begin
+      done      <= s8_sum && s8_sym_end;
+      halved    <= s8_halve;
+      chat_load <= done;
+    end
   end
 
   always_ff @(posedge clk) begin
     done_first <= s8_first;
-    done_last  <= s8_last;
   end
 
-  // ---- Estimate, metric sums and phase start
-  assign s8_rep   = s8_valid && s8_rep_start;
-  assign s8_halve = s8_rep && s8_scale_change;
-
-  for (genvar a = 0; a < 2; a++) begin : metric_sum
-    assign d_next_i[a] = d_i[a] + 24'(h_i[a]);
-    assign d_next_q[a] = d_q[a] + 24'(h_q[a]);
-  end
-
+  // ---- Shared block normalizer
+  // The estimate is formed from H after a DMRS symbol or a halving, and the
+  // previous sums from C one cycle later, so one normalizer serves both.
   always_comb begin
-    chat_shift_next = 4'd8;
-    for (int e = 7; e >= 0; e--) begin
-      logic fits;
-      fits = 1'b1;
-      for (int a = 0; a < 2; a++) begin
-        if (((c_i[a] >>> (11 + e)) != -1) && ((c_i[a] >>> (11 + e)) != 0))
-          fits = 1'b0;
-        if (((c_q[a] >>> (11 + e)) != -1) && ((c_q[a] >>> (11 + e)) != 0))
-          fits = 1'b0;
-      end
-      if (fits)
-        chat_shift_next = 4'(e);
+    for (int a = 0; a < 2; a++) begin
+      norm_in[2*a]   = chat_load ? 23'(c_i[a]) : h_i[a];
+      norm_in[2*a+1] = chat_load ? 23'(c_q[a]) : h_q[a];
     end
   end
 
+  always_comb begin
+    norm_shift = 4'd11;
+    for (int e = 10; e >= 0; e--) begin
+      logic fits;
+      fits = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        if (((norm_in[n] >>> (11 + e)) != -1) && ((norm_in[n] >>> (11 + e)) != 0))
+          fits = 1'b0;
+      end
+      if (fits)
+        norm_shift = 4'(e);
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : normalize
+    assign norm_out[n] = 12'(norm_in[n] >>> norm_shift);
+  end
+
+  prd_clock_gate est_gate (
+    .clk       (clk),
+    .enable    (done || halved),
+    .scan_en   (scan_en),
+    .gated_clk (est_clk)
+  );
+
+  always_ff @(posedge est_clk) begin
+    est_h0_i <= norm_out[0];
+    est_h0_q <= norm_out[1];
+    est_h1_i <= norm_out[2];
+    est_h1_q <= norm_out[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      est_valid <= 1'b0;
+    else if (done)
+      est_valid <= 1'b1;
+  end
+
+  prd_clock_gate chat_gate (
+    .clk       (clk),
+    .enable    (chat_load || flush),
+    .scan_en   (scan_en),
+    .gated_clk (chat_clk)
+  );
+
+  always_ff @(posedge chat_clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (flush) begin
+        chat_i[a] <= 12'sd0;
+        chat_q[a] <= 12'sd0;
+      end else begin
+        chat_i[a] <= $signed(norm_out[2*a]);
+        chat_q[a] <= $signed(norm_out[2*a+1]);
+      end
+    end
+  end
+
+  // ---- Phase normalizer
   always_comb begin
     p_shift = 5'd18;
     for (int e = 17; e >= 0; e--) begin
@@ -265,106 +391,29 @@ module prd_dmrs_corr
 
   prd_clock_gate hold_gate (
     .clk       (clk),
-    .enable    (done || s8_rep),
+    .enable    (done && !done_first),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (done) begin
-      for (int a = 0; a < 2; a++) begin
-        held_i[a] <= h_i[a];
-        held_q[a] <= h_q[a];
-        d_i[a]    <= d_next_i[a];
-        d_q[a]    <= d_next_q[a];
-        ds_i[a]   <= symmetric_top(d_next_i[a]);
-        ds_q[a]   <= symmetric_top(d_next_q[a]);
-      end
-      chat_shift <= chat_shift_next;
-      x0         <= phat_i;
-      y0         <= phat_q;
-    end else begin
-      for (int a = 0; a < 2; a++) begin
-        d_i[a] <= 24'sd0;
-        d_q[a] <= 24'sd0;
-        if (s8_halve) begin
-          held_i[a] <= (held_i[a] >>> 1) + $signed(23'(held_i[a][0]));
-          held_q[a] <= (held_q[a] >>> 1) + $signed(23'(held_q[a][0]));
-        end
-      end
-    end
+    x0 <= phat_i;
+    y0 <= phat_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || flush)
-      est_valid <= 1'b0;
-    else if (done)
-      est_valid <= 1'b1;
-  end
-
+  // ---- CORDIC
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      chat_load <= 1'b0;
       cordic_10 <= 1'b0;
       cordic_11 <= 1'b0;
       cordic_12 <= 1'b0;
-      metric_10 <= 1'b0;
-      metric_11 <= 1'b0;
-      metric_12 <= 1'b0;
     end else begin
-      chat_load <= done;
       cordic_10 <= done && !done_first;
       cordic_11 <= cordic_10;
       cordic_12 <= cordic_11;
-      metric_10 <= done && done_last;
-      metric_11 <= metric_10;
-      metric_12 <= metric_11;
     end
   end
 
-  // ---- Normalized previous sums
-  prd_clock_gate chat_gate (
-    .clk       (clk),
-    .enable    (chat_load || flush),
-    .scan_en   (scan_en),
-    .gated_clk (chat_clk)
-  );
-
-  always_ff @(posedge chat_clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (flush) begin
-        chat_i[a] <= 12'sd0;
-        chat_q[a] <= 12'sd0;
-      end else begin
-        chat_i[a] <= 12'(c_i[a] >>> chat_shift);
-        chat_q[a] <= 12'(c_q[a] >>> chat_shift);
-      end
-    end
-  end
-
-  // ---- Estimate for the lane output register
-  always_comb begin
-    est_shift = 4'd11;
-    for (int e = 10; e >= 0; e--) begin
-      logic fits;
-      fits = 1'b1;
-      for (int a = 0; a < 2; a++) begin
-        if (((held_i[a] >>> (11 + e)) != -1) && ((held_i[a] >>> (11 + e)) != 0))
-          fits = 1'b0;
-        if (((held_q[a] >>> (11 + e)) != -1) && ((held_q[a] >>> (11 + e)) != 0))
-          fits = 1'b0;
-      end
-      if (fits)
-        est_shift = 4'(e);
-    end
-  end
-
-  assign est_h0_i = 12'(held_i[0] >>> est_shift);
-  assign est_h0_q = 12'(held_q[0] >>> est_shift);
-  assign est_h1_i = 12'(held_i[1] >>> est_shift);
-  assign est_h1_q = 12'(held_q[1] >>> est_shift);
-
-  // ---- CORDIC and metric pipeline
   assign start_state.x     = x0[15] ? -18'(x0) : 18'(x0);
   assign start_state.y     = x0[15] ? -18'(y0) : 18'(y0);
   assign start_state.angle = x0[15] ? 16'd32768 : 16'd0;
@@ -382,47 +431,82 @@ module prd_dmrs_corr
   assign angle_6     = after_5.y[17] ? after_5.angle - ANGLE[6] : after_5.angle + ANGLE[6];
   assign final_angle = (y_6 < 18'sd0) ? angle_6 - ANGLE[7] : angle_6 + ANGLE[7];
 
-  assign square_in_i = metric_11 ? ds_i[1] : ds_i[0];
-  assign square_in_q = metric_11 ? ds_q[1] : ds_q[0];
-
-  assign square_full_i = square_in_i * square_in_i;
-  assign square_full_q = square_in_q * square_in_q;
-
   prd_clock_gate pipe_gate (
     .clk       (clk),
-    .enable    (cordic_10 || cordic_11 || metric_10 || metric_11),
+    .enable    (cordic_10 || cordic_11),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
 
   always_ff @(posedge pipe_clk) begin
-    state_11    <= after_1;
-    state_12    <= after_4;
-    square_i    <= square_full_i;
-    square_q    <= square_full_q;
-    energy_ant0 <= square_i + square_q;
+    state_11 <= after_1;
+    state_12 <= after_4;
+  end
+
+  prd_clock_gate dtheta_gate (
+    .clk       (clk),
+    .enable    (cordic_12),
+    .scan_en   (scan_en),
+    .gated_clk (dtheta_clk)
+  );
+
+  always_ff @(posedge dtheta_clk) begin
+    dtheta <= final_angle;
+  end
+
+  // ---- Metric, one square per cycle
+  // D of antenna 0 is complete one cycle before D of antenna 1, so the four
+  // squares start while the last DMRS RE is in stage 8.
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      square_turn <= 4'd0;
+    else
+      square_turn <= {square_turn[2:0], s8_metric};
+  end
+
+  always_comb begin
+    if (square_turn[0])
+      square_sum = d_q[0];
+    else if (square_turn[1])
+      square_sum = d_i[1];
+    else if (square_turn[2])
+      square_sum = d_q[1];
+    else
+      square_sum = d_i[0];
+  end
+
+  assign square_in = symmetric_top(square_sum);
+
+  prd_clock_gate square_gate (
+    .clk       (clk),
+    .enable    (s8_metric || (square_turn[2:0] != 3'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square <= 32'(square_in * square_in);
+  end
+
+  prd_clock_gate metric_gate (
+    .clk       (clk),
+    .enable    (square_turn != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    metric <= (square_turn[0] ? 32'd0 : metric) + square;
   end
 
   // ---- Tracking register
-  prd_clock_gate track_gate (
-    .clk       (clk),
-    .enable    (cordic_12 || metric_12),
-    .scan_en   (scan_en),
-    .gated_clk (track_clk)
-  );
-
-  always_ff @(posedge track_clk) begin
-    dtheta <= final_angle;
-    metric <= energy_ant0 + square_i + square_q;
-  end
-
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       dtheta_valid <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
       dtheta_valid <= cordic_12;
-      metric_valid <= metric_12;
+      metric_valid <= square_turn[3];
     end
   end
 

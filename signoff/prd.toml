@@ -34,3 +34,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+# ---- Scan shift port budget -------------------------------------------------
+
+# The limits set no delay for the shift mode; the tester's scan ports are
+# given 40% of the 10 ns shift period each way.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,18 @@
+// ===========================================================================
+// prd_sync.sv: two-flop level synchronizer
+// ===========================================================================
+
+module prd_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
