@@ -68,3 +68,208 @@ that cycle are not judged. Bit 121 holds ``core_rst_n`` low in that cycle.
 Inputs change just after a rising edge and outputs are sampled just before
 the next one, so the outputs of a ``STEP`` are those that appear in that
 cycle.
+
+3 Runs
+======
+
+The testbench runs once for every case below, each with its own seed for
+the reset phases. Sign-off appends ``+period_ns`` to every run. The runs
+``reset_core`` and ``reset_apb`` use an ``apb_clk`` period slightly off
+5.0 ns, so that the phase between the clocks sweeps through a whole
+``core_clk`` cycle during the run.
+
+=============  ===================================================  ==============================================  ==========
+run            plusargs                                             covers                                          review
+=============  ===================================================  ==============================================  ==========
+smoke          ``+case=smoke +seed=1``                              one LTE-M occasion, an attempt on every
+                                                                    repetition
+lte_track      ``+case=lte_track +seed=2``                          hopping, a new leader while the old one         R1, R4, R5
+                                                                    streams, retirement of the old leader
+nbiot_track    ``+case=nbiot_track +seed=3 +apb_phase_ns=0.4142``   step convergence in the 12-tone allocation      R4
+scale          ``+case=scale +seed=4``                              scale changes at repetitions 9 and 17,          R2, M6
+                                                                    retirement before them
+cells          ``+case=cells +seed=5``                              occasions of the three cells 32 cycles apart,   R3, S1
+                                                                    different starting slots
+crc            ``+case=crc +seed=6``                                terminate, a pass around the next start, a      R7, S2
+                                                                    pass after the last RE
+faults         ``+case=faults +seed=7``                             malformed, early and unconfigured occasions     S2, M4
+workload       ``+case=workload +seed=8``                           sustained traffic, the figures of section 5,    R12
+                                                                    the activity for power
+reset_core     ``+case=reset_core +seed=9 +apb_period_ns=5.0031``   core reset at boot, in mid-traffic and after    R8, S3, S4
+                                                                    a commit, a start in the first cycle after it
+reset_apb      ``+case=reset_apb +seed=10 +apb_period_ns=4.9969``   APB reset in an occasion, an access in the      S3
+               ``+apb_phase_ns=3.1416``                             first cycle after it, both resets together
+regs           ``+case=regs +seed=11 +apb_phase_ns=0.5772``         register map, masks, unmapped addresses,
+                                                                    counters, ``IRQ_STATUS`` and ``irq``
+=============  ===================================================  ==============================================  ==========
+
+The plusargs of the testbench are listed below. Every one has a default, so
+a run needs only ``+case``.
+
+==================  ===============  ============================================================
+plusarg             default          effect
+==================  ===============  ============================================================
+``case``            ``smoke``        runs ``tests/cases/NAME.hex``
+``case_dir``        ``tests/cases``  folder of the case files
+``seed``            1                phases of reset assertion and release, length of the boot
+                                     reset and of the directed core reset
+``period_ns``       1.0              ``core_clk`` period
+``apb_period_ns``   5.0              ``apb_clk`` period
+``apb_phase_ns``    1.7320508        delay of the first ``apb_clk`` edge
+==================  ===============  ============================================================
+
+4 Checks of the bench
+=====================
+
+4.1 Timing
+----------
+
+The bench drives every input 10% of a period after a rising edge of its
+clock and samples every output 10% of a period before the next edge, on
+``core_clk`` for the stream and on ``apb_clk`` for the APB master. Both
+resets are asserted and released at a random point of the cycle, drawn from
+``+seed``. A reset is held for at least eight rising edges of its own clock.
+
+The internal reset follows a port two edges after assertion and four edges
+after release. Outputs are therefore judged low from the third edge of an
+assertion to the fourth edge after the release, and the bench judges no
+output of a domain before its first reset has acted.
+
+4.2 Case commands
+-----------------
+
+Every command of section 2 is executed as listed below.
+
+=================  ========================================================
+command            execution
+=================  ========================================================
+``STEP``           one ``core_clk`` cycle; with bit 120 set the eight stream
+                   outputs must equal the word, with bit 121 set
+                   ``core_rst_n`` is low in that cycle
+``APB_WRITE``      an APB3 write with setup and access phases,
+                   ``apb_pslverr`` compared
+``APB_READ``       an APB3 read, ``apb_prdata`` compared under the mask and
+                   ``apb_pslverr`` compared
+``WAIT_CONFIG``    ``STATE`` read until ``CORE_CONFIGURED`` is 1 and ``BUSY``
+                   is 0, then the next command
+``IDLE``           ``core_clk`` cycles with the inputs low, every stream
+                   output compared with zero
+``APB_RESET``      ``apb_rst_n`` low for the given cycles, at least eight,
+                   then the directed access of section 4.4
+``END``            the directed core reset of section 4.4, then the verdict
+=================  ========================================================
+
+``STEP`` and ``IDLE`` commands that follow each other form one unbroken run
+of cycles. Between other commands the stream inputs are low. An APB access
+that sees no ``apb_pready`` within 1,000 cycles, or a ``WAIT_CONFIG`` past
+its time-out, fails the run.
+
+4.3 Checks in every cycle
+-------------------------
+
+The bench checks the ports in every cycle, whatever the case expects.
+
+==========================  ================================================
+check                       rule
+==========================  ================================================
+data while not valid        ``sym_i``, ``sym_q``, ``sym_index``, ``sym_tag``
+                            and ``sym_last`` are zero while ``sym_valid`` is
+                            low, ``term_tag`` while ``term_valid`` is low
+unknown outputs             no stream or APB output is X or Z after the
+                            first reset of its domain
+core reset                  every stream output is low within the window of
+                            section 4.1
+APB reset                   ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+                            and ``irq`` are low within the window of
+                            section 4.1
+read data                   ``apb_prdata`` is zero outside the access phase
+                            of a read
+slave error                 ``apb_pslverr`` is high only with
+                            ``apb_pready``
+latency                     every soft symbol appears exactly 16 cycles
+                            after the antenna 0 RE of the same tag and data
+                            index was presented
+interrupt                   at every read of ``IRQ_STATUS``, ``irq`` in the
+                            access cycle or the cycle after equals the OR of
+                            the value read and ``IRQ_ENABLE``
+==========================  ================================================
+
+The bench follows the stream itself for the latency check. Each
+``re_occ_start`` names the tag, and the data index counts the antenna 0 RE
+outside DMRS symbols from the start or from the last ``re_rep_end``. A soft
+symbol whose tag and index were never presented fails the run.
+
+4.4 Directed sequences
+----------------------
+
+Some checks need timing that a case file cannot express. The bench adds
+them around every case.
+
+=====================  ======================================================
+sequence               checks
+=====================  ======================================================
+boot                   Both resets fall together. An access is held open
+                       during the APB reset and must not complete. The APB
+                       reset is released first, ``ID`` is read in the first
+                       cycle after the four release edges, and ``STATE``
+                       must read 0x1 while the core is still in reset.
+                       After the core reset is released, ``STATE`` must
+                       read 0x0.
+``APB_RESET``          An access held open must not complete, and ``ID``
+                       is read in the first cycle after the four release
+                       edges.
+end of run             The core is reset alone. ``STATE.CORE_RESET`` must
+                       read 1 during the reset, and a start and a CRC pass
+                       presented in it must have no effect. One start is
+                       presented in the last cycle that must be ignored and
+                       one in the first that may be accepted. After the
+                       release ``STATE`` must show the setup resent when
+                       one was committed, ``COUNT0`` must read 0x0001_0000,
+                       ``DROP_COUNT`` 1 and ``LAST`` cause 4 with the tag of
+                       the second start, and every stream output must stay
+                       low.
+=====================  ======================================================
+
+4.5 Verdict
+-----------
+
+Each failed check prints the time, the case line, and the expected and
+actual values. The run stops after ten errors or at ``END``, and its last
+line is ``BENCH FAIL`` with the error count, or ``BENCH PASS``. A case file
+that cannot be read, a word with an unknown command or a file without
+``END`` fails the run. A watchdog set from the length of the case ends a run
+that hangs with ``BENCH FAIL``.
+
+5 Figures
+=========
+
+The workload run prints four figures, each measured at the ports and
+compared with the specification's goal. A figure that the workload does not
+allow to be measured fails the run.
+
+=========================  ===================================================
+figure                     measurement
+=========================  ===================================================
+``rep_cycles``             the largest spacing in cycles between the first RE
+                           of one repetition and the first RE of the next
+                           repetition of the same occasion
+``occasion_gap_cycles``    the smallest number of idle cycles between the
+                           last RE of an occasion and the next start. After
+                           ``END`` the bench reads ``OCC_COUNT``, which must
+                           equal the starts presented, so every start counted
+                           was accepted.
+``latency_cycles``         the latency of section 4.3, equal for every soft
+                           symbol
+``track_cycles``           in NB-IoT occasions, the cycles from the last RE
+                           of a DMRS symbol to the cycle before the first RE
+                           of the second symbol after it, the largest value
+                           over the run. A DMRS symbol counts only when it is
+                           not the first of its occasion and the soft symbol
+                           of that first RE matched the case.
+=========================  ===================================================
+
+Because every soft symbol of the workload is compared with the model,
+matching outputs show that the block sustained the measured spacing and
+applied each step update within the measured tracking budget. A step update
+of zero cannot be told from a late one at the ports, so ``track_cycles``
+rests on the case containing non-zero updates.

@@ -193,21 +193,30 @@ module prd_tb;
   // Clocks
   // ===========================================================================
 
+  // Separate processes rather than fork, which Verilator's split output
+  // cannot compile.
+  event clocks_start;
+
+  initial begin
+    @(clocks_start);
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    @(clocks_start);
+    #(apb_phase_ns);
+    forever begin
+      apb_clk = 1'b1;
+      #(apb_high_ns) apb_clk = 1'b0;
+      #(apb_low_ns);
+    end
+  end
+
   task automatic run_clocks();
-    fork
-      forever begin
-        #(core_low_ns) core_clk = 1'b1;
-        #(core_high_ns) core_clk = 1'b0;
-      end
-      begin
-        #(apb_phase_ns);
-        forever begin
-          apb_clk = 1'b1;
-          #(apb_high_ns) apb_clk = 1'b0;
-          #(apb_low_ns);
-        end
-      end
-    join_none
+    -> clocks_start;
   endtask
 
   // ===========================================================================
@@ -292,7 +301,7 @@ module prd_tb;
       data_index      = 0;
       rep_pending     = 1'b0;
       rep_first_cycle = core_cycle;
-      symbol_entries      = 0;
+      symbol_entries  = 0;
       dmrs_symbols    = 0;
       track_armed     = 1'b0;
     end
@@ -654,25 +663,20 @@ module prd_tb;
     core_inputs_low();
     core_reset_edge(1'b0);
 
-    fork
-      begin
-        repeat (5) @(posedge core_clk);
-        #(core_drive_ns);
-        re_valid     = 1'b1;
-        re_occ_start = 1'b1;
-        re_tag       = ~PROBE_TAG;
-        crc_valid    = 1'b1;
-        crc_pass     = 1'b1;
-        crc_tag      = ~PROBE_TAG;
-        @(posedge core_clk);
-        #(core_drive_ns);
-        core_inputs_low();
-      end
-      begin
-        repeat (4) @(posedge apb_clk);
-        apb_check(ADDR_STATE, 32'h1, 32'h1, 1'b0);
-      end
-    join
+    -> probe_state_start;
+    repeat (5) @(posedge core_clk);
+    #(core_drive_ns);
+    re_valid     = 1'b1;
+    re_occ_start = 1'b1;
+    re_tag       = ~PROBE_TAG;
+    crc_valid    = 1'b1;
+    crc_pass     = 1'b1;
+    crc_tag      = ~PROBE_TAG;
+    @(posedge core_clk);
+    #(core_drive_ns);
+    core_inputs_low();
+    wait (probe_state_done);
+    probe_state_done = 1'b0;
     while (core_reset_edges < hold)
       @(posedge core_clk);
 
@@ -783,6 +787,27 @@ module prd_tb;
     case_budget_ns = budget;
   endfunction
 
+  // ---- Watchdog and reset probe processes
+  event watchdog_start;
+  event probe_state_start;
+  bit   probe_state_done;
+
+  initial begin
+    @(watchdog_start);
+    #(case_budget_ns());
+    $display("ERROR watchdog expired after %0.0f ns at case line %0d", case_budget_ns(), case_line);
+    finish_fail();
+  end
+
+  initial begin
+    forever begin
+      @(probe_state_start);
+      repeat (4) @(posedge apb_clk);
+      apb_check(ADDR_STATE, 32'h1, 32'h1, 1'b0);
+      probe_state_done = 1'b1;
+    end
+  end
+
   // ===========================================================================
   // Main sequence
   // ===========================================================================
@@ -859,13 +884,7 @@ module prd_tb;
 
     // Watchdog
     watchdog_ns = case_budget_ns();
-    fork
-      begin
-        #(watchdog_ns);
-        $display("ERROR watchdog expired after %0.0f ns at case line %0d", watchdog_ns, case_line);
-        finish_fail();
-      end
-    join_none
+    -> watchdog_start;
 
     // Both resets fall after time 0 so that the asynchronous clears see an edge.
     run_clocks();
