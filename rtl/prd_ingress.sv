@@ -476,13 +476,30 @@ module prd_ingress
   // Cycle 2: products and RE fields
   // ===========================================================================
 
+  // A full 12 x 12 product does not fit one cycle at SS, so each sequence
+  // value is split into a signed high and an unsigned low six-bit part and
+  // the partial products are summed in cycle 3.
+  logic signed [5:0] seq_i_hi;
+  logic signed [6:0] seq_i_lo;
+  logic signed [5:0] seq_q_hi;
+  logic signed [6:0] seq_q_lo;
+
+  assign seq_i_hi = seq_i[11:6];
+  assign seq_i_lo = {1'b0, seq_i[5:0]};
+  assign seq_q_hi = seq_q[11:6];
+  assign seq_q_lo = {1'b0, seq_q[5:0]};
+
   logic               s2_valid;
   logic signed [11:0] s2_x_i;
   logic signed [11:0] s2_x_q;
-  logic signed [22:0] s2_ii;
-  logic signed [22:0] s2_qq;
-  logic signed [22:0] s2_qi;
-  logic signed [22:0] s2_iq;
+  logic signed [17:0] s2_ii_hi;
+  logic signed [17:0] s2_ii_lo;
+  logic signed [17:0] s2_qq_hi;
+  logic signed [17:0] s2_qq_lo;
+  logic signed [17:0] s2_qi_hi;
+  logic signed [17:0] s2_qi_lo;
+  logic signed [17:0] s2_iq_hi;
+  logic signed [17:0] s2_iq_lo;
   logic               s2_ant;
   logic               s2_dmrs;
   logic [9:0]         s2_index;
@@ -510,10 +527,14 @@ module prd_ingress
     end
     s2_x_i          <= $signed(port_i);
     s2_x_q          <= $signed(port_q);
-    s2_ii           <= $signed(port_i) * seq_i;
-    s2_qq           <= $signed(port_q) * seq_q;
-    s2_qi           <= $signed(port_q) * seq_i;
-    s2_iq           <= $signed(port_i) * seq_q;
+    s2_ii_hi        <= $signed(port_i) * seq_i_hi;
+    s2_ii_lo        <= $signed(port_i) * seq_i_lo;
+    s2_qq_hi        <= $signed(port_q) * seq_q_hi;
+    s2_qq_lo        <= $signed(port_q) * seq_q_lo;
+    s2_qi_hi        <= $signed(port_q) * seq_i_hi;
+    s2_qi_lo        <= $signed(port_q) * seq_i_lo;
+    s2_iq_hi        <= $signed(port_i) * seq_q_hi;
+    s2_iq_lo        <= $signed(port_i) * seq_q_lo;
     s2_ant          <= port_ant;
     s2_dmrs         <= dmrs_sym;
     s2_index        <= re_index;
@@ -544,8 +565,8 @@ module prd_ingress
   logic signed [12:0] strip_i;
   logic signed [12:0] strip_q;
 
-  assign strip_i_sum = 24'(s2_ii) + 24'(s2_qq) + 24'sd1024;
-  assign strip_q_sum = 24'(s2_qi) - 24'(s2_iq) + 24'sd1024;
+  assign strip_i_sum = (24'(s2_ii_hi) <<< 6) + 24'(s2_ii_lo) + (24'(s2_qq_hi) <<< 6) + 24'(s2_qq_lo) + 24'sd1024;
+  assign strip_q_sum = (24'(s2_qi_hi) <<< 6) + 24'(s2_qi_lo) - (24'(s2_iq_hi) <<< 6) - 24'(s2_iq_lo) + 24'sd1024;
   assign strip_i     = strip_i_sum[23:11];
   assign strip_q     = strip_q_sum[23:11];
 
