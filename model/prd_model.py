@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import tables  # noqa: E402
 
-LANES = 6
+LANES = 5
 SORT_INPUTS = 8
 LATENCY = 16
 TERM_DELAY = 3

@@ -5,7 +5,7 @@
 module prd
   import prd_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   // ---- Clocks and resets
   input  logic        core_clk,

@@ -5,7 +5,7 @@
 module prd_egress
   import prd_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst,

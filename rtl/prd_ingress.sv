@@ -6,7 +6,7 @@ module prd_ingress
   import prd_pkg::*;
 #(
   // verilator lint_off UNUSEDPARAM
-  parameter int LANES = 6
+  parameter int LANES = 5
   // verilator lint_on UNUSEDPARAM
 ) (
   input  logic        clk,

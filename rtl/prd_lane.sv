@@ -6,7 +6,7 @@ module prd_lane
   import prd_pkg::*;
 #(
   parameter int LANE  = 0,
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst,
