@@ -1,0 +1,137 @@
+# =============================================================================
+# Makefile: implementation flow of the prd block
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD     ?= build/prd
+TECH      ?= build/tech
+
+export NUM_CORES
+
+ROOT     := $(CURDIR)
+CONFIG   := $(ROOT)/flow/config.mk
+REPORTS  := $(BUILD)/reports
+LOGS     := $(BUILD)/logs
+TECH_MK  := $(TECH)/tech.mk
+
+.PHONY: all tech synth floorplan place ci-place check-floorplan clean FORCE
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Technology set-up
+# -----------------------------------------------------------------------------
+
+ifneq ($(wildcard flow/tech/gen_tech.tcl),)
+$(TECH_MK): flow/tech/gen_tech.tcl
+	tclsh flow/tech/gen_tech.tcl $(TECH)
+endif
+
+tech: $(TECH_MK)
+
+-include $(TECH_MK)
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
+# overwrites DONT_USE_CELLS, so the list goes on the command line.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+DONT_USE_CELLS += DFFHQx4_ASAP7*
+
+# -----------------------------------------------------------------------------
+# ORFS invocation
+# -----------------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CONFIG) \
+	WORK_HOME=$(ROOT)/$(BUILD)/orfs \
+	RESULTS_DIR=$(ROOT)/$(BUILD) \
+	REPORTS_DIR=$(ROOT)/$(REPORTS) \
+	LOG_DIR=$(ROOT)/$(LOGS) \
+	OBJECTS_DIR=$(ROOT)/$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)") \
+	SDC_FILE=$(abspath $(SDC_FILE))
+
+SDC_FILE ?= constraints/func.sdc
+
+# Content hashes, so that a stage reruns only when an input really changed
+$(BUILD)/hash/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(HASH_$*) > $@.new 2>/dev/null || { echo "missing input of $*: $(HASH_$*)"; exit 1; }
+	@echo "$(DONT_USE_CELLS) $(NUM_CORES)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAGE = env BUILD_DIR=$(ROOT)/$(BUILD) TECH_DIR=$(ROOT)/$(TECH) \
+	ORFS_VARS=$(ROOT)/$(BUILD)/objects/vars.tcl SDC_FILE=$(abspath $(SDC_FILE)) \
+	QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -threads $(NUM_CORES)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+HASH_synth = $(or $(VERILOG_FILES),$(DESIGN_FILES)) flow/config.mk $(wildcard $(TECH_MK))
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(BUILD)/hash/synth.md5
+	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
+	$(ORFS) synth
+	cp $(BUILD)/1_2_yosys.v $@
+	tclsh flow/cell_count.tcl $@ | tee $(REPORTS)/synth_cells.txt
+
+# ORFS settings as Tcl, for the project's own stages
+$(BUILD)/objects/vars.tcl: flow/config.mk $(wildcard $(TECH_MK))
+	$(ORFS) vars
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+FLOORPLAN_STEPS = floorplan scan_swap macros pins tapcell pdn
+HASH_floorplan  = flow/common.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STEPS))) flow/config.mk $(SDC_FILE)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/objects/vars.tcl $(BUILD)/hash/floorplan.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	for step in $(FLOORPLAN_STEPS); do \
+		$(STAGE) flow/$$step.tcl 2>&1 | tee $(LOGS)/2_$$step.log; \
+	done
+	cp $(BUILD)/2_6_pdn.odb $@
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/hash/place.md5
+	$(STAGE) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
+
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb
+	$(STAGE) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+place: $(BUILD)/3_place.odb
+
+ci-place: $(BUILD)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan ODB=$<
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+ODB ?= $(BUILD)/3_place.odb
+
+check-floorplan:
+	env BUILD_DIR=$(ROOT)/$(BUILD) ORFS_VARS=$(ROOT)/$(BUILD)/objects/vars.tcl CHECK_ODB=$(abspath $(ODB)) \
+		openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
+		| tee $(LOGS)/check_floorplan.log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,40 @@
+# =============================================================================
+# global_place.tcl: timing-driven global placement
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_design 2_floorplan.odb
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# -----------------------------------------------------------------------------
+# Constraint checks
+# -----------------------------------------------------------------------------
+
+# check_setup prints nothing on a clean design, so any line it prints
+# (unconstrained endpoint, unclocked register, loop) stops the flow.
+utl::teeStringBegin
+check_setup -verbose
+set setup_log [string trim [utl::teeStringEnd]]
+if {$setup_log ne ""} {
+  fail "check_setup is not clean"
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+
+utl::redirectFileBegin $reports_dir/global_place.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+utl::redirectFileEnd
+puts [exec cat $reports_dir/global_place.txt]
+
+write_stage 3_1_global_place.odb global_place.png

@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. README.rst: table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has its own record. Setup figures are at the
+slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, in ps. The SRAM
+has a single typical view, so every figure that involves it is an estimate.
+
+The table lists the runs on the full netlist.
+
+=====  ===================================  ================  ===  ===  ====  ========  ===  ====================  ===========
+run    record                               stage reached     WNS  TNS  hold  overflow  DRC  area (um2)            utilization
+=====  ===================================  ================  ===  ===  ====  ========  ===  ====================  ===========
+001    001_first_synthesis.rst              synthesis         n/a  n/a  n/a   n/a       n/a  see record            n/a
+002    002_synth_memory_limit.rst           synthesis (stop)  n/a  n/a  n/a   n/a       n/a  n/a                   n/a
+003    003_synth_cell_count.rst             synthesis         n/a  n/a  n/a   n/a       n/a  20,500 + 16,854 SRAM  n/a
+004    004_place_reset_input_delay.rst      floorplan         n/a  n/a  n/a   n/a       n/a  20,500 + 16,854 SRAM  53.04%
+005    005_global_place_timebox.rst         global place      n/a  n/a  n/a   0.633     n/a  20,500 + 16,854 SRAM  53.04%
+=====  ===================================  ================  ===  ===  ====  ========  ===  ====================  ===========
