@@ -210,6 +210,48 @@ check scan_flops [expr {$plain eq "" && $async == 2 * $reset_syncs && $scan > 0}
   "$scan scan, $async asynchronous ($reset_syncs reset synchronizers), [dict size $allowed] synchronizer first stages, [llength $plain] other plain: [lrange $plain 0 4]"
 
 # -----------------------------------------------------------------------------
+# Clock gate test enables
+# -----------------------------------------------------------------------------
+
+# A gate whose SE is tied or left open misses shift edges.
+set gates 0
+set untied {}
+set scan_net [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    lappend untied "[$inst getName] (open)"
+    continue
+  }
+  set source $net
+  while {1} {
+    set next ""
+    foreach driver [$source getITerms] {
+      if {[$driver isOutputSignal]} {
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^BUF} [$master getName]]} {
+          set next [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set source $next
+  }
+  if {[$source getName] ne [$scan_net getName]} {
+    lappend untied "[$inst getName] ([$source getName])"
+  }
+}
+check clock_gate_test [expr {$gates > 0 && $untied eq ""}] \
+  "$gates clock gates, [llength $untied] with SE not on scan_en: [lrange $untied 0 4]"
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,48 @@
+#!/bin/bash
+# =============================================================================
+# run.sh: the project's own checks on known-bad inputs
+# =============================================================================
+
+# Each check must fail, and name the planted fault, on an input broken on
+# purpose. The build folder of the flow is given as the first argument.
+
+set -u
+build=${1:-build/prd}
+work=build/checks
+mkdir -p $work
+passed=0
+failed=0
+
+expect_fail() {
+  local name=$1 pattern=$2 log=$3
+  shift 3
+  if "$@" > $log 2>&1; then
+    echo "FAIL  $name: the check passed a bad input"
+    failed=$((failed + 1))
+  elif grep -q "$pattern" $log; then
+    echo "PASS  $name: failed as expected ($pattern)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: failed without naming $pattern"
+    failed=$((failed + 1))
+  fi
+}
+
+# ---- Technology set-up
+rm -rf $work/tech_bad
+cp -r build/tech $work/tech_bad
+sed -i 's/^export PLACE_SETUP_MARGIN_PS *=.*/export PLACE_SETUP_MARGIN_PS = 90/' $work/tech_bad/tech.mk
+echo "INVx2_ASAP7_75t_L" >> $work/tech_bad/clock_cells.txt
+expect_fail check_tech "FAIL" $work/check_tech.log tclsh scripts/check_tech.tcl $work/tech_bad
+
+# ---- Floorplan and scan targets
+odb=$build/3_1_global_place.odb
+[ -f $odb ] || odb=$build/2_floorplan.odb
+GOOD_ODB=$odb BAD_ODB=$work/bad.odb openroad -exit -no_init tests/checks/bad_floorplan.tcl > $work/bad_floorplan.log 2>&1
+expect_fail check_floorplan_orient "FAIL  macro_orient" $work/check_floorplan_orient.log \
+  make --no-print-directory check-floorplan ODB=$work/bad.odb
+expect_fail check_floorplan_gate "FAIL  clock_gate_test" $work/check_floorplan_gate.log \
+  make --no-print-directory check-floorplan ODB=$work/bad.odb
+
+echo "own checks on bad inputs: $passed passed, $failed failed"
+[ $failed -eq 0 ]
