@@ -1,0 +1,73 @@
+# Sueca-PRD: grant-free PUSCH repetition detector
+
+`prd` accumulates the repetitions of one grant-free NB-IoT or LTE-M uplink
+occasion under several frequency-offset hypotheses at once, tracks each
+hypothesis on its DMRS, ranks them at every repetition end, and streams the
+soft symbols of the strongest one to the decoder. It is one flat block on
+ASAP7, closed at 1.0 GHz at SS (0.63 V, 100 C), with five hypothesis lanes,
+each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
+[doc/specification.rst](doc/specification.rst) and the ports and registers in
+[doc/interface.rst](doc/interface.rst).
+
+![Floorplan of prd](doc/images/prd_layout.png)
+
+**Status: not signed off.** The design passes its testbench, mutants and
+coverage, and is carried through placement; timing, area and the later
+stages are open (see below).
+
+## Targets and results
+
+The table gives each target against its latest measurement, with the run
+and commit that produced it.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only bench`, commit 16e8368 |
+| gap between occasions, cycles | 32 | 32 | same run |
+| latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
+| tracking loop, cycles | at most 24 | 24 (spacing exercised; designed 18) | same run |
+| mutants caught | 26 of 30, 14 of 20 control | passed | `signoff --only mutants,coverage`, commit 16e8368 |
+| line and branch coverage | 90% | passed | same run |
+| standard cells | about 50,000 | 157,222 with six lanes; about 135,600 with five | runs/001_first_synthesis.rst |
+| starting utilization | 53% | 53.04% | runs/004 (floorplan, six lanes) |
+| setup at SS after placement | WNS within 50 ps | not yet measured | |
+| SLVT share, stage margins, correlation | see specification | not yet measured | |
+
+## What is open
+
+- The cell count is far above the planned 50,000: the lane is about three
+  times its estimate. The lane, output stage and tracking unit are being
+  restructured for area and for stages that fit 1.0 ns.
+- Placement timing of the full design, clock tree, routing, GDS, the full
+  `signoff run` and the project's own sign-off scripts (scan shift, Icarus
+  four-state run, correlation figures) have not run yet.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout's Python module and Python 3, and the
+ASAP7 platform of the flow.
+
+## Use
+
+| command | result |
+|---|---|
+| `bash .ci/run` | the test command: bench, mutants and coverage, model tests, flow through global placement, `signoff --early`, floorplan and scan checks, own checks on bad inputs |
+| `make synth floorplan place` | the implementation stages into `build/prd` |
+| `python3 model/gen_cases.py` | regenerates `tests/cases` |
+| `signoff run signoff/prd.toml --only lock,design,bench` | the testbench under sign-off |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/` | testbench, SRAM and clock-gate models, generated cases, model tests, own-check tests |
+| `model/` | bit-exact reference model and case generator |
+| `constraints/` | `func.sdc`, `shift.sdc` |
+| `flow/` | ORFS settings, technology set-up generator, own OpenROAD stages |
+| `scripts/` | own checks of the set-up and the placed design |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, verification plan, design review |
+| `runs/` | run table and records |
