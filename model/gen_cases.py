@@ -309,6 +309,17 @@ def case_reset_core():
         truncated_occasion(case, user, 2, 0x40 + k, stop_pair=72 + 2 * (k % 5),
                            antenna=k % 2)
         case.drain()
+
+    # staging edited after a commit: a resend after a core reset carries the
+    # committed set, never the half-edited staging registers
+    committed = sweep_setup(7)
+    case.program(committed)
+    case.apb_write(ADDR_CELL[2], 0x3FFFFF)
+    case.apb_write(ADDR_OFFSET, 0x1234)
+    case.core_reset(8)
+    case.idle(100)
+    case.wait_config()
+    occasion(case, nbiot_user(150, offset=-780 / 65536, slot=5), 1, 2, 0x70)
     case.check_status()
     return case
 

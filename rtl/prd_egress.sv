@@ -60,38 +60,127 @@ module prd_egress
   logic [14:11]        pair_valid;
   logic                second;
   logic                operand_clk;
-  logic signed [11:0]  h_i;
-  logic signed [11:0]  h_q;
+  logic [17:0]         digits_i;
+  logic [17:0]         digits_q;
   logic signed [15:0]  acc_i;
   logic signed [15:0]  acc_q;
   logic [9:0]          operand_index;
   logic                operand_last;
   logic                operand_est;
-  logic                product_clk;
-  logic signed [27:0]  product_ii;
-  logic signed [27:0]  product_qq;
-  logic signed [27:0]  product_iq;
-  logic signed [27:0]  product_qi;
-  logic [9:0]          product_index;
-  logic                product_last;
-  logic                product_est;
-  logic                partial_clk;
-  logic signed [29:0]  partial_i;
-  logic signed [29:0]  partial_q;
-  logic [9:0]          partial_index;
-  logic                partial_last;
-  logic                partial_est;
-  logic signed [17:0]  rounded_i;
-  logic signed [17:0]  rounded_q;
+  logic                accumulate;
+  logic [59:0]         addend_i;
+  logic [59:0]         addend_q;
+  logic                row_clk;
+  logic [59:0]         rows_i;
+  logic [59:0]         rows_q;
+  logic [29:0]         sum_i;
+  logic [29:0]         carry_i;
+  logic [29:0]         sum_q;
+  logic [29:0]         carry_q;
+  logic [9:0]          row_index;
+  logic                row_last;
+  logic                row_est;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [29:0]         total_i;
+  logic [29:0]         total_q;
+  // verilator lint_on UNUSEDSIGNAL
 
-  function automatic logic [15:0] saturate(logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'h7fff;
+  // The rounded sum is out of range exactly when its top three bits differ.
+  function automatic logic [15:0] saturate(logic [17:0] value);
+    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
+      return value[15:0];
     end
-    if (value < -18'sd32768) begin
-      return 16'h8000;
+    return {value[17], {15{~value[17]}}};
+  endfunction
+
+  // Full adder on whole rows, returned as {carry, sum}.
+  function automatic logic [59:0] compress(logic [29:0] a, logic [29:0] b, logic [29:0] c);
+    logic [28:0] carry;
+    carry = (a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0]);
+    return {carry, 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Radix-4 Booth digits of an estimate as {negative, two, one}, six each.
+  function automatic logic [17:0] recode(logic [11:0] value);
+    logic [12:0] bits;
+    logic [2:0]  digit;
+    logic [5:0]  negative;
+    logic [5:0]  two;
+    logic [5:0]  one;
+
+    bits = {value, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      digit       = bits[2*k +: 3];
+      one[k]      = digit[1] ^ digit[0];
+      two[k]      = (digit == 3'b011) | (digit == 3'b100);
+      negative[k] = digit[2] & (one[k] | two[k]);
     end
-    return value[15:0];
+    return {negative, two, one};
+  endfunction
+
+  // Carry-save form of h0 * a0 + h1 * a1, or h0 * a0 - h1 * a1 with negate,
+  // plus a carry-save addend and 2,048 with round, from the Booth digits of
+  // h0 and h1. The increment of a negated row sits in the free low bits of
+  // the next row, and that of both last rows in a row of its own.
+  function automatic logic [59:0] complex_rows(
+    logic [17:0]        digits0,
+    logic signed [15:0] a0,
+    logic [17:0]        digits1,
+    logic signed [15:0] a1,
+    logic               negate,
+    logic               round,
+    logic [59:0]        addend
+  );
+    logic [29:0] rows [15];
+    logic [29:0] next [15];
+    logic [17:0] digits;
+    logic [29:0] multiple;
+    logic [1:0]  last_flip;
+    logic        flip;
+    logic        pending;
+    int          count;
+    int          kept;
+
+    for (int product = 0; product < 2; product++) begin
+      digits  = (product == 0) ? digits0 : digits1;
+      pending = 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        multiple = (product == 0) ? 30'(a0) : 30'(a1);
+        if (digits[6 + k]) begin
+          multiple = multiple << 1;
+        end else if (!digits[k]) begin
+          multiple = '0;
+        end
+        flip = digits[12 + k] ^ ((product == 1) & negate & (digits[6 + k] | digits[k]));
+        rows[6 * product + k] = (flip ? ~multiple : multiple) << (2 * k);
+        if (k > 0) begin
+          rows[6 * product + k][2 * k - 2] = pending;
+        end
+        pending = flip;
+      end
+      last_flip[product] = pending;
+    end
+    rows[12]        = '0;
+    rows[12][12:10] = 3'(last_flip[0]) + 3'(last_flip[1]) + {round, 1'b0};
+    rows[13]        = addend[29:0];
+    rows[14]        = addend[59:30];
+
+    // Wallace reduction, three rows to two per level
+    count = 15;
+    while (count > 2) begin
+      kept = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        {next[kept + 1], next[kept]} = compress(rows[i], rows[i + 1], rows[i + 2]);
+        kept += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        next[kept] = rows[i];
+        kept += 1;
+      end
+      rows  = next;
+      count = kept;
+    end
+    return {rows[1], rows[0]};
   endfunction
 
   // ===========================================================================
@@ -252,8 +341,8 @@ module prd_egress
   );
 
   always_ff @(posedge operand_clk) begin
-    h_i           <= second ? entry.h1_i : entry.h0_i;
-    h_q           <= second ? entry.h1_q : entry.h0_q;
+    digits_i      <= recode(second ? entry.h1_i : entry.h0_i);
+    digits_q      <= recode(second ? entry.h1_q : entry.h0_q);
     acc_i         <= second ? entry.acc1_i : entry.acc0_i;
     acc_q         <= second ? entry.acc1_q : entry.acc0_q;
     operand_index <= entry_index;
@@ -261,47 +350,37 @@ module prd_egress
     operand_est   <= entry.est_valid;
   end
 
-  // ---- Products
-  prd_clock_gate product_gate (
+  // ---- Booth rows in carry-save form
+  // The products stay in carry-save form, and antenna 1 adds its own to
+  // those of antenna 0, so that the output stage holds a single add. The
+  // rounding offset of the output enters with antenna 0.
+  assign accumulate = pair_valid[13];
+  assign addend_i   = accumulate ? {carry_i, sum_i} : '0;
+  assign addend_q   = accumulate ? {carry_q, sum_q} : '0;
+  assign rows_i     = complex_rows(digits_i, acc_i, digits_q, acc_q, 1'b0, ~accumulate, addend_i);
+  assign rows_q     = complex_rows(digits_i, acc_q, digits_q, acc_i, 1'b1, ~accumulate, addend_q);
+
+  prd_clock_gate row_gate (
     .clk       (clk),
     .enable    (pair_valid[12] | pair_valid[13]),
     .scan_en   (scan_en),
-    .gated_clk (product_clk)
+    .gated_clk (row_clk)
   );
 
-  always_ff @(posedge product_clk) begin
-    product_ii    <= h_i * acc_i;
-    product_qq    <= h_q * acc_q;
-    product_iq    <= h_i * acc_q;
-    product_qi    <= h_q * acc_i;
-    product_index <= operand_index;
-    product_last  <= operand_last;
-    product_est   <= operand_est;
-  end
-
-  // ---- Antenna 0 sum
-  // The rounding offset of the output is added here, off the last stage.
-  prd_clock_gate partial_gate (
-    .clk       (clk),
-    .enable    (pair_valid[13]),
-    .scan_en   (scan_en),
-    .gated_clk (partial_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    partial_i     <= 30'(product_ii) + 30'(product_qq) + 30'sd2048;
-    partial_q     <= 30'(product_iq) - 30'(product_qi) + 30'sd2048;
-    partial_index <= product_index;
-    partial_last  <= product_last;
-    partial_est   <= product_est;
+  always_ff @(posedge row_clk) begin
+    {carry_i, sum_i} <= rows_i;
+    {carry_q, sum_q} <= rows_q;
+    row_index        <= operand_index;
+    row_last         <= operand_last;
+    row_est          <= operand_est;
   end
 
   // ===========================================================================
   // Output port register, cycle 15
   // ===========================================================================
 
-  assign rounded_i = 18'((partial_i + 30'(product_ii) + 30'(product_qq)) >>> 12);
-  assign rounded_q = 18'((partial_q + 30'(product_iq) - 30'(product_qi)) >>> 12);
+  assign total_i = sum_i + carry_i;
+  assign total_q = sum_q + carry_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,15 +388,15 @@ module prd_egress
       sym_last  <= 1'b0;
     end else begin
       sym_valid <= pair_valid[14];
-      sym_last  <= pair_valid[14] & partial_last;
+      sym_last  <= pair_valid[14] & row_last;
     end
   end
 
   // An RE before the occasion's first estimate is output as zero.
   always_ff @(posedge clk) begin
-    sym_i     <= (pair_valid[14] & partial_est) ? saturate(rounded_i) : 16'd0;
-    sym_q     <= (pair_valid[14] & partial_est) ? saturate(rounded_q) : 16'd0;
-    sym_index <= pair_valid[14] ? partial_index : 10'd0;
+    sym_i     <= (pair_valid[14] & row_est) ? saturate(total_i[29:12]) : 16'd0;
+    sym_q     <= (pair_valid[14] & row_est) ? saturate(total_q[29:12]) : 16'd0;
+    sym_index <= pair_valid[14] ? row_index : 10'd0;
     sym_tag   <= pair_valid[14] ? occasion_tag : 8'd0;
   end
 

@@ -119,7 +119,7 @@ module prd_track
     logic [15:0] step;
     logic [15:0] dtheta;
     logic [31:0] metric;
-    logic [15:0] step_sum;
+    logic [15:0] increment;
     logic [15:0] start_magnitude;
     logic [15:0] start_step;
 
@@ -149,8 +149,10 @@ module prd_track
     assign gather_metric[k] = metric;
 
     // ---- Loop filter
+    // The shifted phase is registered and added in the step register, so
+    // that the shift and the add do not share a cycle.
     always_ff @(posedge filter_clk) begin
-      step_sum <= step + 16'($signed(dtheta) >>> loop_shift);
+      increment <= 16'($signed(dtheta) >>> loop_shift);
     end
 
     // ---- Start step
@@ -174,7 +176,7 @@ module prd_track
     );
 
     always_ff @(posedge step_clk) begin
-      step <= occ_start ? start_step : step_sum;
+      step <= occ_start ? start_step : step + increment;
     end
 
     always_ff @(posedge clk) begin
