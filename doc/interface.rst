@@ -121,8 +121,8 @@ open, is handled in this order:
 4. Otherwise the occasion opens, the RE is accepted and ``OCC_COUNT`` counts
    it.
 
-A rejected occasion counts in ``END_COUNT`` and ``DROP_COUNT``, and its
-remaining RE are ignored. An RE with ``re_occ_start`` high inside an open
+A rejected occasion counts in ``END_COUNT`` and ``DROP_COUNT``, updates
+``LAST`` with ``REPS`` 0, and its remaining RE are ignored. An RE with ``re_occ_start`` high inside an open
 occasion ends that occasion as malformed and is itself ignored.
 
 3.4 Faults inside an occasion
@@ -131,7 +131,8 @@ occasion ends that occasion as malformed and is itself ignored.
 An RE that breaks a marker rule, an antenna 1 RE that is missing in the cycle
 after its antenna 0 RE, or an antenna 1 RE with no antenna 0 RE before it,
 ends the occasion as malformed (cause 2) in the cycle in which it is
-presented. That RE and all later RE of the occasion are not accepted. An
+presented, and counts in ``END_COUNT`` and ``DROP_COUNT``. That RE and all
+later RE of the occasion are not accepted. An
 antenna 0 RE already accepted is not output. An attempt that was streaming
 ends without ``sym_last``.
 
@@ -149,13 +150,16 @@ cycle n:
   presented in that cycle does not carry ``re_occ_start``, the occasion ends as
   terminated (cause 1). From cycle n + 3 no new subcarrier of it is accepted;
   an antenna 1 RE whose antenna 0 RE was accepted in cycle n + 2 is still
-  accepted.
+  accepted, and its pair is output. The order also ends the occasion when
+  no RE is presented in cycle n + 3, and takes precedence over a grid fault
+  of the RE in that cycle.
 * If no occasion is open in cycle n + 3, or its tag differs, or a start is
   presented in that cycle, the order is discarded. A pass for an occasion that
   has already ended never drops the next one.
 
 A pass counts in ``PASS_COUNT`` and a fail in ``FAIL_COUNT``; a fail has no
-other effect. Results presented while the core is in reset are ignored.
+other effect. A terminated occasion counts in ``END_COUNT`` but not in
+``DROP_COUNT``. Results presented while the core is in reset are ignored.
 
 The decoder must close an attempt on ``sym_last``. An attempt that ends by a
 drop, a terminate or a fault has no ``sym_last``; the decoder must discard an
@@ -256,7 +260,8 @@ has been acknowledged, about every 30 ns. A read returns one snapshot's value
 of that register; two reads can come from different snapshots.
 ``IRQ_STATUS.END``, ``PASS`` and ``DROP`` are set when a new snapshot's
 ``END_COUNT``, ``PASS_COUNT`` or ``DROP_COUNT`` differs from the previous
-snapshot's. A bit set in the same cycle as a write of 1 to clear it stays
+snapshot's; the first snapshot after an APB reset sets none. A bit set in
+the same cycle as a write of 1 to clear it stays
 set. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero, one
 ``apb_clk`` cycle after it becomes so.
 
@@ -264,13 +269,16 @@ set. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero, one
 ========
 
 The minimum assertion of each reset, and what a reset of one domain alone
-does, are given in spec 5. While ``core_rst_n`` is asserted, and for four
-``core_clk`` edges after its release, every stream output is low, no RE and
-no CRC result is accepted, and an open occasion is lost without status. The
+does, are given in spec 5. From the second ``core_clk`` edge after
+``core_rst_n`` is asserted until the fourth edge after its release, every
+stream output is low, no RE and no CRC result is accepted, and an open
+occasion is lost without status. In the first two cycles of the assertion
+the outputs are not defined. The
 first RE after that may start an occasion; it is rejected as unconfigured
-until ``STATE.CORE_CONFIGURED`` is high again. While ``apb_rst_n`` is
-asserted, and for four ``apb_clk`` edges after its release, ``apb_pready``,
-``apb_pslverr``, ``apb_prdata`` and ``irq`` are low. An access may start in
+until ``STATE.CORE_CONFIGURED`` is high again. From the second ``apb_clk``
+edge after ``apb_rst_n`` is asserted until the fourth edge after its
+release, ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are
+low. An access may start in
 the first cycle after that.
 
 8 Concurrent requests

@@ -294,28 +294,32 @@ cycle   stage
 15      output port register, near the east edge
 ======  ====================================================================
 
-The tracking loop puts new steps and lane enables into effect within 18
+The tracking loop puts new steps and lane enables into effect within 20
 cycles of the last DMRS RE at the port, against the 24 cycles of one 12-tone
-symbol.
+symbol. The lane stages of the loop are listed below.
 
 ======  ====================================================================
 cycle   stage
 ======  ====================================================================
 1-8     as above, up to the accumulation of the last DMRS RE
-9       DMRS sums complete
-10-11   metric squares, CORDIC iterations 1 to 4
-12-13   CORDIC iterations 5 to 8
-14      gather register in the tracking unit
-15      loop filter, retirement compares against ``Mmax >> RETIRE_SHIFT``
-16      steps and retire flags registered
-17      return register in each lane
-18      step register and lane clock-gate enable loaded
+9       DMRS sums and phase product complete, exponent of the phase product
+10      phase product shifted to 16 bits, CORDIC start vector
+11-14   CORDIC in one shared stage, two iterations a cycle (the metric
+        squares run in cycles 8 to 12 alongside)
+15      lane tracking register
+16      gather register in the tracking unit
+17      loop filter, retirement compares against ``Mmax >> RETIRE_SHIFT``
+18      steps and retire flags registered
+19      return register in each lane
+20      step register and lane clock-gate enable loaded
 ======  ====================================================================
 
-The NCO forms the phase and sine of the next symbol ahead of its first RE,
-so a step loaded at cycle 18 applies from the symbol that starts at cycle 25
-or later. The odd-even merge sort runs after cycle 15 over as many cycles as
-it needs, because the leader changes only at the repetition boundary.
+The NCO forms the phase and sine of the next symbol four cycles ahead of its
+first RE, so a step loaded at cycle 20 applies to a symbol whose first RE
+enters the lane in cycle 25 or later. In a 12-tone allocation the symbol after
+next enters in cycle 29 at the earliest. The odd-even merge sort runs after
+cycle 17 over as many cycles as it needs, because the leader changes only at
+the repetition boundary.
 
 4 Memories
 ==========
@@ -490,23 +494,26 @@ that subcarrier. ``est_valid`` and ``h*`` are the estimate in effect for the
 data RE pair in the register in the same cycle (section 2.6). They change
 only between pairs.
 
-``lane_track_t`` is registered in cycle 13 after the last DMRS RE of a
+``lane_track_t`` is registered in cycle 15 after the last DMRS RE of a
 symbol: ``dtheta_valid`` with ``dtheta`` for every DMRS symbol but the first
 of the occasion, and ``metric_valid`` with ``metric`` for the last DMRS
-symbol of a repetition. A lane loads a ``step`` with ``step_load`` from
-``track_lane_t`` through its return register in cycle 17 into its step
-register in cycle 18, and clears its enable the same way on ``retire``. A
-step formed after DMRS symbol ``t_d`` is used from symbol ``t_d + 2`` on
-(section 2.4), also when the stream pauses: a step that arrives before the
-first RE of symbol ``t_d + 1`` has reached the derotator is held until it
-has. The NCO looks ahead, so a step loaded in cycle 18 is used by a symbol
-whose first RE reaches the derotator in cycle 29 or later.
+symbol of a repetition. ``dtheta`` and ``metric`` then hold until the next
+DMRS symbol. A lane loads a ``step`` with ``step_load`` from
+``track_lane_t`` through its return register in cycle 19 into its step
+register in cycle 20, and clears its enable the same way on ``retire``.
+
+A step formed after DMRS symbol ``t_d`` is used from symbol ``t_d + 2`` on
+(section 2.4), also when the stream pauses. The lane notes the last RE of
+every DMRS symbol but the first of the occasion. A step that arrives after
+that RE and before the first RE of symbol ``t_d + 1`` has entered the lane
+waits in a pending register and moves to the step register with that RE.
+An occasion start clears the pending step.
 
 8.3 Tracking unit
 -----------------
 
-``prd_track`` gathers ``lane_track_t`` in cycle 14, forms steps and retire
-flags in cycle 15 and registers ``track_lane_t`` in cycle 16. On the
+``prd_track`` gathers ``lane_track_t`` in cycle 16, forms steps and retire
+flags in cycle 17 and registers ``track_lane_t`` in cycle 18. On the
 broadcast's ``occ_start`` it sends each lane its start step with
 ``step_load``, resets its leader to ``LANES / 2`` and sets every enable.
 Its current leader follows the next leader at each broadcast ``rep_start``.

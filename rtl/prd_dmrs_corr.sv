@@ -58,6 +58,23 @@ module prd_dmrs_corr
     return next;
   endfunction
 
+  // One rotation of the shared stage, with the shift chosen per pair
+  function automatic cordic_t rotate_pair(input cordic_t state, input logic [1:0] pair, input logic odd);
+    cordic_t result;
+    result = '0;
+    case ({pair, odd})
+      3'd0: result = rotate(state, 0);
+      3'd1: result = rotate(state, 1);
+      3'd2: result = rotate(state, 2);
+      3'd3: result = rotate(state, 3);
+      3'd4: result = rotate(state, 4);
+      3'd5: result = rotate(state, 5);
+      3'd6: result = rotate(state, 6);
+      default: result = rotate(state, 7);
+    endcase
+    return result;
+  endfunction
+
   function automatic logic signed [15:0] symmetric_top(input logic signed [23:0] value);
     logic signed [15:0] top;
     top = 16'(value >>> 8);
@@ -68,14 +85,12 @@ module prd_dmrs_corr
   endfunction
 
   logic               corr_clk;
-  logic               hold_clk;
   logic               chat_clk;
   logic               est_clk;
-  logic               pipe_clk;
   logic               p_clk;
+  logic               cordic_clk;
   logic               square_clk;
   logic               metric_clk;
-  logic               dtheta_clk;
   logic [1:0]         h_clk;
   logic [1:0]         c_clk;
   logic [1:0]         d_clk;
@@ -125,32 +140,26 @@ module prd_dmrs_corr
   logic [3:0]         norm_shift;
   logic [11:0]        norm_out [4];
   logic [4:0]         p_shift;
+  logic [4:0]         p_shift_held;
+  logic               phase_norm;
   logic signed [15:0] phat_i;
   logic signed [15:0] phat_q;
-  logic signed [15:0] x0;
-  logic signed [15:0] y0;
 
-  logic               cordic_10;
-  logic               cordic_11;
-  logic               cordic_12;
-  logic [3:0]         square_turn;
+  logic [3:0]         cordic_use;
+  logic [1:0]         cordic_pair;
   cordic_t            start_state;
-  cordic_t            state_11;
-  cordic_t            state_12;
-  cordic_t            after_0;
-  cordic_t            after_1;
-  cordic_t            after_2;
-  cordic_t            after_3;
-  cordic_t            after_4;
-  cordic_t            after_5;
-  logic signed [17:0] shifted_x_5;
-  logic signed [17:0] y_6;
-  logic [15:0]        angle_6;
-  logic [15:0]        final_angle;
+  cordic_t            state;
+  cordic_t            after_even;
+  cordic_t            after_odd;
+  logic [5:0]         square_turn;
   logic signed [23:0] square_sum;
   logic signed [15:0] square_in;
-  logic [31:0]        square;
-  logic [15:0]        dtheta;
+  logic [14:0]        square_base;
+  logic [31:0]        square_row [16];
+  logic [31:0]        square_sum_row;
+  logic [31:0]        square_carry_row;
+  logic [31:0]        square_s;
+  logic [31:0]        square_c;
   logic [31:0]        metric;
   logic               dtheta_valid;
   logic               metric_valid;
@@ -376,7 +385,9 @@ module prd_dmrs_corr
     end
   end
 
-  // ---- Phase normalizer
+  // ---- Phase normalizer, cycles 9 and 10
+  // The exponent is found in cycle 9 and applied in cycle 10. P holds still
+  // until the next DMRS symbol.
   always_comb begin
     p_shift = 5'd18;
     for (int e = 17; e >= 0; e--) begin
@@ -386,82 +397,62 @@ module prd_dmrs_corr
     end
   end
 
-  assign phat_i = 16'(p_i >>> p_shift);
-  assign phat_q = 16'(p_q >>> p_shift);
-
-  prd_clock_gate hold_gate (
-    .clk       (clk),
-    .enable    (done && !done_first),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    x0 <= phat_i;
-    y0 <= phat_q;
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      phase_norm <= 1'b0;
+    else
+      phase_norm <= done && !done_first;
   end
 
-  // ---- CORDIC
+  always_ff @(posedge clk) begin
+    p_shift_held <= p_shift;
+  end
+
+  assign phat_i = 16'(p_i >>> p_shift_held);
+  assign phat_q = 16'(p_q >>> p_shift_held);
+
+  assign start_state.x     = phat_i[15] ? -18'(phat_i) : 18'(phat_i);
+  assign start_state.y     = phat_i[15] ? -18'(phat_q) : 18'(phat_q);
+  assign start_state.angle = phat_i[15] ? 16'd32768 : 16'd0;
+
+  // ---- CORDIC, two iterations a cycle in cycles 11 to 14
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      cordic_10 <= 1'b0;
-      cordic_11 <= 1'b0;
-      cordic_12 <= 1'b0;
+      cordic_use  <= 4'd0;
+      cordic_pair <= 2'd0;
     end else begin
-      cordic_10 <= done && !done_first;
-      cordic_11 <= cordic_10;
-      cordic_12 <= cordic_11;
+      cordic_use  <= {cordic_use[2:0], phase_norm};
+      cordic_pair <= phase_norm ? 2'd0 : cordic_pair + 2'd1;
     end
   end
 
-  assign start_state.x     = x0[15] ? -18'(x0) : 18'(x0);
-  assign start_state.y     = x0[15] ? -18'(y0) : 18'(y0);
-  assign start_state.angle = x0[15] ? 16'd32768 : 16'd0;
+  assign after_even = rotate_pair(state, cordic_pair, 1'b0);
+  assign after_odd  = rotate_pair(after_even, cordic_pair, 1'b1);
 
-  assign after_0 = rotate(start_state, 0);
-  assign after_1 = rotate(after_0, 1);
-  assign after_2 = rotate(state_11, 2);
-  assign after_3 = rotate(after_2, 3);
-  assign after_4 = rotate(after_3, 4);
-  assign after_5 = rotate(state_12, 5);
-
-  // Iteration 6 needs only its new Y and angle, and iteration 7 only its angle.
-  assign shifted_x_5 = $signed(after_5.x) >>> 6;
-  assign y_6         = after_5.y[17] ? after_5.y + shifted_x_5 : after_5.y - shifted_x_5;
-  assign angle_6     = after_5.y[17] ? after_5.angle - ANGLE[6] : after_5.angle + ANGLE[6];
-  assign final_angle = (y_6 < 18'sd0) ? angle_6 - ANGLE[7] : angle_6 + ANGLE[7];
-
-  prd_clock_gate pipe_gate (
+  prd_clock_gate cordic_gate (
     .clk       (clk),
-    .enable    (cordic_10 || cordic_11),
+    .enable    (phase_norm || (cordic_use != 4'd0)),
     .scan_en   (scan_en),
-    .gated_clk (pipe_clk)
+    .gated_clk (cordic_clk)
   );
 
-  always_ff @(posedge pipe_clk) begin
-    state_11 <= after_1;
-    state_12 <= after_4;
-  end
-
-  prd_clock_gate dtheta_gate (
-    .clk       (clk),
-    .enable    (cordic_12),
-    .scan_en   (scan_en),
-    .gated_clk (dtheta_clk)
-  );
-
-  always_ff @(posedge dtheta_clk) begin
-    dtheta <= final_angle;
+  always_ff @(posedge cordic_clk) begin
+    if (phase_norm)
+      state <= start_state;
+    else
+      state <= after_odd;
   end
 
   // ---- Metric, one square per cycle
   // D of antenna 0 is complete one cycle before D of antenna 1, so the four
-  // squares start while the last DMRS RE is in stage 8.
+  // squares start while the last DMRS RE is in stage 8. Each square is
+  // folded on the magnitude and left in carry-save form for the next cycle.
+  // For a negative input the ones' complement is squared and 2u + 1 added.
   always_ff @(posedge clk) begin
     if (rst || flush)
-      square_turn <= 4'd0;
+      square_turn <= 6'd0;
     else
-      square_turn <= {square_turn[2:0], s8_metric};
+      square_turn <= {square_turn[4:0], s8_metric};
   end
 
   always_comb begin
@@ -475,7 +466,44 @@ module prd_dmrs_corr
       square_sum = d_i[0];
   end
 
-  assign square_in = symmetric_top(square_sum);
+  assign square_in   = symmetric_top(square_sum);
+  assign square_base = square_in[15] ? ~square_in[14:0] : square_in[14:0];
+
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      square_row[i] = square_base[i] ? ((32'(square_base >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i))) : 32'd0;
+    end
+    square_row[15] = square_in[15] ? {16'd0, square_base, 1'b1} : 32'd0;
+  end
+
+  always_comb begin
+    logic [31:0] rows [16];
+    int          count;
+    rows  = square_row;
+    count = 16;
+    while (count > 2) begin
+      int next;
+      next = 0;
+      for (int r = 0; r + 2 < count; r += 3) begin
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] c;
+        a = rows[r];
+        b = rows[r+1];
+        c = rows[r+2];
+        rows[next]   = a ^ b ^ c;
+        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next += 2;
+      end
+      for (int r = count - (count % 3); r < count; r++) begin
+        rows[next] = rows[r];
+        next += 1;
+      end
+      count = next;
+    end
+    square_sum_row   = rows[0];
+    square_carry_row = rows[1];
+  end
 
   prd_clock_gate square_gate (
     .clk       (clk),
@@ -485,33 +513,36 @@ module prd_dmrs_corr
   );
 
   always_ff @(posedge square_clk) begin
-    square <= 32'(square_in * square_in);
+    square_s <= square_sum_row;
+    square_c <= square_carry_row;
   end
 
   prd_clock_gate metric_gate (
     .clk       (clk),
-    .enable    (square_turn != 4'd0),
+    .enable    (square_turn[3:0] != 4'd0),
     .scan_en   (scan_en),
     .gated_clk (metric_clk)
   );
 
   always_ff @(posedge metric_clk) begin
-    metric <= (square_turn[0] ? 32'd0 : metric) + square;
+    metric <= (square_turn[0] ? 32'd0 : metric) + square_s + square_c;
   end
 
-  // ---- Tracking register
+  // ---- Tracking register, cycle 15
+  // The angle of the last CORDIC use and the metric hold still here until
+  // the next DMRS symbol, so only the valid bits are registered.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       dtheta_valid <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
-      dtheta_valid <= cordic_12;
-      metric_valid <= square_turn[3];
+      dtheta_valid <= cordic_use[3];
+      metric_valid <= square_turn[5];
     end
   end
 
   assign track_out.dtheta_valid = dtheta_valid;
-  assign track_out.dtheta       = dtheta;
+  assign track_out.dtheta       = state.angle;
   assign track_out.metric_valid = metric_valid;
   assign track_out.metric       = metric;
 

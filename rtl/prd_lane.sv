@@ -42,12 +42,13 @@ module prd_lane
   logic               lane_clk;
   logic               flush;
   logic               symbol_start;
+  logic               update_due;
   track_lane_t        track_return;
   logic               entry_valid;
   logic signed [12:0] entry_i;
   logic signed [12:0] entry_q;
   logic [3:0]         entry_scale;
-  stage_side_t              entry_side;
+  stage_side_t        entry_side;
   logic signed [11:0] cos_value;
   logic signed [11:0] sin_value;
   logic               rotated_valid;
@@ -55,7 +56,7 @@ module prd_lane
   logic signed [12:0] rotated_q;
   logic signed [12:0] scaled_i;
   logic signed [12:0] scaled_q;
-  stage_side_t              rotated_side;
+  stage_side_t        rotated_side;
   logic signed [15:0] acc_i;
   logic signed [15:0] acc_q;
   logic               est_valid;
@@ -99,6 +100,7 @@ module prd_lane
   // clears what a retired lane left frozen behind its gate.
   assign flush        = bcast.valid && bcast.occ_start;
   assign symbol_start = bcast.valid && bcast.sym_start;
+  assign update_due   = bcast.valid && bcast.dmrs && bcast.sym_end && !bcast.dmrs_first;
 
   always_ff @(posedge lane_clk) begin
     if (rst)
@@ -127,11 +129,13 @@ module prd_lane
   // ---- Phase generator
   prd_nco nco (
     .clk          (lane_clk),
+    .rst          (rst),
     .scan_en      (scan_en),
     .step_load    (track_return.step_load),
     .step_in      (track_return.step),
     .symbol_start (symbol_start),
-    .occ_start    (bcast.occ_start),
+    .update_due   (update_due),
+    .occ_start    (flush),
     .cos_out      (cos_value),
     .sin_out      (sin_value)
   );
@@ -186,7 +190,7 @@ module prd_lane
     .lane_out     (lane_out)
   );
 
-  // ---- DMRS sums and tracking outputs, cycles 8 to 13
+  // ---- DMRS sums and tracking outputs, cycles 8 to 15
   prd_dmrs_corr dmrs_corr (
     .clk          (lane_clk),
     .rst          (rst),

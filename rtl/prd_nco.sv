@@ -4,10 +4,12 @@
 
 module prd_nco (
   input  logic               clk,
+  input  logic               rst,
   input  logic               scan_en,
   input  logic               step_load,
   input  logic [15:0]        step_in,
   input  logic               symbol_start,
+  input  logic               update_due,
   input  logic               occ_start,
   output logic signed [11:0] cos_out,
   output logic signed [11:0] sin_out
@@ -16,62 +18,110 @@ module prd_nco (
   import prd_tables_pkg::SIN_QUARTER;
 
   logic        step_clk;
+  logic        pending_clk;
   logic        symbol_clk;
+  logic        awaiting;
+  logic        pending;
+  logic        hold_step;
+  logic        release_step;
   logic [15:0] step;
+  logic [15:0] pending_step;
   logic [15:0] phase;
   logic [15:0] next_phase;
-  logic [15:0] fold_phase;
-  logic [8:0]  cos_index;
-  logic [8:0]  sin_index;
-  logic        cos_negative;
-  logic        sin_negative;
-  logic [15:0] table_phase;
+  logic        lookup_cos;
+  logic        mirror;
+  logic [7:0]  offset;
+  logic [8:0]  table_index;
+  logic        index_cos;
+  logic [10:0] magnitude;
   logic [10:0] cos_magnitude;
   logic [10:0] sin_magnitude;
-  logic        table_cos_negative;
-  logic        table_sin_negative;
-  logic [1:0]  sin_quadrant;
-  logic [1:0]  cos_quadrant;
-  logic [7:0]  offset;
+  logic        cos_negative;
+  logic        sin_negative;
+
+  // ---- Step hold
+  // A step formed after a DMRS symbol must not reach the symbol that follows
+  // it. When that symbol has not started yet, the step waits in the pending
+  // register and moves on at its first RE.
+  assign hold_step    = step_load && awaiting && !symbol_start;
+  assign release_step = pending && symbol_start;
+
+  always_ff @(posedge clk) begin
+    if (rst || occ_start) begin
+      awaiting <= 1'b0;
+      pending  <= 1'b0;
+    end else begin
+      if (update_due)
+        awaiting <= 1'b1;
+      else if (symbol_start)
+        awaiting <= 1'b0;
+      if (hold_step)
+        pending <= 1'b1;
+      else if (symbol_start)
+        pending <= 1'b0;
+    end
+  end
+
+  prd_clock_gate pending_gate (
+    .clk       (clk),
+    .enable    (hold_step),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_step <= step_in;
+  end
 
   // ---- Step register
   prd_clock_gate step_gate (
     .clk       (clk),
-    .enable    (step_load),
+    .enable    ((step_load && !hold_step) || release_step),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
 
   always_ff @(posedge step_clk) begin
-    step <= step_in;
+    if (step_load && !hold_step)
+      step <= step_in;
+    else
+      step <= pending_step;
   end
 
   // ---- Look-ahead
-  // The next symbol's phase and its table values are formed every cycle
-  // from the current phase and step, four cycles behind the step register.
-  assign sin_quadrant = next_phase[15:14];
-  assign cos_quadrant = next_phase[15:14] + 2'd1;
-  assign offset       = next_phase[13:6];
-
+  // The next symbol's phase is formed every cycle. One quarter-wave table
+  // serves sine and cosine on alternate cycles, so both magnitudes are
+  // current four cycles after a step or phase change.
   always_ff @(posedge clk) begin
     next_phase <= phase + step;
   end
 
   always_ff @(posedge clk) begin
-    fold_phase   <= next_phase;
-    sin_index    <= sin_quadrant[0] ? 9'd256 - 9'(offset) : 9'(offset);
-    cos_index    <= cos_quadrant[0] ? 9'd256 - 9'(offset) : 9'(offset);
-    sin_negative <= sin_quadrant[1];
-    cos_negative <= cos_quadrant[1];
+    if (rst)
+      lookup_cos <= 1'b0;
+    else
+      lookup_cos <= !lookup_cos;
   end
 
+  assign mirror   = next_phase[14] ^ lookup_cos;
+  assign offset   = next_phase[13:6];
+
   always_ff @(posedge clk) begin
-    table_phase        <= fold_phase;
-    sin_magnitude      <= SIN_QUARTER[sin_index];
-    cos_magnitude      <= SIN_QUARTER[cos_index];
-    table_sin_negative <= sin_negative;
-    table_cos_negative <= cos_negative;
+    table_index <= mirror ? 9'd256 - 9'(offset) : 9'(offset);
+    index_cos   <= lookup_cos;
   end
+
+  assign magnitude = SIN_QUARTER[table_index];
+
+  always_ff @(posedge clk) begin
+    if (index_cos)
+      cos_magnitude <= magnitude;
+    else
+      sin_magnitude <= magnitude;
+  end
+
+  assign sin_negative = next_phase[15];
+  assign cos_negative = next_phase[15] ^ next_phase[14];
 
   // ---- Symbol registers
   prd_clock_gate symbol_gate (
@@ -87,9 +137,9 @@ module prd_nco (
       cos_out <= 12'sd2047;
       sin_out <= 12'sd0;
     end else begin
-      phase   <= table_phase;
-      cos_out <= table_cos_negative ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
-      sin_out <= table_sin_negative ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
+      phase   <= next_phase;
+      cos_out <= cos_negative ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
+      sin_out <= sin_negative ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
     end
   end
 
