@@ -12,6 +12,10 @@ TECH      ?= build/tech
 
 export NUM_CORES
 
+# CI sets 0: global placement without timing
+GPL_TIMING_DRIVEN ?= 1
+export GPL_TIMING_DRIVEN
+
 ROOT     := $(CURDIR)
 CONFIG   := $(ROOT)/flow/config.mk
 REPORTS  := $(BUILD)/reports

@@ -25,7 +25,10 @@ if {$setup_log ne ""} {
 # Placement
 # -----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+# CI places without timing to stay within its time budget; the checks it
+# needs (constraints, macros, supplies) do not depend on timing.
+set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
