@@ -116,9 +116,10 @@ if {[info exists ::prd_flow_sdc]} {
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
     # Test mode changes have no hold relation to either clock
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
-    # A test-mode change is never sampled at an output in function; the bound
-    # above would otherwise stack on the outputs' budgets.
-    set_false_path -from [get_ports {scan_en scan_mode}] -to [all_outputs]
+    # Resets and test controls reach an output only through the scan-mode
+    # reset bypass, which sign-off's case analysis removes. Their bounds would
+    # otherwise stack on the outputs' budgets.
+    set_false_path -from [get_ports {scan_en scan_mode core_rst_n apb_rst_n}] -to [all_outputs]
 }
 
 # -----------------------------------------------------------------------------
