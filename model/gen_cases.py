@@ -110,7 +110,10 @@ def case_nbiot_track():
     case.program(setup)
     user = Transmitter(CELL_NBIOT, 12, Channel(gains=(0.8, 0.6 - 0.5j),
                                                offset=-1800 / 65536), seed=5)
-    occasion(case, user, 3, 2, 0x44)
+    # pauses after the DMRS symbols of repetition 2: a new step then arrives
+    # before the next symbol and must wait for the symbol after it
+    pauses = {(2, sym, 0): 30 for sym in range(4, 84, 7)}
+    occasion(case, user, 3, 2, 0x44, gaps=pauses)
     leader = case.core.lanes[case.core.leader]
     assert abs(leader.step - (65536 - 1800)) < 150
     case.check_status()
