@@ -111,9 +111,10 @@ set_output_delay {*}$apb_outside  -max 400 [get_ports {scan_out[7]}]
 if {[info exists ::prd_flow_sdc]} {
     set_input_delay {*}$core_outside 0            [get_ports {scan_en scan_mode}]
     set_input_delay {*}$apb_outside  0 -add_delay [get_ports {scan_en scan_mode}]
-    # The free scan controls fan out to every register like a reset, so the
-    # flow bounds them as the resets are bounded below.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+    # The free scan controls fan out to every register. They change only in
+    # scan shift at 100 MHz, where the tester's 4 ns budget leaves 6 ns, so
+    # the flow bounds them to 5 ns and buffers them as a tree, not a chain.
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
     # Test mode changes have no hold relation to either clock
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
     # Resets and test controls reach an output only through the scan-mode
