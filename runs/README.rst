@@ -12,12 +12,13 @@ has a single typical view, so every figure that involves it is an estimate.
 
 The table lists the runs on the full netlist.
 
-=====  ===================================  ================  ===  ===  ====  ========  ===  ====================  ===========
-run    record                               stage reached     WNS  TNS  hold  overflow  DRC  area (um2)            utilization
-=====  ===================================  ================  ===  ===  ====  ========  ===  ====================  ===========
-001    001_first_synthesis.rst              synthesis         n/a  n/a  n/a   n/a       n/a  see record            n/a
-002    002_synth_memory_limit.rst           synthesis (stop)  n/a  n/a  n/a   n/a       n/a  n/a                   n/a
-003    003_synth_cell_count.rst             synthesis         n/a  n/a  n/a   n/a       n/a  20,500 + 16,854 SRAM  n/a
-004    004_place_reset_input_delay.rst      floorplan         n/a  n/a  n/a   n/a       n/a  20,500 + 16,854 SRAM  53.04%
-005    005_global_place_timebox.rst         global place      n/a  n/a  n/a   0.633     n/a  20,500 + 16,854 SRAM  53.04%
-=====  ===================================  ================  ===  ===  ====  ========  ===  ====================  ===========
+===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================
+run  record                           stage reached     WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  area (um2)            utilization
+===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================
+001  001_first_synthesis.rst          synthesis         n/a       n/a       n/a        n/a       n/a  see record            n/a
+002  002_synth_memory_limit.rst       synthesis (stop)  n/a       n/a       n/a        n/a       n/a  n/a                   n/a
+003  003_synth_cell_count.rst         synthesis         n/a       n/a       n/a        n/a       n/a  20,500 + 16,854 SRAM  n/a
+004  004_place_reset_input_delay.rst  floorplan         n/a       n/a       n/a        n/a       n/a  20,500 + 16,854 SRAM  53.04%
+005  005_global_place_timebox.rst     global place      n/a       n/a       n/a        0.633     n/a  20,500 + 16,854 SRAM  53.04%
+006  006_first_placement.rst          detailed place    -617      -347.5    -5.2       n/a       n/a  30,953 with SRAM      52.92% at floorplan
+===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================
