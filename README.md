@@ -22,22 +22,25 @@ and commit that produced it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only bench`, commit 16e8368 |
+| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only bench`, CI run on commit 4726b83 |
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
-| tracking loop, cycles | at most 24 | 24 (spacing exercised; designed 18) | same run |
-| mutants caught | 26 of 30, 14 of 20 control | passed | `signoff --only mutants,coverage`, commit 16e8368 |
-| line and branch coverage | 90% | passed | same run |
-| standard cells | about 50,000 | 157,222 with six lanes; about 135,600 with five | runs/001_first_synthesis.rst |
-| starting utilization | 53% | 53.04% | runs/004 (floorplan, six lanes) |
-| setup at SS after placement | WNS within 50 ps | not yet measured | |
-| SLVT share, stage margins, correlation | see specification | not yet measured | |
+| tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
+| mutants caught | 26 of 30, 14 of 20 in control | passed | `signoff --only mutants`, commit 1fcc02c (failed on 4726b83 with 25 of 30 before the step-hold case) |
+| line and branch coverage | 90% | passed | `signoff --only coverage`, commit 4726b83 |
+| standard cells | about 50,000 | 121,411 with five lanes | runs/006_first_placement.rst, commit ce432f4 |
+| starting utilization | 53% | 52.92% | run 006 |
+| setup at SS after placement | WNS within 50 ps | -617 ps, TNS -347.5 ns, all in the lanes | run 006 |
+| constraints, exceptions, taps before routing | clean | `signoff --early` passed | CI run on the globally placed database, commit 4726b83 |
+| SLVT share, stage margins, correlation, IR drop | see specification | not measured yet | |
 
 ## What is open
 
-- The cell count is far above the planned 50,000: the lane is about three
-  times its estimate. The lane, output stage and tracking unit are being
-  restructured for area and for stages that fit 1.0 ns.
+- The cell count is far above the planned 50,000: one lane is about 20,500
+  cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
+  count allowed.
+- Placed setup at SS misses by 617 ps, all in the lane's DMRS correlator,
+  derotator and accumulator; the input and output stages meet.
 - Placement timing of the full design, clock tree, routing, GDS, the full
   `signoff run` and the project's own sign-off scripts (scan shift, Icarus
   four-state run, correlation figures) have not run yet.
