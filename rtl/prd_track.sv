@@ -107,6 +107,20 @@ module prd_track
     .gated_clk (max_clk)
   );
 
+  // ---- Local setup copies
+  // The shadow setup lives in the input stage at the west end and changes
+  // only at an occasion start, far ahead of any filter or ranking. A local
+  // copy keeps that long wire out of the loop's cycles.
+  logic [3:0] loop_shift_local;
+  logic [4:0] retire_shift_local;
+  logic       retire_en_local;
+
+  always_ff @(posedge clk) begin
+    loop_shift_local   <= loop_shift;
+    retire_shift_local <= retire_shift;
+    retire_en_local    <= retire_en;
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : lane
     localparam int          OFFSET    = 2 * k - (LANES - 1);
     localparam logic [15:0] MAGNITUDE = 16'((OFFSET < 0) ? -OFFSET : OFFSET);
@@ -152,7 +166,7 @@ module prd_track
     // The shifted phase is registered and added in the step register, so
     // that the shift and the add do not share a cycle.
     always_ff @(posedge filter_clk) begin
-      increment <= 16'($signed(dtheta) >>> loop_shift);
+      increment <= 16'($signed(dtheta) >>> loop_shift_local);
     end
 
     // ---- Start step
@@ -165,7 +179,7 @@ module prd_track
     end
 
     // ---- Retirement
-    assign retire_next[k] = ranking & retire_en & lane_en[k] & (leader != 3'(k)) & (metric < threshold);
+    assign retire_next[k] = ranking & retire_en_local & lane_en[k] & (leader != 3'(k)) & (metric < threshold);
 
     // ---- Step register and flags, cycle 16
     prd_clock_gate step_gate (
@@ -231,7 +245,7 @@ module prd_track
     not_less_held <= not_less;
   end
 
-  assign threshold = metric_max >> retire_shift;
+  assign threshold = metric_max >> retire_shift_local;
 
   always_ff @(posedge clk) begin
     if (rst) begin
