@@ -294,32 +294,35 @@ cycle   stage
 15      output port register, near the east edge
 ======  ====================================================================
 
-The tracking loop puts new steps and lane enables into effect within 20
-cycles of the last DMRS RE at the port, against the 24 cycles of one 12-tone
+The tracking loop puts new steps and lane enables into effect within 24
+cycles of the last DMRS RE at the port, which is the length of one 12-tone
 symbol. The lane stages of the loop are listed below.
 
 ======  ====================================================================
 cycle   stage
 ======  ====================================================================
-1-8     as above, up to the accumulation of the last DMRS RE
-9       DMRS sums and phase product complete, exponent of the phase product
-10      phase product shifted to 16 bits, CORDIC start vector
-11-14   CORDIC in one shared stage, two iterations a cycle (the metric
-        squares run in cycles 8 to 12 alongside)
-15      lane tracking register
-16      gather register in the tracking unit
-17      loop filter, retirement compares against ``Mmax >> RETIRE_SHIFT``
-18      steps and retire flags registered
-19      return register in each lane
-20      step register and lane clock-gate enable loaded
+1-8     as above, up to the accumulation of the last DMRS RE, whose phase
+        product is held as two rows of partial sums in cycle 8
+9       DMRS sums complete, phase product rows added
+10      phase product sum complete, exponent and shift of P to 16 bits
+11      CORDIC start vector
+12-18   CORDIC in one shared stage, one iteration a cycle, with iterations 6
+        and 7 together in cycle 18 (the metric squares and their carry-save
+        sum run in cycles 8 to 16 alongside)
+19      lane tracking register
+20      gather register in the tracking unit
+21      loop filter, retirement compares against ``Mmax >> RETIRE_SHIFT``
+22      steps and retire flags registered
+23      return register in each lane
+24      step register and lane clock-gate enable loaded
 ======  ====================================================================
 
 The NCO forms the phase and sine of the next symbol four cycles ahead of its
-first RE, so a step loaded at cycle 20 applies to a symbol whose first RE
-enters the lane in cycle 25 or later. In a 12-tone allocation the symbol after
-next enters in cycle 29 at the earliest. The odd-even merge sort runs after
-cycle 17 over as many cycles as it needs, because the leader changes only at
-the repetition boundary.
+first RE, so a step loaded in cycle 24 applies to a symbol whose first RE
+enters the lane in cycle 29 or later. In a 12-tone allocation the symbol after
+next enters in cycle 29 at the earliest, so the loop has no spare cycle. The
+odd-even merge sort runs after cycle 21 over as many cycles as it needs,
+because the leader changes only at the repetition boundary.
 
 4 Memories
 ==========
@@ -492,15 +495,20 @@ The lane output register (``lane_out_t``, cycle 10) holds, when the antenna
 1 RE of a subcarrier is in it, the accumulated values of both antennas of
 that subcarrier. ``est_valid`` and ``h*`` are the estimate in effect for the
 data RE pair in the register in the same cycle (section 2.6). They change
-only between pairs.
+only between pairs. The estimate of a DMRS symbol is registered in cycle 11
+after its last RE, one cycle before the first data pair behind it reaches the
+lane output register. On a repetition that changes the scale, ``H`` is halved
+as the repetition's first RE enters stage 8, and the new estimate is
+registered in cycle 10 of that RE, in time for the lane output register to
+take it with the RE's pair.
 
-``lane_track_t`` is registered in cycle 15 after the last DMRS RE of a
+``lane_track_t`` is registered in cycle 19 after the last DMRS RE of a
 symbol: ``dtheta_valid`` with ``dtheta`` for every DMRS symbol but the first
 of the occasion, and ``metric_valid`` with ``metric`` for the last DMRS
 symbol of a repetition. ``dtheta`` and ``metric`` then hold until the next
 DMRS symbol. A lane loads a ``step`` with ``step_load`` from
-``track_lane_t`` through its return register in cycle 19 into its step
-register in cycle 20, and clears its enable the same way on ``retire``.
+``track_lane_t`` through its return register in cycle 23 into its step
+register in cycle 24, and clears its enable the same way on ``retire``.
 
 A step formed after DMRS symbol ``t_d`` is used from symbol ``t_d + 2`` on
 (section 2.4), also when the stream pauses. The lane notes the last RE of
@@ -512,8 +520,8 @@ An occasion start clears the pending step.
 8.3 Tracking unit
 -----------------
 
-``prd_track`` gathers ``lane_track_t`` in cycle 16, forms steps and retire
-flags in cycle 17 and registers ``track_lane_t`` in cycle 18. On the
+``prd_track`` gathers ``lane_track_t`` in cycle 20, forms steps and retire
+flags in cycle 21 and registers ``track_lane_t`` in cycle 22. On the
 broadcast's ``occ_start`` it sends each lane its start step with
 ``step_load``, resets its leader to ``LANES / 2`` and sets every enable.
 Its current leader follows the next leader at each broadcast ``rep_start``.

@@ -24,10 +24,10 @@ module prd_derotate #(
 );
 
   logic                  product_valid;
-  logic signed [24:0]    product_ic;
-  logic signed [24:0]    product_qs;
-  logic signed [24:0]    product_qc;
-  logic signed [24:0]    product_is;
+  logic [25:0]           reduced_i [2];
+  logic [25:0]           reduced_q [2];
+  logic [25:0]           product_i [2];
+  logic [25:0]           product_q [2];
   logic [3:0]            product_scale;
   logic [SIDE_WIDTH-1:0] product_side;
   logic                  sum_valid;
@@ -37,6 +37,55 @@ module prd_derotate #(
   logic [SIDE_WIDTH-1:0] sum_side;
   logic signed [12:0]    round_i;
   logic signed [12:0]    round_q;
+
+  // ---- Partial products
+  // Rows of z * c, or of -(z * c) with negate set. An inverted row stands
+  // for its negative less one, so the caller adds one per inverted row.
+  typedef logic [25:0] rows_t [12];
+
+  function automatic rows_t product_rows(input logic signed [12:0] z, input logic signed [11:0] c, input logic negate);
+    rows_t       rows;
+    logic [25:0] wide;
+    wide = 26'(z);
+    for (int j = 0; j < 12; j++) begin
+      rows[j] = c[j] ? (wide << j) : 26'd0;
+      if ((j == 11) != negate)
+        rows[j] = ~rows[j];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [51:0] reduce(input rows_t first, input rows_t second, input logic [25:0] offset);
+    logic [25:0] rows [25];
+    int          count;
+    for (int j = 0; j < 12; j++) begin
+      rows[j]      = first[j];
+      rows[12 + j] = second[j];
+    end
+    rows[24] = offset;
+    count    = 25;
+    while (count > 2) begin
+      int next;
+      next = 0;
+      for (int r = 0; r + 2 < count; r += 3) begin
+        logic [25:0] a;
+        logic [25:0] b;
+        logic [25:0] c;
+        a = rows[r];
+        b = rows[r+1];
+        c = rows[r+2];
+        rows[next]   = a ^ b ^ c;
+        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next += 2;
+      end
+      for (int r = count - (count % 3); r < count; r++) begin
+        rows[next] = rows[r];
+        next += 1;
+      end
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
 
   function automatic logic signed [12:0] saturate(input logic signed [25:0] value);
     logic signed [14:0] shifted;
@@ -66,16 +115,21 @@ module prd_derotate #(
       product_valid <= valid_in;
   end
 
+  // The products of each sum are reduced to two rows here, together with
+  // the rounding offset, and added in the next stage.
+  assign {reduced_i[1], reduced_i[0]} = reduce(product_rows(re_i, cos_in, 1'b0),
+                                               product_rows(re_q, sin_in, 1'b0), 26'd1026);
+  assign {reduced_q[1], reduced_q[0]} = reduce(product_rows(re_q, cos_in, 1'b0),
+                                               product_rows(re_i, sin_in, 1'b1), 26'd1036);
+
   always_ff @(posedge clk) begin
-    product_ic    <= re_i * cos_in;
-    product_qs    <= re_q * sin_in;
-    product_qc    <= re_q * cos_in;
-    product_is    <= re_i * sin_in;
+    product_i     <= reduced_i;
+    product_q     <= reduced_q;
     product_scale <= scale_k;
     product_side  <= side_in;
   end
 
-  // ---- Sums with rounding offset
+  // ---- Sums
   always_ff @(posedge clk) begin
     if (rst || flush)
       sum_valid <= 1'b0;
@@ -84,8 +138,8 @@ module prd_derotate #(
   end
 
   always_ff @(posedge clk) begin
-    sum_i     <= 26'(product_ic) + 26'(product_qs) + 26'sd1024;
-    sum_q     <= 26'(product_qc) - 26'(product_is) + 26'sd1024;
+    sum_i     <= product_i[0] + product_i[1];
+    sum_q     <= product_q[0] + product_q[1];
     sum_scale <= product_scale;
     sum_side  <= product_side;
   end

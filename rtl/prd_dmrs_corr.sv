@@ -40,41 +40,6 @@ module prd_dmrs_corr
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81
   };
 
-  function automatic cordic_t rotate(input cordic_t state, input int step);
-    cordic_t next;
-    logic signed [17:0] shifted_x;
-    logic signed [17:0] shifted_y;
-    shifted_x = $signed(state.x) >>> step;
-    shifted_y = $signed(state.y) >>> step;
-    if (!state.y[17]) begin
-      next.x     = state.x + shifted_y;
-      next.y     = state.y - shifted_x;
-      next.angle = state.angle + ANGLE[step];
-    end else begin
-      next.x     = state.x - shifted_y;
-      next.y     = state.y + shifted_x;
-      next.angle = state.angle - ANGLE[step];
-    end
-    return next;
-  endfunction
-
-  // One rotation of the shared stage, with the shift chosen per pair
-  function automatic cordic_t rotate_pair(input cordic_t state, input logic [1:0] pair, input logic odd);
-    cordic_t result;
-    result = '0;
-    case ({pair, odd})
-      3'd0: result = rotate(state, 0);
-      3'd1: result = rotate(state, 1);
-      3'd2: result = rotate(state, 2);
-      3'd3: result = rotate(state, 3);
-      3'd4: result = rotate(state, 4);
-      3'd5: result = rotate(state, 5);
-      3'd6: result = rotate(state, 6);
-      default: result = rotate(state, 7);
-    endcase
-    return result;
-  endfunction
-
   function automatic logic signed [15:0] symmetric_top(input logic signed [23:0] value);
     logic signed [15:0] top;
     top = 16'(value >>> 8);
@@ -84,12 +49,64 @@ module prd_dmrs_corr
       return top;
   endfunction
 
+  // ---- Partial products
+  // Rows of y * c, or of -(y * c) with negate set. An inverted row stands
+  // for its negative less one, so the caller adds one per inverted row.
+  typedef logic [25:0] rows_t [12];
+
+  function automatic rows_t product_rows(input logic signed [12:0] y, input logic signed [11:0] c, input logic negate);
+    rows_t       rows;
+    logic [25:0] wide;
+    wide = 26'(y);
+    for (int j = 0; j < 12; j++) begin
+      rows[j] = c[j] ? (wide << j) : 26'd0;
+      if ((j == 11) != negate)
+        rows[j] = ~rows[j];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [51:0] reduce(input rows_t first, input rows_t second, input logic [25:0] offset);
+    logic [25:0] rows [25];
+    int          count;
+    for (int j = 0; j < 12; j++) begin
+      rows[j]      = first[j];
+      rows[12 + j] = second[j];
+    end
+    rows[24] = offset;
+    count    = 25;
+    while (count > 2) begin
+      int next;
+      next = 0;
+      for (int r = 0; r + 2 < count; r += 3) begin
+        logic [25:0] a;
+        logic [25:0] b;
+        logic [25:0] c;
+        a = rows[r];
+        b = rows[r+1];
+        c = rows[r+2];
+        rows[next]   = a ^ b ^ c;
+        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next += 2;
+      end
+      for (int r = count - (count % 3); r < count; r++) begin
+        rows[next] = rows[r];
+        next += 1;
+      end
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
   logic               corr_clk;
+  logic               product_clk;
   logic               chat_clk;
   logic               est_clk;
   logic               p_clk;
   logic               cordic_clk;
+  logic               square_in_clk;
   logic               square_clk;
+  logic               metric_sum_clk;
   logic               metric_clk;
   logic [1:0]         h_clk;
   logic [1:0]         c_clk;
@@ -103,19 +120,24 @@ module prd_dmrs_corr
   logic               s8_first;
   logic               s8_last;
   logic               s8_rep_start;
-  logic               s8_scale_change;
   logic signed [12:0] s8_y_i;
   logic signed [12:0] s8_y_q;
-  logic signed [25:0] s8_product_i;
-  logic signed [25:0] s8_product_q;
+  logic [25:0]        reduced_i [2];
+  logic [25:0]        reduced_q [2];
+  logic [25:0]        s8_part_i [2];
+  logic [25:0]        s8_part_q [2];
+  logic               s8_sum;
+  logic               s8_rep;
+  logic               s8_metric;
+  logic               halve_now;
+  logic               s9_sum;
+  logic               s9_sym_start;
+  logic signed [25:0] s9_product_i;
+  logic signed [25:0] s9_product_q;
   logic signed [11:0] chat_i [2];
   logic signed [11:0] chat_q [2];
   logic signed [11:0] chat_sel_i;
   logic signed [11:0] chat_sel_q;
-  logic               s8_sum;
-  logic               s8_rep;
-  logic               s8_halve;
-  logic               s8_metric;
 
   logic signed [22:0] h_i [2];
   logic signed [22:0] h_q [2];
@@ -123,43 +145,57 @@ module prd_dmrs_corr
   logic signed [19:0] c_q [2];
   logic signed [23:0] d_i [2];
   logic signed [23:0] d_q [2];
-  logic signed [22:0] h_next_i;
-  logic signed [22:0] h_next_q;
-  logic signed [19:0] c_next_i;
-  logic signed [19:0] c_next_q;
-  logic signed [23:0] d_next_i;
-  logic signed [23:0] d_next_q;
   logic signed [33:0] p_i;
   logic signed [33:0] p_q;
 
   logic               done;
   logic               done_first;
   logic               halved;
+  logic               est_shift;
   logic               chat_load;
+  logic               chat_shift;
+  logic               p_done;
   logic signed [22:0] norm_in [4];
+  logic signed [22:0] norm_source [4];
   logic [3:0]         norm_shift;
+  logic [3:0]         norm_shift_held;
   logic [11:0]        norm_out [4];
   logic [4:0]         p_shift;
-  logic [4:0]         p_shift_held;
   logic               phase_norm;
   logic signed [15:0] phat_i;
   logic signed [15:0] phat_q;
 
-  logic [3:0]         cordic_use;
-  logic [1:0]         cordic_pair;
+  logic [6:0]         cordic_use;
   cordic_t            start_state;
   cordic_t            state;
-  cordic_t            after_even;
-  cordic_t            after_odd;
-  logic [5:0]         square_turn;
+  cordic_t            next_state;
+  logic               rotate_up;
+  logic               x_up;
+  logic               angle_up;
+  logic signed [17:0] shifted_x;
+  logic signed [17:0] shifted_y;
+  logic signed [17:0] next_shifted_x;
+  logic signed [17:0] next_shifted_y;
+  logic [15:0]        step_angle;
+  logic [15:0]        last_plus;
+  logic [15:0]        last_minus;
+
+  logic [9:0]         square_turn;
   logic signed [23:0] square_sum;
-  logic signed [15:0] square_in;
+  logic [15:0]        square_value;
   logic [14:0]        square_base;
   logic [31:0]        square_row [16];
   logic [31:0]        square_sum_row;
   logic [31:0]        square_carry_row;
   logic [31:0]        square_s;
   logic [31:0]        square_c;
+  logic [31:0]        metric_s;
+  logic [31:0]        metric_c;
+  logic [31:0]        merge_s;
+  logic [31:0]        merge_c;
+  logic [31:0]        next_s;
+  logic [31:0]        next_c;
+  logic [16:0]        metric_low;
   logic [31:0]        metric;
   logic               dtheta_valid;
   logic               metric_valid;
@@ -173,24 +209,34 @@ module prd_dmrs_corr
   end
 
   always_ff @(posedge clk) begin
-    s8_ant          <= ant;
-    s8_dmrs         <= dmrs;
-    s8_sym_start    <= sym_start;
-    s8_sym_end      <= sym_end;
-    s8_first        <= dmrs_first;
-    s8_last         <= dmrs_last;
-    s8_rep_start    <= rep_start;
-    s8_scale_change <= scale_change;
+    s8_ant       <= ant;
+    s8_dmrs      <= dmrs;
+    s8_sym_start <= sym_start;
+    s8_sym_end   <= sym_end;
+    s8_first     <= dmrs_first;
+    s8_last      <= dmrs_last;
+    s8_rep_start <= rep_start;
   end
 
   assign s8_sum    = s8_valid && s8_dmrs;
   assign s8_rep    = s8_valid && s8_rep_start;
-  assign s8_halve  = s8_rep && s8_scale_change;
   assign s8_metric = s8_sum && s8_sym_end && s8_last;
 
-  // ---- Phase product, one RE per cycle
+  // The estimate is halved as the repetition's first RE enters stage 8,
+  // one cycle ahead of its accumulation, so that the two-cycle normalizer
+  // still meets that RE's pair in the lane output register.
+  assign halve_now = valid && rep_start && scale_change;
+
+  // ---- Phase product, cycles 8 and 9
+  // The partial products of both terms are reduced to two rows in cycle 8
+  // and added in cycle 9.
   assign chat_sel_i = chat_i[ant];
   assign chat_sel_q = chat_q[ant];
+
+  assign {reduced_i[1], reduced_i[0]} = reduce(product_rows(y_i, chat_sel_i, 1'b0),
+                                               product_rows(y_q, chat_sel_q, 1'b0), 26'd2);
+  assign {reduced_q[1], reduced_q[0]} = reduce(product_rows(y_q, chat_sel_i, 1'b0),
+                                               product_rows(y_i, chat_sel_q, 1'b1), 26'd12);
 
   prd_clock_gate corr_gate (
     .clk       (clk),
@@ -200,22 +246,39 @@ module prd_dmrs_corr
   );
 
   always_ff @(posedge corr_clk) begin
-    s8_y_i       <= y_i;
-    s8_y_q       <= y_q;
-    s8_product_i <= 26'(y_i * chat_sel_i) + 26'(y_q * chat_sel_q);
-    s8_product_q <= 26'(y_q * chat_sel_i) - 26'(y_i * chat_sel_q);
+    s8_y_i    <= y_i;
+    s8_y_q    <= y_q;
+    s8_part_i <= reduced_i;
+    s8_part_q <= reduced_q;
   end
 
-  // ---- Symbol and repetition sums
-  // One adder per component serves both antennas. The first RE of a DMRS
-  // symbol is an antenna 0 RE, and it also clears the antenna 1 sums.
-  assign h_next_i = (s8_sym_start ? 23'sd0 : h_i[s8_ant]) + 23'(acc_i);
-  assign h_next_q = (s8_sym_start ? 23'sd0 : h_q[s8_ant]) + 23'(acc_q);
-  assign c_next_i = (s8_sym_start ? 20'sd0 : c_i[s8_ant]) + 20'(s8_y_i);
-  assign c_next_q = (s8_sym_start ? 20'sd0 : c_q[s8_ant]) + 20'(s8_y_q);
-  assign d_next_i = d_i[s8_ant] + 24'(acc_i);
-  assign d_next_q = d_q[s8_ant] + 24'(acc_q);
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      s9_sum <= 1'b0;
+    else
+      s9_sum <= s8_sum;
+  end
 
+  always_ff @(posedge clk) begin
+    s9_sym_start <= s8_sym_start;
+  end
+
+  prd_clock_gate product_gate (
+    .clk       (clk),
+    .enable    (s8_sum),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    s9_product_i <= s8_part_i[0] + s8_part_i[1];
+    s9_product_q <= s8_part_q[0] + s8_part_q[1];
+  end
+
+  // ---- Symbol and repetition sums, cycle 9
+  // The first RE of a DMRS symbol is an antenna 0 RE, and it also clears the
+  // antenna 1 sums. The restart is selected after the adder to keep the
+  // wide select off the carry path.
   for (genvar a = 0; a < 2; a++) begin : antenna_sum
     logic signed [22:0] h_i_reg;
     logic signed [22:0] h_q_reg;
@@ -233,7 +296,7 @@ module prd_dmrs_corr
 
     prd_clock_gate h_gate (
       .clk       (clk),
-      .enable    ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || s8_halve),
+      .enable    ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || halve_now),
       .scan_en   (scan_en),
       .gated_clk (h_clk[a])
     );
@@ -252,14 +315,14 @@ module prd_dmrs_corr
       .gated_clk (d_clk[a])
     );
 
-    // The estimate is halved in place. No DMRS RE meets a repetition start.
+    // No DMRS RE is in stage 8 while a repetition start is in stage 7.
     always_ff @(posedge h_clk[a]) begin
-      if (s8_halve) begin
+      if (halve_now) begin
         h_i_reg <= (h_i_reg >>> 1) + $signed(23'(h_i_reg[0]));
         h_q_reg <= (h_q_reg >>> 1) + $signed(23'(h_q_reg[0]));
       end else if (s8_ant == 1'(a)) begin
-        h_i_reg <= h_next_i;
-        h_q_reg <= h_next_q;
+        h_i_reg <= (a == 0 && s8_sym_start) ? 23'(acc_i) : h_i_reg + 23'(acc_i);
+        h_q_reg <= (a == 0 && s8_sym_start) ? 23'(acc_q) : h_q_reg + 23'(acc_q);
       end else begin
         h_i_reg <= 23'sd0;
         h_q_reg <= 23'sd0;
@@ -268,8 +331,8 @@ module prd_dmrs_corr
 
     always_ff @(posedge c_clk[a]) begin
       if (s8_ant == 1'(a)) begin
-        c_i_reg <= c_next_i;
-        c_q_reg <= c_next_q;
+        c_i_reg <= (a == 0 && s8_sym_start) ? 20'(s8_y_i) : c_i_reg + 20'(s8_y_i);
+        c_q_reg <= (a == 0 && s8_sym_start) ? 20'(s8_y_q) : c_q_reg + 20'(s8_y_q);
       end else begin
         c_i_reg <= 20'sd0;
         c_q_reg <= 20'sd0;
@@ -283,33 +346,43 @@ module prd_dmrs_corr
         d_i_reg <= 24'sd0;
         d_q_reg <= 24'sd0;
       end else begin
-        d_i_reg <= d_next_i;
-        d_q_reg <= d_next_q;
+        d_i_reg <= d_i_reg + 24'(acc_i);
+        d_q_reg <= d_q_reg + 24'(acc_q);
       end
     end
   end
 
+  // ---- Phase product sum, cycle 10
   prd_clock_gate p_gate (
     .clk       (clk),
-    .enable    (s8_sum),
+    .enable    (s9_sum),
     .scan_en   (scan_en),
     .gated_clk (p_clk)
   );
 
   always_ff @(posedge p_clk) begin
-    p_i <= (s8_sym_start ? 34'sd0 : p_i) + 34'(s8_product_i);
-    p_q <= (s8_sym_start ? 34'sd0 : p_q) + 34'(s8_product_q);
+    p_i <= s9_sym_start ? 34'(s9_product_i) : p_i + 34'(s9_product_i);
+    p_q <= s9_sym_start ? 34'(s9_product_q) : p_q + 34'(s9_product_q);
   end
 
+  // ---- Sequence
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      done      <= 1'b0;
-      halved    <= 1'b0;
-      chat_load <= 1'b0;
+      done       <= 1'b0;
+      halved     <= 1'b0;
+      est_shift  <= 1'b0;
+      chat_load  <= 1'b0;
+      chat_shift <= 1'b0;
+      p_done     <= 1'b0;
+      phase_norm <= 1'b0;
     end else begin
-      done      <= s8_sum && s8_sym_end;
-      halved    <= s8_halve;
-      chat_load <= done;
+      done       <= s8_sum && s8_sym_end;
+      halved     <= halve_now;
+      est_shift  <= done || halved;
+      chat_load  <= done;
+      chat_shift <= chat_load;
+      p_done     <= done && !done_first;
+      phase_norm <= p_done;
     end
   end
 
@@ -318,12 +391,14 @@ module prd_dmrs_corr
   end
 
   // ---- Shared block normalizer
-  // The estimate is formed from H after a DMRS symbol or a halving, and the
-  // previous sums from C one cycle later, so one normalizer serves both.
+  // The exponent is found in one cycle and applied in the next. H passes
+  // after a DMRS symbol or a halving, and C one cycle behind it.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      norm_in[2*a]   = chat_load ? 23'(c_i[a]) : h_i[a];
-      norm_in[2*a+1] = chat_load ? 23'(c_q[a]) : h_q[a];
+      norm_in[2*a]       = chat_load ? 23'(c_i[a]) : h_i[a];
+      norm_in[2*a+1]     = chat_load ? 23'(c_q[a]) : h_q[a];
+      norm_source[2*a]   = chat_shift ? 23'(c_i[a]) : h_i[a];
+      norm_source[2*a+1] = chat_shift ? 23'(c_q[a]) : h_q[a];
     end
   end
 
@@ -341,13 +416,17 @@ module prd_dmrs_corr
     end
   end
 
+  always_ff @(posedge clk) begin
+    norm_shift_held <= norm_shift;
+  end
+
   for (genvar n = 0; n < 4; n++) begin : normalize
-    assign norm_out[n] = 12'(norm_in[n] >>> norm_shift);
+    assign norm_out[n] = 12'(norm_source[n] >>> norm_shift_held);
   end
 
   prd_clock_gate est_gate (
     .clk       (clk),
-    .enable    (done || halved),
+    .enable    (est_shift),
     .scan_en   (scan_en),
     .gated_clk (est_clk)
   );
@@ -362,13 +441,13 @@ module prd_dmrs_corr
   always_ff @(posedge clk) begin
     if (rst || flush)
       est_valid <= 1'b0;
-    else if (done)
+    else if (chat_load)
       est_valid <= 1'b1;
   end
 
   prd_clock_gate chat_gate (
     .clk       (clk),
-    .enable    (chat_load || flush),
+    .enable    (chat_shift || flush),
     .scan_en   (scan_en),
     .gated_clk (chat_clk)
   );
@@ -385,9 +464,8 @@ module prd_dmrs_corr
     end
   end
 
-  // ---- Phase normalizer, cycles 9 and 10
-  // The exponent is found in cycle 9 and applied in cycle 10. P holds still
-  // until the next DMRS symbol.
+  // ---- Phase normalizer, cycle 10
+  // P holds still until the next DMRS symbol.
   always_comb begin
     p_shift = 5'd18;
     for (int e = 17; e >= 0; e--) begin
@@ -398,61 +476,100 @@ module prd_dmrs_corr
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush)
-      phase_norm <= 1'b0;
-    else
-      phase_norm <= done && !done_first;
+    phat_i <= 16'(p_i >>> p_shift);
+    phat_q <= 16'(p_q >>> p_shift);
   end
-
-  always_ff @(posedge clk) begin
-    p_shift_held <= p_shift;
-  end
-
-  assign phat_i = 16'(p_i >>> p_shift_held);
-  assign phat_q = 16'(p_q >>> p_shift_held);
 
   assign start_state.x     = phat_i[15] ? -18'(phat_i) : 18'(phat_i);
   assign start_state.y     = phat_i[15] ? -18'(phat_q) : 18'(phat_q);
   assign start_state.angle = phat_i[15] ? 16'd32768 : 16'd0;
 
-  // ---- CORDIC, two iterations a cycle in cycles 11 to 14
+  // ---- CORDIC, one iteration a cycle in cycles 12 to 18
+  // Iteration 7 changes only the angle, so it shares the last cycle with
+  // iteration 6 and takes its direction from the new Y. X and Y are kept
+  // with their shifted copies for the next iteration, which moves the shift
+  // select behind the adders. The sign of Y is also held in two copies of
+  // the direction, to split its fanout.
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      cordic_use  <= 4'd0;
-      cordic_pair <= 2'd0;
-    end else begin
-      cordic_use  <= {cordic_use[2:0], phase_norm};
-      cordic_pair <= phase_norm ? 2'd0 : cordic_pair + 2'd1;
+    if (rst || flush)
+      cordic_use <= 7'd0;
+    else
+      cordic_use <= {cordic_use[5:0], phase_norm};
+  end
+
+  always_comb begin
+    step_angle = '0;
+    for (int i = 0; i < 7; i++) begin
+      if (cordic_use[i])
+        step_angle = step_angle | ANGLE[i];
     end
   end
 
-  assign after_even = rotate_pair(state, cordic_pair, 1'b0);
-  assign after_odd  = rotate_pair(after_even, cordic_pair, 1'b1);
+  assign rotate_up  = !state.y[17];
+  assign last_plus  = state.angle + (angle_up ? ANGLE[6] + ANGLE[7] : ANGLE[7] - ANGLE[6]);
+  assign last_minus = state.angle - (angle_up ? ANGLE[7] - ANGLE[6] : ANGLE[6] + ANGLE[7]);
+
+  always_comb begin
+    next_state.x     = x_up ? state.x + shifted_y : state.x - shifted_y;
+    next_state.y     = rotate_up ? state.y - shifted_x : state.y + shifted_x;
+    next_state.angle = angle_up ? state.angle + step_angle : state.angle - step_angle;
+    if (cordic_use[6])
+      next_state.angle = ({16{next_state.y[17]}} & last_minus) | ({16{!next_state.y[17]}} & last_plus);
+  end
 
   prd_clock_gate cordic_gate (
     .clk       (clk),
-    .enable    (phase_norm || (cordic_use != 4'd0)),
+    .enable    (phase_norm || (cordic_use != 7'd0)),
     .scan_en   (scan_en),
     .gated_clk (cordic_clk)
   );
 
-  always_ff @(posedge cordic_clk) begin
-    if (phase_norm)
-      state <= start_state;
-    else
-      state <= after_odd;
+  always_comb begin
+    next_shifted_x = '0;
+    next_shifted_y = '0;
+    for (int i = 0; i < 6; i++) begin
+      if (cordic_use[i]) begin
+        next_shifted_x = next_shifted_x | ($signed(next_state.x) >>> (i + 1));
+        next_shifted_y = next_shifted_y | ($signed(next_state.y) >>> (i + 1));
+      end
+    end
   end
 
-  // ---- Metric, one square per cycle
+  always_ff @(posedge cordic_clk) begin
+    if (phase_norm) begin
+      state     <= start_state;
+      shifted_x <= start_state.x;
+      shifted_y <= start_state.y;
+      x_up      <= !start_state.y[17];
+    end else begin
+      state     <= next_state;
+      shifted_x <= next_shifted_x;
+      shifted_y <= next_shifted_y;
+      x_up      <= !next_state.y[17];
+    end
+  end
+
+  // The clear keeps this copy apart from the first one in synthesis.
+  always_ff @(posedge cordic_clk) begin
+    if (rst || flush)
+      angle_up <= 1'b0;
+    else if (phase_norm)
+      angle_up <= !start_state.y[17];
+    else
+      angle_up <= !next_state.y[17];
+  end
+
+  // ---- Metric
   // D of antenna 0 is complete one cycle before D of antenna 1, so the four
-  // squares start while the last DMRS RE is in stage 8. Each square is
-  // folded on the magnitude and left in carry-save form for the next cycle.
+  // inputs are selected while the last DMRS RE is in stage 8. Each square is
+  // folded on the magnitude and left in carry-save form, and the sum stays
+  // in carry-save form until its halves are added in cycles 15 and 16.
   // For a negative input the ones' complement is squared and 2u + 1 added.
   always_ff @(posedge clk) begin
     if (rst || flush)
-      square_turn <= 6'd0;
+      square_turn <= 10'd0;
     else
-      square_turn <= {square_turn[4:0], s8_metric};
+      square_turn <= {square_turn[8:0], s8_metric};
   end
 
   always_comb begin
@@ -466,14 +583,24 @@ module prd_dmrs_corr
       square_sum = d_i[0];
   end
 
-  assign square_in   = symmetric_top(square_sum);
-  assign square_base = square_in[15] ? ~square_in[14:0] : square_in[14:0];
+  prd_clock_gate square_in_gate (
+    .clk       (clk),
+    .enable    (s8_metric || (square_turn[2:0] != 3'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (square_in_clk)
+  );
+
+  always_ff @(posedge square_in_clk) begin
+    square_value <= symmetric_top(square_sum);
+  end
+
+  assign square_base = square_value[15] ? ~square_value[14:0] : square_value[14:0];
 
   always_comb begin
     for (int i = 0; i < 15; i++) begin
       square_row[i] = square_base[i] ? ((32'(square_base >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i))) : 32'd0;
     end
-    square_row[15] = square_in[15] ? {16'd0, square_base, 1'b1} : 32'd0;
+    square_row[15] = square_value[15] ? {16'd0, square_base, 1'b1} : 32'd0;
   end
 
   always_comb begin
@@ -507,7 +634,7 @@ module prd_dmrs_corr
 
   prd_clock_gate square_gate (
     .clk       (clk),
-    .enable    (s8_metric || (square_turn[2:0] != 3'd0)),
+    .enable    (square_turn[3:0] != 4'd0),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
   );
@@ -517,18 +644,45 @@ module prd_dmrs_corr
     square_c <= square_carry_row;
   end
 
+  // Two carry-save layers take the next square
+  always_comb begin
+    logic [31:0] old_s;
+    logic [31:0] old_c;
+    old_s   = square_turn[1] ? 32'd0 : metric_s;
+    old_c   = square_turn[1] ? 32'd0 : metric_c;
+    merge_s = old_s ^ old_c ^ square_s;
+    merge_c = ((old_s & old_c) | (old_s & square_s) | (old_c & square_s)) << 1;
+    next_s  = merge_s ^ merge_c ^ square_c;
+    next_c  = ((merge_s & merge_c) | (merge_s & square_c) | (merge_c & square_c)) << 1;
+  end
+
+  prd_clock_gate metric_sum_gate (
+    .clk       (clk),
+    .enable    (square_turn[4:1] != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (metric_sum_clk)
+  );
+
+  always_ff @(posedge metric_sum_clk) begin
+    metric_s <= next_s;
+    metric_c <= next_c;
+  end
+
   prd_clock_gate metric_gate (
     .clk       (clk),
-    .enable    (square_turn[3:0] != 4'd0),
+    .enable    (square_turn[5] || square_turn[6]),
     .scan_en   (scan_en),
     .gated_clk (metric_clk)
   );
 
   always_ff @(posedge metric_clk) begin
-    metric <= (square_turn[0] ? 32'd0 : metric) + square_s + square_c;
+    if (square_turn[5])
+      metric_low <= {1'b0, metric_s[15:0]} + {1'b0, metric_c[15:0]};
+    else
+      metric <= {metric_s[31:16] + metric_c[31:16] + 16'(metric_low[16]), metric_low[15:0]};
   end
 
-  // ---- Tracking register, cycle 15
+  // ---- Tracking register, cycle 19
   // The angle of the last CORDIC use and the metric hold still here until
   // the next DMRS symbol, so only the valid bits are registered.
   always_ff @(posedge clk) begin
@@ -536,8 +690,8 @@ module prd_dmrs_corr
       dtheta_valid <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
-      dtheta_valid <= cordic_use[3];
-      metric_valid <= square_turn[5];
+      dtheta_valid <= cordic_use[6];
+      metric_valid <= square_turn[9];
     end
   end
 

@@ -190,7 +190,7 @@ module prd_lane
     .lane_out     (lane_out)
   );
 
-  // ---- DMRS sums and tracking outputs, cycles 8 to 15
+  // ---- DMRS sums and tracking outputs, cycles 8 to 19
   prd_dmrs_corr dmrs_corr (
     .clk          (lane_clk),
     .rst          (rst),

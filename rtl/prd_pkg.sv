@@ -71,7 +71,7 @@ package prd_pkg;
     logic       occ_start;
   } side_t;
 
-  // ---- Lane to tracking unit (lane register, cycle 15) ---------------------
+  // ---- Lane to tracking unit (lane register, cycle 19) ---------------------
   typedef struct packed {
     logic        dtheta_valid;
     logic [15:0] dtheta;
@@ -79,7 +79,7 @@ package prd_pkg;
     logic [31:0] metric;
   } lane_track_t;
 
-  // ---- Tracking unit to lane (track register, cycle 18) --------------------
+  // ---- Tracking unit to lane (track register, cycle 22) --------------------
   typedef struct packed {
     logic        step_load;
     logic [15:0] step;

@@ -71,7 +71,7 @@ module prd_track
   end
 
   // ===========================================================================
-  // Gather register, cycle 14
+  // Gather register, cycle 20
   // ===========================================================================
 
   // The data banks load through clock gates enabled straight from the lanes'
@@ -90,7 +90,7 @@ module prd_track
   end
 
   // ===========================================================================
-  // Loop filter and retirement, cycles 15 and 16
+  // Loop filter and retirement, cycles 21 and 22
   // ===========================================================================
 
   prd_clock_gate filter_gate (
@@ -181,7 +181,7 @@ module prd_track
     // ---- Retirement
     assign retire_next[k] = ranking & retire_en_local & lane_en[k] & (leader != 3'(k)) & (metric < threshold);
 
-    // ---- Step register and flags, cycle 16
+    // ---- Step register and flags, cycle 22
     prd_clock_gate step_gate (
       .clk       (clk),
       .enable    (occ_start | update[k]),
