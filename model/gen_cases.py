@@ -116,6 +116,14 @@ def case_nbiot_track():
     occasion(case, user, 3, 2, 0x44, gaps=pauses)
     leader = case.core.lanes[case.core.leader]
     assert abs(leader.step - (65536 - 1800)) < 150
+
+    # full loop gain: every bit of the phase detector reaches the steps, and
+    # the overcorrected loop swings the phase into the left half-plane
+    case.drain()
+    case.program(replace(setup, loop_shift=0, retire_en=0))
+    occasion(case, Transmitter(CELL_NBIOT, 7, Channel(gains=(0.7, -0.3 + 0.8j),
+                                                      offset=2300 / 65536), seed=6),
+             1, 2, 0x45)
     case.check_status()
     return case
 
