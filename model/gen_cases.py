@@ -11,7 +11,7 @@ from dataclasses import replace
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from case_file import Case  # noqa: E402
-from prd_model import (ADDR_ATTEMPT, ADDR_CELL, ADDR_COUNT0, ADDR_COUNT1,  # noqa: E402
+from prd_model import (LANES, ADDR_ATTEMPT, ADDR_CELL, ADDR_COUNT0, ADDR_COUNT1,  # noqa: E402
                        ADDR_COUNT2, ADDR_CTRL, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS,
                        ADDR_LANE, ADDR_LAST, ADDR_LOOP, ADDR_OFFSET, ADDR_RANK, ADDR_STATE,
                        LTE_M, NB_IOT, Cell, Inputs, Setup, registers_from_setup)
@@ -124,6 +124,20 @@ def case_nbiot_track():
     occasion(case, Transmitter(CELL_NBIOT, 7, Channel(gains=(0.7, -0.3 + 0.8j),
                                                       offset=2300 / 65536), seed=6),
              1, 2, 0x45)
+
+    # each lane in turn leads: the true offset sits on the lane's start
+    # offset, and only repetition 2 is output, after the ranking has named
+    # the lane whose phase detector and steps shaped it
+    spacing = 512
+    case.drain()
+    case.program(replace(setup, half_spacing=spacing, loop_shift=2, retire_en=0,
+                         first=2, period=0))
+    for lane in range(LANES):
+        offset = ((2 * lane - (LANES - 1)) * spacing + 90) / 65536
+        user = Transmitter(CELL_NBIOT, 2 * lane, Channel(gains=(0.9, 0.2 + 0.7j),
+                                                          offset=offset), seed=60 + lane)
+        occasion(case, user, 2, 2, 0x46 + lane)
+        gap(case, 40)
     case.check_status()
     return case
 
