@@ -26,7 +26,7 @@ and commit that produced it.
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
 | tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
-| mutants caught | 26 of 30, 14 of 20 in control | passed | `signoff --only mutants`, commit 1fcc02c (failed on 4726b83 with 25 of 30 before the step-hold case) |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open, signoff/pending); passed at commit 1fcc02c before the correlator was pipelined | `signoff --only mutants`, commit 2b26bfb |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, commit 4726b83 |
 | standard cells | about 50,000 | 121,411 with five lanes | runs/006_first_placement.rst, commit ce432f4 |
 | starting utilization | 53% | 52.92% | run 006 |
