@@ -48,15 +48,16 @@ R7     A CRC pass for an ended occasion drops the next     The drop order carrie
 R8     A core reset alone leaves the core with defaults    Core reset state synchronized to APB;       ``run:reset_core``
        while APB reads the programmed values               committed set resent; occasions rejected
                                                            until it arrives
-R9     Wide products make each lane 13,000 to 22,000       Block-floated sums of 12 to 16 bits, one    first synthesis cell count (``runs/``)
-       cells                                               multiplier per antenna pair
+R9     Wide products make each lane 13,000 to 22,000       Block-floated sums of 12 to 16 bits, one    runs 001 and 007: the lane is still
+       cells                                               multiplier per antenna pair; ``LANES`` set  19,386 cells, so ``LANES`` is 5
+                                                           from the first synthesis
 R10    SRAMs flipped in Y put clock and control pins far   No flip in Y: antenna 0 MY, antenna 1 R0    placement and clock-tree runs (SRAM
        from the rows                                                                                   clock-pin slew, hold at SRAM inputs)
 R11    A 14 um channel leaves rows too short for taps      Channels are routing only under hard        CI floorplan check; placement tap check
                                                            blockage
 R12    The full sort does not fit the 24-cycle loop        Retire flags from one level of compares     ``run:workload`` (``track_cycles``);
-                                                           against a power-of-two threshold; the       placed timing of the tracking path
-                                                           sort runs off the loop
+                                                           against a power-of-two threshold; the       run 007 (placed timing of the
+                                                           sort runs off the loop                      tracking path at SS, met)
 =====  ==================================================  ==========================================  =======================================
 
 3 Minor findings

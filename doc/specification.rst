@@ -61,13 +61,13 @@ function                      definition
 An occasion is a sequence of repetitions. Every repetition has 1,008 RE per
 antenna, in one of two allocations selected by the cell setup.
 
-=================  ===========  ===========  ====================  ===========
-allocation         subcarriers  symbols      DMRS symbols          data RE
-                   (``NSC``)    (``NSYM``)   (index mod 7 = 3)
-=================  ===========  ===========  ====================  ===========
-LTE-M, 6 PRB       72           14           2                     864
-NB-IoT, 6 x 12-tone 12          84           12                    864
-=================  ===========  ===========  ====================  ===========
+====================  ===========  ===========  ====================  ===========
+allocation            subcarriers  symbols      DMRS symbols          data RE
+                      (``NSC``)    (``NSYM``)   (index mod 7 = 3)
+====================  ===========  ===========  ====================  ===========
+LTE-M, 6 PRB          72           14           2                     864
+NB-IoT, 6 x 12-tone   12           84           12                    864
+====================  ===========  ===========  ====================  ===========
 
 The stream carries one antenna-RE per cycle, antenna 0 then antenna 1 for each
 subcarrier, subcarriers in order within a symbol and symbols in order. The

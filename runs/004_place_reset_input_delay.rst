@@ -2,9 +2,9 @@
 .. 004_place_reset_input_delay.rst: placement stop on unconstrained resets
 .. ===========================================================================
 
-==================================================
+=====================================================
 Run 004: placement stops on unconstrained reset ports
-==================================================
+=====================================================
 
 Global placement of the 158,014-cell netlist with ``constraints/func.sdc``
 stopped at the constraint check that the flow runs before placing.

@@ -35,11 +35,11 @@ does not fit the 20 minutes that CI aims at. Two changes are open: fewer
 timing-driven rounds (``-timing_driven_net_reweight_overflow``), and above
 all a netlist near the planned 50,000 cells (runs 001 and 003).
 
-==================  ==============  ==============
-figure              floorplan       global place
-==================  ==============  ==============
-cells               158,014         not finished
+==================  ===============  ==============
+figure              floorplan        global place
+==================  ===============  ==============
+cells               158,014          not finished
 core (um)           377.46 x 186.57
 utilization         53.04%
 check_floorplan     pass
-==================  ==============  ==============
+==================  ===============  ==============

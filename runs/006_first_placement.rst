@@ -46,17 +46,17 @@ control bounds and bound the scan controls to 5 ns, since they change only
 in scan shift at 100 MHz. The same placed database, timed again with the
 corrected ``func.sdc`` (estimated wires, SS), shows the functional picture.
 
-========================  ============  ================  ==========
+========================  ============  =================  ==========
 group                     worst (ps)    failing endpoints  TNS (ns)
-========================  ============  ================  ==========
-all, flow's first SDC     -1,384        5,762             -975.5
-all, corrected SDC        -617          2,033             -347.5
-``prd_dmrs_corr`` (5)     -617          1,696             -336.1
-``prd_derotate`` (5)      -114          50                -2.0
-``prd_accum`` (5)         -99           279               -9.0
-``prd_track``             -111          8                 -0.5
+========================  ============  =================  ==========
+all, flow's first SDC     -1,384        5,762              -975.5
+all, corrected SDC        -617          2,033              -347.5
+``prd_dmrs_corr`` (5)     -617          1,696              -336.1
+``prd_derotate`` (5)      -114          50                 -2.0
+``prd_accum`` (5)         -99           279                -9.0
+``prd_track``             -111          8                  -0.5
 input and output stages   met
-========================  ============  ================  ==========
+========================  ============  =================  ==========
 
 In ``prd_dmrs_corr`` the worst register groups are the phase product
 (-617 ps), the two-iteration CORDIC stage (-537), the tracking register

@@ -21,4 +21,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 004  004_place_reset_input_delay.rst  floorplan         n/a       n/a       n/a        n/a       n/a  20,500 + 16,854 SRAM  53.04%
 005  005_global_place_timebox.rst     global place      n/a       n/a       n/a        0.633     n/a  20,500 + 16,854 SRAM  53.04%
 006  006_first_placement.rst          detailed place    -617      -347.5    -5.2       n/a       n/a  30,953 with SRAM      52.92% at floorplan
+007  007_placement_met.rst            detailed place    +65.8     0         -5.7       n/a       n/a  30,896 with SRAM      52.97% at floorplan
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

@@ -9,11 +9,11 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Floorplan of prd](doc/images/prd_layout.png)
+![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
 
-**Status: not signed off.** The design passes its testbench, mutants and
-coverage, and is carried through placement; timing, area and the later
-stages are open (see below).
+**Status: not signed off.** The design passes its testbench and coverage
+and meets setup at SS after placement. The clock tree, routing, GDS and
+the full sign-off have not run yet (see below).
 
 ## Targets and results
 
@@ -28,9 +28,10 @@ and commit that produced it.
 | tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open, signoff/pending); passed at commit 1fcc02c before the correlator was pipelined | `signoff --only mutants`, commit 2b26bfb |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, commit 4726b83 |
-| standard cells | about 50,000 | 121,411 with five lanes | runs/006_first_placement.rst, commit ce432f4 |
-| starting utilization | 53% | 52.92% | run 006 |
-| setup at SS after placement | WNS within 50 ps | -617 ps, TNS -347.5 ns, all in the lanes | run 006 |
+| standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst, commit 33bd367 |
+| starting utilization | 53% | 52.97% | run 007 |
+| setup at SS after placement | WNS within 50 ps | +65.8 ps, TNS 0 (estimated wires, ideal clocks) | run 007 |
+| hold before the clock tree | repaired later | -5.7 ps at SRAM address pins | run 007 |
 | constraints, exceptions, taps before routing | clean | `signoff --early` passed | CI run on the globally placed database, commit 4726b83 |
 | SLVT share, stage margins, correlation, IR drop | see specification | not measured yet | |
 
@@ -39,8 +40,11 @@ and commit that produced it.
 - The cell count is far above the planned 50,000: one lane is about 20,500
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
-- Placed setup at SS misses by 617 ps, all in the lane's DMRS correlator,
-  derotator and accumulator; the input and output stages meet.
+- Setup at SS meets after placement (+65.8 ps, run 007), but only with
+  estimated wires and ideal clocks; no clock tree, routing or extraction has
+  run.
+- Six mutants of the lane correlator survive the bench (24 of 30 caught,
+  26 needed); the row stands in `signoff/pending`.
 - Placement timing of the full design, clock tree, routing, GDS, the full
   `signoff run` and the project's own sign-off scripts (scan shift, Icarus
   four-state run, correlation figures) have not run yet.
