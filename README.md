@@ -4,7 +4,7 @@
 occasion under several frequency-offset hypotheses at once, tracks each
 hypothesis on its DMRS, ranks them at every repetition end, and streams the
 soft symbols of the strongest one to the decoder. It is one flat block on
-ASAP7, closed at 1.0 GHz at SS (0.63 V, 100 C), with five hypothesis lanes,
+ASAP7, designed for 1.0 GHz at SS (0.63 V, 100 C), with five hypothesis lanes,
 each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
@@ -22,22 +22,22 @@ and commit that produced it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only bench`, CI run on commit 4726b83 |
+| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only bench`, CI run on commit 2b26bfb |
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
 | tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open, signoff/pending); passed at commit 1fcc02c before the correlator was pipelined | `signoff --only mutants`, commit 2b26bfb |
-| line and branch coverage | 90% | passed | `signoff --only coverage`, commit 4726b83 |
+| line and branch coverage | 90% | passed | `signoff --only coverage`, CI run on commit 2b26bfb |
 | standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst, commit 33bd367 |
 | starting utilization | 53% | 52.97% | run 007 |
 | setup at SS after placement | WNS within 50 ps | +65.8 ps, TNS 0 (estimated wires, ideal clocks) | run 007 |
 | hold before the clock tree | repaired later | -5.7 ps at SRAM address pins | run 007 |
-| constraints, exceptions, taps before routing | clean | `signoff --early` passed | CI run on the globally placed database, commit 4726b83 |
+| constraints, exceptions, taps before routing | clean | `signoff --early` passed | CI run on commit 2b26bfb, globally placed database |
 | SLVT share, stage margins, correlation, IR drop | see specification | not measured yet | |
 
 ## What is open
 
-- The cell count is far above the planned 50,000: one lane is about 20,500
+- The cell count is far above the planned 50,000: one lane is about 19,400
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
 - Setup at SS meets after placement (+65.8 ps, run 007), but only with
@@ -45,9 +45,9 @@ and commit that produced it.
   run.
 - Six mutants of the lane correlator survive the bench (24 of 30 caught,
   26 needed); the row stands in `signoff/pending`.
-- Placement timing of the full design, clock tree, routing, GDS, the full
-  `signoff run` and the project's own sign-off scripts (scan shift, Icarus
-  four-state run, correlation figures) have not run yet.
+- Scan stitching, clock tree, routing, GDS, the full `signoff run` and the
+  project's own sign-off scripts (scan shift, Icarus four-state run,
+  correlation figures, SLVT share) have not run yet.
 
 ## Tools
 
