@@ -40,8 +40,10 @@ R4     The phase detector pairs sums across occasions      Per-repetition derota
 R5     LTE-M DMRS changes its cyclic shift per slot and    Starting slot per occasion (``re_slot``);   ``run:lte_track`` (hopping enabled
        may hop; a fixed shift loses the DMRS sum           per-slot ``n_cs``, ``u`` and ``v`` from     over several repetitions)
                                                            the Gold sequence
-R6     Synthesis-inserted clock gates tie the test         Clock gates written in the RTL with test    scan shift simulation (later stage);
-       enable low, so shift misses edges                   enable on ``scan_en``; none inserted        CI check that no ICG SE pin is tied
+R6     Synthesis-inserted clock gates tie the test         Clock gates written in the RTL with test    CI ``clock_gate_test`` in
+       enable low, so shift misses edges                   enable on ``scan_en``; none inserted        ``scripts/check_floorplan.tcl``; the
+                                                                                                       scan shift simulation is not run yet
+                                                                                                       (open)
 R7     A CRC pass for an ended occasion drops the next     The drop order carries the tag and is       ``run:crc`` (pass for A in each cycle
        one                                                 applied once, to the occasion open in       from s-2 to s+8 around B's start)
                                                            cycle n+3; the start wins
@@ -51,8 +53,9 @@ R8     A core reset alone leaves the core with defaults    Core reset state sync
 R9     Wide products make each lane 13,000 to 22,000       Block-floated sums of 12 to 16 bits, one    runs 001 and 007: the lane is still
        cells                                               multiplier per antenna pair; ``LANES`` set  19,386 cells, so ``LANES`` is 5
                                                            from the first synthesis
-R10    SRAMs flipped in Y put clock and control pins far   No flip in Y: antenna 0 MY, antenna 1 R0    placement and clock-tree runs (SRAM
-       from the rows                                                                                   clock-pin slew, hold at SRAM inputs)
+R10    SRAMs flipped in Y put clock and control pins far   No flip in Y: antenna 0 MY, antenna 1 R0    CI ``macro_orient``; run 007 (hold at
+       from the rows                                                                                   SRAM inputs before the tree); the
+                                                                                                       clock-tree run is not done yet (open)
 R11    A 14 um channel leaves rows too short for taps      Channels are routing only under hard        CI floorplan check; placement tap check
                                                            blockage
 R12    The full sort does not fit the 24-cycle loop        Retire flags from one level of compares     ``run:workload`` (``track_cycles``);

@@ -35,6 +35,13 @@ and commit that produced it.
 | constraints, exceptions, taps before routing | clean | `signoff --early` passed | CI run on commit 2b26bfb, globally placed database |
 | SLVT share, stage margins, correlation, IR drop | see specification | not measured yet | |
 
+## What is closed
+
+- Specification, interface, model, full RTL, testbench and constraints; the
+  bench passes with its four figures (CI run on commit 2b26bfb).
+- Floorplan, scan swap, SRAM slices, pins, grid and placement of the full
+  design, with setup met at SS after placement (run 007).
+
 ## What is open
 
 - The cell count is far above the planned 50,000: one lane is about 19,400
