@@ -70,7 +70,8 @@
       "+case=workload +seed=8",
       "+case=reset_core +seed=9 +apb_period_ns=5.0031",
       "+case=reset_apb +seed=10 +apb_period_ns=4.9969 +apb_phase_ns=3.1416",
-      "+case=regs +seed=11 +apb_phase_ns=0.5772"
+      "+case=regs +seed=11 +apb_phase_ns=0.5772",
+      "+case=corners +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -101,7 +101,14 @@ reset_apb      ``+case=reset_apb +seed=10 +apb_period_ns=4.9969``   APB reset in
                ``+apb_phase_ns=3.1416``                             first cycle after it, both resets together
 regs           ``+case=regs +seed=11 +apb_phase_ns=0.5772``         register map, masks, unmapped addresses,
                                                                     counters, ``IRQ_STATUS`` and ``irq``
+corners        ``+case=corners +seed=12``                           tied lanes, phase products on the normalizer's  M2
+                                                                    exponent edges and a CORDIC Y of zero, reads
+                                                                    meeting write-backs, ``OCC_COUNT`` past 255
 =============  ===================================================  ==============================================  ==========
+
+In ``corners`` the offset spacing is 0, so every lane derotates alike, the
+metrics tie and the sort names lane 0. A lane whose phase detector, metric or
+SRAM contents stray then changes the output or ``RANK``.
 
 The plusargs of the testbench are listed below. Every one has a default, so
 a run needs only ``+case``.

@@ -14,8 +14,9 @@ from case_file import Case  # noqa: E402
 from prd_model import (LANES, ADDR_ATTEMPT, ADDR_CELL, ADDR_COUNT0, ADDR_COUNT1,  # noqa: E402
                        ADDR_COUNT2, ADDR_CTRL, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS,
                        ADDR_LANE, ADDR_LAST, ADDR_LOOP, ADDR_OFFSET, ADDR_RANK, ADDR_STATE,
-                       LTE_M, NB_IOT, Cell, Inputs, Setup, registers_from_setup)
-from stimulus import Channel, Transmitter, occasion_inputs  # noqa: E402
+                       LTE_M, NB_IOT, RE_PER_REP, Cell, Inputs, Lane, Setup,
+                       registers_from_setup)
+from stimulus import Channel, Scripted, Transmitter, dmrs_with_sums, occasion_inputs  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OCCASION_GAP = 32
@@ -441,6 +442,53 @@ def case_regs():
     return case
 
 
+def tied_occasion(case, slot, tag, estimate, product, seed):
+    """Three LTE-M repetitions in which every lane follows the same hypothesis."""
+    user = Scripted(Transmitter(CELL_PLAIN, slot, Channel(gains=(1.0, 0.6 + 0.5j),
+                                                          amplitude=1200.0, noise=40.0),
+                                seed), 3)
+    for sym, sums in ((3, estimate), (10, product)):
+        user.replace_symbol(1, sym, dmrs_with_sums(user.references(1, sym), sums))
+
+    # one idle cycle before every SRAM word of the DMRS symbols of repetition
+    # 2, so that each word's read meets the write-back of the word before it
+    pauses = {(2, sym, sc): 1 for sym in (3, 10) for sc in range(4, 72, 4)}
+    pauses.update({(2, 4, 0): 1, (2, 11, 0): 1})
+    stream = occasion_inputs(user, 3, 0, tag, gaps=pauses)
+    case.stream(stream[:2 * RE_PER_REP])
+    expected = Lane.phase_product(product, estimate)
+    assert all(lane.product == expected for lane in case.core.lanes)
+    case.stream(stream[2 * RE_PER_REP:])
+    case.check_status((ADDR_LANE, ADDR_RANK))
+
+
+def case_corners():
+    case = Case("corners", "tied lanes, phase detector corners, SRAM port collisions")
+    setup = replace(SETUP_BASE, cells=(CELL_PLAIN, CELL_SEQUENCE, CELL_NBIOT),
+                    half_spacing=0, loop_shift=0, retire_en=0)
+    case.program(setup)
+
+    # With no offset spacing every lane derotates alike and the metrics tie,
+    # so the sort names lane 0 and any lane that strays moves in RANK. The
+    # DMRS sums of symbols 3 and 10 of repetition 1 set the phase product P
+    # of symbol 10 exactly.
+    # P = (2**16, 2**21): the exponent is 7, and P_Q sits on a power of two
+    tied_occasion(case, 4, 0xB1, ((1024, 0), (0, 0)), ((64, 2048), (0, 0)), seed=131)
+    # P_I in [-2**29, -2**28) and P_Q in [2**14, 2**15): exponent 14, with
+    # Phat = (-24576, 1), whose Y is -1 after the half-turn
+    tied_occasion(case, 9, 0xB2, ((2000, 0), (2000, 0)),
+                  ((-100663, 5), (-100663, 5)), seed=132)
+    # P = (-16512, -16512): exponent 0, the CORDIC meets Y = 0 at iteration 1
+    tied_occasion(case, 17, 0xB3, ((128, 0), (0, 0)), ((-129, -129), (0, 0)), seed=133)
+
+    # OCC_COUNT past 255, from occasions that open and break their first pair
+    for k in range(256):
+        case.step(Inputs(valid=1, occ_start=1, tag=k, slot=k % 20))
+        gap(case, OCCASION_GAP)
+    case.check_status((ADDR_COUNT0, ADDR_COUNT2, ADDR_LAST))
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "lte_track": case_lte_track,
@@ -453,6 +501,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_apb": case_reset_apb,
     "regs": case_regs,
+    "corners": case_corners,
 }
 
 

@@ -232,6 +232,7 @@ class Lane:
         self.phase = 0
         self.held = None
         self.previous_sums = None
+        self.product = None
         self.metric = 0
         self.dmrs_total = [[0, 0], [0, 0]]
         self.symbol_sums()
@@ -280,7 +281,8 @@ class Lane:
                 self.dmrs_total[antenna][part] += sums[antenna][part]
         dtheta = None
         if not first_of_occasion:
-            dtheta = self.phase_detector(current, self.previous_sums)
+            self.product = self.phase_product(current, self.previous_sums)
+            dtheta = cordic(*bfloat(list(self.product), 16))
         self.previous_sums = [list(value) for value in current]
         if last_of_repetition:
             self.metric = 0
@@ -293,7 +295,7 @@ class Lane:
         return dtheta
 
     @staticmethod
-    def phase_detector(current, previous):
+    def phase_product(current, previous):
         hi0, hq0, hi1, hq1 = bfloat([previous[0][0], previous[0][1],
                                      previous[1][0], previous[1][1]], 12)
         reference = ((hi0, hq0), (hi1, hq1))
@@ -305,8 +307,7 @@ class Lane:
             pi += ci * ri + cq * rq
             pq += cq * ri - ci * rq
         assert fits(pi, 34) and fits(pq, 34)
-        phat_i, phat_q = bfloat([pi, pq], 16)
-        return cordic(phat_i, phat_q)
+        return pi, pq
 
     def estimate(self):
         if self.held is None:

@@ -8,7 +8,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from prd_model import GRID, NB_IOT, Inputs, hopping
+from prd_model import GRID, NB_IOT, Inputs, derotate, dmrs_sequence, hopping, strip
 import tables
 
 
@@ -74,6 +74,73 @@ class Transmitter:
                     values.append(quantize(noisy))
                 pairs.append(tuple(values))
         return pairs
+
+
+class Scripted:
+    """A transmitter's repetitions, held so that single symbols can be replaced."""
+
+    def __init__(self, transmitter, reps):
+        self.cell = transmitter.cell
+        self.slot0 = transmitter.slot0
+        self.nsc = transmitter.nsc
+        self.nsym = transmitter.nsym
+        self.pairs = [transmitter.repetition(rep) for rep in range(1, reps + 1)]
+
+    def repetition(self, rep):
+        return self.pairs[rep - 1]
+
+    def replace_symbol(self, rep, sym, pairs):
+        start = sym * self.nsc
+        self.pairs[rep - 1][start:start + self.nsc] = pairs
+
+    def references(self, rep, sym):
+        t = (rep - 1) * self.nsym + sym
+        return dmrs_sequence(self.cell, (self.slot0 + t // 7) % 20)
+
+
+def lane_value(x, reference):
+    """A DMRS RE after the strip and the derotation of a lane at phase 0."""
+    return derotate(strip(x, reference), 0)
+
+
+def dmrs_search(target, reference, reach=2):
+    ri, rq = reference
+    norm = ri * ri + rq * rq
+    centre_i = round((target[0] * ri - target[1] * rq) * 2048 / norm)
+    centre_q = round((target[0] * rq + target[1] * ri) * 2048 / norm)
+    best = None
+    for di in range(-reach, reach + 1):
+        for dq in range(-reach, reach + 1):
+            x = (max(-2048, min(2047, centre_i + di)), max(-2048, min(2047, centre_q + dq)))
+            y = lane_value(x, reference)
+            miss = abs(y[0] - target[0]) + abs(y[1] - target[1])
+            if best is None or miss < best[0]:
+                best = (miss, x, y)
+    return best[1], best[2]
+
+
+def dmrs_with_sums(references, sums):
+    """One DMRS symbol whose RE, stripped and derotated at phase 0, sum to sums[antenna]."""
+    count = len(references)
+    antennas = []
+    for total in sums:
+        # an even share per RE, with what one RE misses carried to the next
+        reached = [tuple(total[k] * (n + 1) // count - total[k] * n // count for k in range(2))
+                   for n in range(count)]
+        values = [None] * count
+        carried = (0, 0)
+        for sweep in range(4):
+            for n, reference in enumerate(references):
+                target = (reached[n][0] + carried[0], reached[n][1] + carried[1])
+                values[n], reached[n] = dmrs_search(target, reference)
+                carried = (target[0] - reached[n][0], target[1] - reached[n][1])
+                if sweep and carried == (0, 0):
+                    break
+            if carried == (0, 0):
+                break
+        assert carried == (0, 0), "DMRS sum not reachable"
+        antennas.append(values)
+    return list(zip(antennas[0], antennas[1]))
 
 
 def occasion_inputs(transmitter, reps, cell_index, tag, gaps=None, end=True):

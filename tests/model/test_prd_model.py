@@ -12,9 +12,10 @@ import unittest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import tables  # noqa: E402
-from prd_model import (LTE_M, NB_IOT, Cell, Core, Inputs, Setup, bfloat,  # noqa: E402
+from prd_model import (LTE_M, NB_IOT, Cell, Core, Inputs, Lane, Setup, bfloat,  # noqa: E402
                        cordic, dmrs_sequence, rnd, sat, satsym, scale_exponent)
-from stimulus import Channel, Transmitter, occasion_inputs  # noqa: E402
+from stimulus import (Channel, Transmitter, dmrs_with_sums, lane_value,  # noqa: E402
+                      occasion_inputs)
 
 PHASE_UNIT = 2 * math.pi / 65536
 
@@ -133,6 +134,34 @@ class Dmrs(unittest.TestCase):
                     parity = bin(tables.PN_X2[slot][i] & c_init).count("1") & 1
                     word ^= parity << i
                 self.assertEqual(word, sum(bits[56 * slot + i] << i for i in range(8)))
+
+
+class PhaseProduct(unittest.TestCase):
+    def test_product_of_sums(self):
+        current = ((3, 4), (-5, 7))
+        previous = ((1024, 0), (0, -1024))
+        self.assertEqual(Lane.phase_product(current, previous), (3072 - 7168, 4096 - 5120))
+
+    def test_previous_sums_block_floated(self):
+        current = ((1, 0), (0, 0))
+        self.assertEqual(Lane.phase_product(current, ((8191, 0), (0, 0))), (2047, 0))
+
+    def test_dmrs_with_sums(self):
+        small = (((1024, 0), (0, 0)), ((64, 2048), (0, 0)), ((-129, -129), (3, -1)))
+        cases = ((Cell(n_id=69, alloc=LTE_M, cs_base=2), small + (((-100663, 5), (-100663, 5)),)),
+                 (Cell(n_id=77, alloc=NB_IOT, cs_base=14), small + (((-20000, 9), (7, 15000)),)))
+        for cell, targets in cases:
+            references = dmrs_sequence(cell, 4)
+            for sums in targets:
+                pairs = dmrs_with_sums(references, sums)
+                self.assertEqual(len(pairs), len(references))
+                for antenna in range(2):
+                    values = [lane_value(pair[antenna], reference)
+                              for pair, reference in zip(pairs, references)]
+                    total = tuple(sum(value[k] for value in values) for k in range(2))
+                    self.assertEqual(total, sums[antenna])
+                    for pair in pairs:
+                        self.assertTrue(all(-2048 <= part < 2048 for part in pair[antenna]))
 
 
 class Tracking(unittest.TestCase):

@@ -26,7 +26,7 @@ and commit that produced it.
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
 | tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (open, signoff/pending); passed at commit 1fcc02c before the correlator was pipelined | `signoff --only mutants`, commit 2b26bfb |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, build/lead/fun1, this commit |
 | line and branch coverage | 90% | passed | `signoff --only coverage`, CI run on commit 2b26bfb |
 | standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst, commit 33bd367 |
 | starting utilization | 53% | 52.97% | run 007 |
@@ -50,8 +50,13 @@ and commit that produced it.
 - Setup at SS meets after placement (+65.8 ps, run 007), but only with
   estimated wires and ideal clocks; no clock tree, routing or extraction has
   run.
-- Six mutants of the lane correlator survive the bench (24 of 30 caught,
-  26 needed); the row stands in `signoff/pending`.
+- Two control mutants survive. One inverts `scale_k[0]` on the hold path
+  that is taken only after 2,048 repetitions of one occasion, about 4.1
+  million cycles, beyond the bench's time budget. The other holds
+  `read_issue` of one accumulator SRAM low. It writes a stale word to the
+  address being read in the same cycle, and no later read sees it before
+  that word's own write-back, as long as the SRAM model returns the old
+  content on a read that meets a write.
 - Scan stitching, clock tree, routing, GDS, the full `signoff run` and the
   project's own sign-off scripts (scan shift, Icarus four-state run,
   correlation figures, SLVT share) have not run yet.
