@@ -22,7 +22,7 @@ REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 TECH_MK  := $(TECH)/tech.mk
 
-.PHONY: all tech synth floorplan place ci-place check-floorplan clean FORCE
+.PHONY: all tech synth floorplan place cts grt route final gds ci-place check-floorplan clean FORCE
 
 all: place
 
@@ -38,6 +38,7 @@ endif
 tech: $(TECH_MK)
 
 -include $(TECH_MK)
+include flow/backend.mk
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
 # overwrites DONT_USE_CELLS, so the list goes on the command line.
@@ -66,13 +67,14 @@ SDC_FILE ?= constraints/func.sdc
 $(BUILD)/hash/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(HASH_$*) > $@.new 2>/dev/null || { echo "missing input of $*: $(HASH_$*)"; exit 1; }
-	@echo "$(DONT_USE_CELLS) $(NUM_CORES)" >> $@.new
+	@echo "$(DONT_USE_CELLS) $(or $(CORES_$*),$(NUM_CORES))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-STAGE = env BUILD_DIR=$(ROOT)/$(BUILD) TECH_DIR=$(ROOT)/$(TECH) \
+STAGE_ENV = env BUILD_DIR=$(ROOT)/$(BUILD) TECH_DIR=$(ROOT)/$(TECH) \
 	ORFS_VARS=$(ROOT)/$(BUILD)/objects/vars.tcl SDC_FILE=$(abspath $(SDC_FILE)) \
-	QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_init -threads $(NUM_CORES)
+	QT_QPA_PLATFORM=offscreen
+
+STAGE = $(STAGE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -98,11 +100,12 @@ $(BUILD)/objects/vars.tcl: flow/config.mk $(wildcard $(TECH_MK))
 # -----------------------------------------------------------------------------
 
 FLOORPLAN_STEPS = floorplan scan_swap macros pins tapcell pdn
-HASH_floorplan  = flow/common.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STEPS))) flow/config.mk $(SDC_FILE)
+HASH_floorplan  = flow/common.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STEPS))) flow/config.mk $(TECH_MK) $(SDC_FILE)
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/objects/vars.tcl $(BUILD)/hash/floorplan.md5
+# vars.tcl is order-only: its inputs, config.mk and tech.mk, are in the hash.
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan.md5 | $(BUILD)/objects/vars.tcl
 	@mkdir -p $(LOGS) $(REPORTS)
 	for step in $(FLOORPLAN_STEPS); do \
 		$(STAGE) flow/$$step.tcl 2>&1 | tee $(LOGS)/2_$$step.log; \
@@ -122,6 +125,60 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb
 	$(STAGE) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 place: $(BUILD)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Scan chains and clock tree
+# -----------------------------------------------------------------------------
+
+HASH_scan = flow/common.tcl flow/scan_chains.tcl
+HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/backend.mk $(SDC_FILE) $(TECH_MK)
+
+$(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
+	$(STAGE) flow/scan_chains.tcl 2>&1 | tee $(LOGS)/4_1_scan.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_scan.odb $(BUILD)/hash/cts.md5
+	$(STAGE) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+HASH_grt   = flow/common.tcl flow/global_route.tcl flow/backend.mk flow/config.mk $(SDC_FILE) $(TECH_MK)
+HASH_route = flow/common.tcl flow/detail_route.tcl flow/backend.mk flow/config.mk
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
+	$(STAGE) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
+	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+
+# -----------------------------------------------------------------------------
+# Final views and GDS
+# -----------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+
+HASH_final = flow/common.tcl flow/final.tcl flow/picture.py flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+HASH_gds   = flow/gds.py flow/config.mk
+
+# The stage writes its database first, so a failure later on removes it to
+# have the stage run again.
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/hash/final.md5
+	$(STAGE) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log || { rm -f $@; exit 1; }
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.sdc: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/hash/gds.md5
+	export FLOW_HOME=$(FLOW_HOME) && source $(BUILD)/objects/vars.sh && \
+		$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 ci-place: $(BUILD)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan ODB=$<

@@ -1,0 +1,30 @@
+# =============================================================================
+# backend.mk: clock tree and routing stage settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Hold is repaired to this margin at both corners after the tree and again
+# after global routing.
+export HOLD_MARGIN_PS = 10
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from the global router
+export GRT_ADJUST_M2 = 0.5
+export GRT_ADJUST_M3 = 0.4
+export GRT_ADJUST_UP = 0.2
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+
+# Threads of the detailed router, fixed so that its result repeats
+CORES_route = 12
+
+export DRT_ITERATIONS     = 64
+export ANTENNA_ITERATIONS = 5

@@ -1,0 +1,241 @@
+# =============================================================================
+# cts.tcl: clock tree, SRAM clock taps and timing repair
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan_reorder.tcl
+
+load_design 4_1_scan.odb
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc arrival {pin_name min_max} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path $vertex $min_max]
+  if {$path eq "NULL"} {
+    fail "no arrival at $pin_name"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own. They are
+# taken off and tapped from their lane's register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  lappend srams [list $inst [$net getName]]
+  $clock_pin disconnect
+}
+if {[llength $srams] == 0} {
+  fail "no SRAM found"
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Dummy loads would put plain inverters on the clock nets, which hold only
+# buffers, clock inverters and clock gates.
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  lassign [reorder_chain $block $chain] count leaves
+  puts "chain $chain: $count flops on $leaves leaf nets"
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock taps
+# -----------------------------------------------------------------------------
+
+# Each SRAM is tapped from the tree net of its lane whose arrival is about
+# 60 ps ahead of the lane's flops, so that hold at the SRAM inputs is met
+# without delay buffers on each of its 160 inputs.
+set sram_lead_ps  60
+set tap_buffer_ps 25
+set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+report_worst_slack -max
+
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Arrivals are read for every SRAM first, since a new tap invalidates them.
+set taps {}
+foreach entry $srams {
+  lassign $entry sram root_name
+  set root [$block findNet $root_name]
+
+  # Lane flops behind the root, directly or through the tree
+  set nets  [tree_nets $root]
+  set sinks {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks [arrival [$iterm getName] max]
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    fail "no flops on the tree of [$sram getName]"
+  }
+  set sinks  [lsort -real $sinks]
+  set median [lindex $sinks [expr {[llength $sinks] / 2}]]
+  set target [expr {$median - $sram_lead_ps - $tap_buffer_ps}]
+
+  # Candidate nets are driven by a tree buffer. The cost weighs the arrival
+  # error in ps against the distance to the SRAM clock pin in um.
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1e30
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
+    set error    [expr {abs([arrival [$driver getName] max] - $target)}]
+    set cost     [expr {$error + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    fail "no tree net for [$sram getName]"
+  }
+  puts [format "tap %s: flops at %.1f ps, net %s" [$sram getName] $median [$best getName]]
+  lappend taps [list $sram $median $best]
+}
+
+# A buffer beside each SRAM clock pin keeps the pin's slew within the
+# SRAM's limit.
+set index 0
+foreach entry $taps {
+  lassign $entry sram median net
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$index]
+  set clock_net [odb::dbNet_create $block sram_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $clock_net
+  [$sram findITerm clk] connect $clock_net
+  lassign [[$sram findITerm clk] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree
+# -----------------------------------------------------------------------------
+
+# The port budgets are taken relative to the tree's mean arrival, so the
+# constraints are read again now that it exists.
+set ::clock_tree_built 1
+read_sdc $::sdc_file
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+utl::redirectFileBegin $reports_dir/cts.txt
+puts "setup"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+puts "hold"
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
+report_design_area
+puts "\nSRAM clock taps (ps, slow corner)"
+puts [format "%-48s %8s %8s %8s %8s" sram arrival flops lead slew]
+foreach entry $taps {
+  lassign $entry sram median net
+  set pin  [$sram getName]/clk
+  set time [arrival $pin max]
+  set slew [get_property [get_pins $pin] slew_max]
+  puts [format "%-48s %8.1f %8.1f %8.1f %8.1f" [$sram getName] $time $median [expr {$median - $time}] $slew]
+}
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports_dir/cts_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+utl::redirectFileEnd
+
+puts [exec cat $reports_dir/cts.txt]
+
+write_stage 4_cts.odb cts.png
+write_sdc $build_dir/4_cts.sdc
