@@ -22,7 +22,7 @@ REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 TECH_MK  := $(TECH)/tech.mk
 
-.PHONY: all tech synth floorplan place cts grt route final gds ci-place check-floorplan clean FORCE
+.PHONY: all tech synth floorplan place cts grt route eco final gds ci-place check-floorplan clean FORCE
 
 all: place
 
@@ -63,11 +63,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SDC_FILE ?= constraints/func.sdc
 
-# Content hashes, so that a stage reruns only when an input really changed
+# Content hashes, so that a stage reruns only when an input really changed.
+# A back-end stage hashes the values of its own settings (VARS_stage) rather
+# than the whole of backend.mk.
 $(BUILD)/hash/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(HASH_$*) > $@.new 2>/dev/null || { echo "missing input of $*: $(HASH_$*)"; exit 1; }
 	@echo "$(DONT_USE_CELLS) $(or $(CORES_$*),$(NUM_CORES))" >> $@.new
+	@$(if $(VARS_$*),echo "$(foreach v,$(VARS_$*),$(v)=$($(v)))" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAGE_ENV = env BUILD_DIR=$(ROOT)/$(BUILD) TECH_DIR=$(ROOT)/$(TECH) \
@@ -131,7 +134,8 @@ place: $(BUILD)/3_place.odb
 # -----------------------------------------------------------------------------
 
 HASH_scan = flow/common.tcl flow/scan_chains.tcl
-HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/backend.mk $(SDC_FILE) $(TECH_MK)
+HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILE) $(TECH_MK)
+VARS_cts  = HOLD_MARGIN_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
 	$(STAGE) flow/scan_chains.tcl 2>&1 | tee $(LOGS)/4_1_scan.log
@@ -145,8 +149,10 @@ cts: $(BUILD)/4_cts.odb
 # Routing
 # -----------------------------------------------------------------------------
 
-HASH_grt   = flow/common.tcl flow/global_route.tcl flow/backend.mk flow/config.mk $(SDC_FILE) $(TECH_MK)
-HASH_route = flow/common.tcl flow/detail_route.tcl flow/backend.mk flow/config.mk
+HASH_grt   = flow/common.tcl flow/global_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
+VARS_grt   = HOLD_MARGIN_PS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UP ANTENNA_ITERATIONS
+HASH_route = flow/common.tcl flow/detail_route.tcl flow/config.mk
+VARS_route = DRT_ITERATIONS ANTENNA_ITERATIONS
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
 	$(STAGE) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
@@ -154,8 +160,15 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
+HASH_eco = flow/common.tcl flow/eco.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
+VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DRT_ITERATIONS
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/hash/eco.md5
+	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_eco) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 
 # -----------------------------------------------------------------------------
 # Final views and GDS
@@ -168,7 +181,7 @@ HASH_gds   = flow/gds.py flow/config.mk
 
 # The stage writes its database first, so a failure later on removes it to
 # have the stage run again.
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/hash/final.md5
+$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb $(BUILD)/hash/final.md5
 	$(STAGE) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log || { rm -f $@; exit 1; }
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.sdc: $(BUILD)/6_final.odb

@@ -28,3 +28,13 @@ CORES_route = 12
 
 export DRT_ITERATIONS     = 64
 export ANTENNA_ITERATIONS = 5
+
+# -----------------------------------------------------------------------------
+# Routed ECO
+# -----------------------------------------------------------------------------
+
+# Setup and hold are repaired on extracted parasitics to these margins
+CORES_eco = $(CORES_route)
+
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS  = 5

@@ -12,12 +12,44 @@ if {![grt::have_routes]} {
 }
 
 # -----------------------------------------------------------------------------
+# Dangling buffers
+# -----------------------------------------------------------------------------
+
+# Repair can leave a buffer whose loads all went to another driver. Its
+# one-pin output net stops the router (DRT-0222), so the buffer is removed,
+# and again for any buffer that this leaves without loads.
+set block   [ord::get_db_block]
+set removed 0
+set found   1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "removed $removed buffers without loads"
+
+# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 set route_args [list \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter      $::env(DRT_ITERATIONS) \
   -output_drc           $reports_dir/route_drc.rpt \
   -drc_report_iter_step 8 \

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 # The routed database has its clock tree, so the SDC propagates the clocks and
 # takes the port budgets from the tree's mean arrival.
 set ::clock_tree_built 1
-load_design 5_route.odb
+load_design 5_eco.odb
 
 set block [ord::get_db_block]
 

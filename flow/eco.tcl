@@ -1,0 +1,126 @@
+# =============================================================================
+# eco.tcl: timing repair on the extracted routed design
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_design 5_route.odb
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc extract {name} {
+  global build_dir
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build_dir/objects/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build_dir/objects/$name.spef
+  }
+}
+
+proc slack_line {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+}
+
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract 5_route
+lassign [slack_line] setup_before hold_before
+puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Unchanged cells stay where they are. Only new and resized cells are
+# legalized, and the nets on them are routed again.
+if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOLD_MARGIN_PS)} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+  set changed {}
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ECO: [llength $changed] new or resized cells"
+
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+
+  detailed_route \
+    -droute_end_iter      $::env(DRT_ITERATIONS) \
+    -output_drc           $reports_dir/eco_drc.rpt \
+    -verbose 1
+
+  if {[check_antennas] > 0} {
+    repair_antennas
+    global_connect
+    detailed_route \
+      -droute_end_iter      $::env(DRT_ITERATIONS) \
+      -output_drc           $reports_dir/eco_drc.rpt \
+      -verbose 1
+  }
+  if {![design_is_routed]} {
+    write_db $build_dir/5_eco_failed.odb
+    fail "unrouted nets after the ECO"
+  }
+  extract 5_eco
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+lassign [slack_line] setup_after hold_after
+utl::redirectFileBegin $reports_dir/eco.txt
+puts [format "%-10s %10s %10s" "" "before" "after"]
+puts [format "%-10s %10.1f %10.1f" "setup (ps)" $setup_before $setup_after]
+puts [format "%-10s %10.1f %10.1f" "hold (ps)" $hold_before $hold_after]
+report_tns -digits 1
+report_design_area
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports_dir/eco_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+utl::redirectFileEnd
+
+puts [exec cat $reports_dir/eco.txt]
+
+write_db $build_dir/5_eco.odb
