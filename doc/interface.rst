@@ -64,7 +64,7 @@ port                dir  width  clock               meaning
 ``scan_en``         in   1      shift mode          scan shift enable
 ``scan_mode``       in   1      static              test mode, bypasses reset synchronizers
 ``scan_in``         in   8      shift mode          scan chain inputs
-``scan_out``        out  8      shift mode          scan chain outputs, low in function
+``scan_out``        out  8      shift mode          scan chain outputs, toggle in function
 ==================  ===  =====  ==================  ========================================
 
 3 RE stream

@@ -400,7 +400,10 @@ Full scan covers every register but the two asynchronously cleared stages of
 each reset synchronizer and the first stage of each data synchronizer. Eight
 chains are stitched by location: seven on ``core_clk`` and one on ``apb_clk``.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread until
-insertion, so the pins and the LEF do not move.
+insertion, so the pins and the LEF do not move. After insertion each
+``scan_out`` is driven by a buffer from the last flop of its chain in every
+mode, so in function mode it toggles with that flop and is unknown until the
+flop is first written. It has no function outside shift.
 
 Clock gates are written in the RTL as ``prd_clock_gate`` instances, each with
 its test enable on ``scan_en``: one lane gate per lane, and one gate per

@@ -24,7 +24,7 @@ export GRT_ADJUST_UP = 0.2
 # -----------------------------------------------------------------------------
 
 # Threads of the detailed router, fixed so that its result repeats
-CORES_route = 12
+CORES_route = 8
 
 export DRT_ITERATIONS     = 64
 export ANTENNA_ITERATIONS = 5
