@@ -22,7 +22,7 @@ REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 TECH_MK  := $(TECH)/tech.mk
 
-.PHONY: all tech synth floorplan place cts grt route eco final gds ci-place check-floorplan clean FORCE
+.PHONY: all tech synth floorplan place cts grt route eco final gds signoff ci-place check-floorplan clean FORCE
 
 all: place
 
@@ -192,6 +192,22 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/hash/gds.md5
 
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The sign-off command judges the routed design in both modes and records its
+# figures; the project's own checks follow on the final netlist. Every step
+# runs, and the target fails if any of them failed.
+TARGETS = $(PYTHON_EXE) scripts/targets.py --jobs $(NUM_CORES)
+
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/prd.toml -j $(NUM_CORES) --record runs/signoff.csv 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	bash tests/checks/run_gate.sh $(BUILD)/6_final.v 2>&1 | tee $(LOGS)/gate.log || status=1; \
+	$(TARGETS) 2>&1 | tee $(LOGS)/targets.log || status=1; \
+	exit $$status
 
 ci-place: $(BUILD)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan ODB=$<
