@@ -269,17 +269,18 @@ set. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero, one
 ========
 
 The minimum assertion of each reset, and what a reset of one domain alone
-does, are given in spec 5. From the second ``core_clk`` edge after
+does, are given in spec 5. From the third ``core_clk`` edge after
 ``core_rst_n`` is asserted until the fourth edge after its release, every
 stream output is low, no RE and no CRC result is accepted, and an open
-occasion is lost without status. In the first two cycles of the assertion
-the outputs are not defined. The
-first RE after that may start an occasion; it is rejected as unconfigured
-until ``STATE.CORE_CONFIGURED`` is high again. From the second ``apb_clk``
-edge after ``apb_rst_n`` is asserted until the fourth edge after its
-release, ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are
-low. An access may start in
-the first cycle after that.
+occasion is lost without status. The first RE after that may start an
+occasion; it is rejected as unconfigured until ``STATE.CORE_CONFIGURED`` is
+high again. Before the third edge of the assertion the stream outputs are
+not defined.
+
+From the third ``apb_clk`` edge after ``apb_rst_n`` is asserted until the
+fourth edge after its release, ``apb_pready``, ``apb_pslverr``,
+``apb_prdata`` and ``irq`` are low. An access may start in the first cycle
+after that.
 
 8 Concurrent requests
 =====================

@@ -95,8 +95,10 @@ crc            ``+case=crc +seed=6``                                terminate, a
 faults         ``+case=faults +seed=7``                             malformed, early and unconfigured occasions     S2, M4
 workload       ``+case=workload +seed=8``                           sustained traffic, the figures of section 5,    R12
                                                                     the activity for power
-reset_core     ``+case=reset_core +seed=9 +apb_period_ns=5.0031``   core reset at boot, in mid-traffic and after    R8, S3, S4
-                                                                    a commit, a start in the first cycle after it
+reset_core     ``+case=reset_core +seed=9 +apb_period_ns=5.0031``   core reset at boot and in mid-traffic, a start  R8, S3, S4
+                                                                    in the first cycle after it, resets 0 to 3
+                                                                    cycles after the first soft symbol of an
+                                                                    attempt and 0 to 40 cycles after a commit
 reset_apb      ``+case=reset_apb +seed=10 +apb_period_ns=4.9969``   APB reset in an occasion, an access in the      S3
                ``+apb_phase_ns=3.1416``                             first cycle after it, both resets together
 regs           ``+case=regs +seed=11 +apb_phase_ns=0.5772``         register map, masks, unmapped addresses,

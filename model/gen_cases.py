@@ -14,7 +14,7 @@ from case_file import Case  # noqa: E402
 from prd_model import (LANES, ADDR_ATTEMPT, ADDR_CELL, ADDR_COUNT0, ADDR_COUNT1,  # noqa: E402
                        ADDR_COUNT2, ADDR_CTRL, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS,
                        ADDR_LANE, ADDR_LAST, ADDR_LOOP, ADDR_OFFSET, ADDR_RANK, ADDR_STATE,
-                       LTE_M, NB_IOT, RE_PER_REP, Cell, Inputs, Lane, Setup,
+                       LATENCY, LTE_M, NB_IOT, RE_PER_REP, Cell, Inputs, Lane, Setup,
                        registers_from_setup)
 from stimulus import Channel, Scripted, Transmitter, dmrs_with_sums, occasion_inputs  # noqa: E402
 
@@ -320,6 +320,22 @@ def case_reset_core():
     occasion(case, Transmitter(CELL_GROUP, 9, Channel(offset=1000 / 65536), seed=93),
              1, 0, 0x33)
     case.check_status()
+
+    # reset 0 to 3 cycles after the first soft symbol of an attempt on
+    # repetition 2, so that the output pipeline holds pairs with an estimate
+    for delay in range(4):
+        tag = 0x34 + delay
+        user = nbiot_user(94 + delay, offset=(250 * delay - 400) / 65536, slot=2 * delay)
+        stream = occasion_inputs(user, 2, 2, tag)
+        head = 2 * RE_PER_REP + LATENCY
+        case.stream(stream[:head])
+        first = case.core.outputs[case.cycles]
+        assert first.sym_valid and first.sym_index == 0 and first.sym_tag == tag
+        assert first.sym_i or first.sym_q
+        case.stream(stream[head:head + delay])
+        case.core_reset(8)
+        case.idle(100)
+        case.wait_config()
 
     # reset k cycles after a commit
     for k in range(41):

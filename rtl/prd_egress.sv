@@ -382,22 +382,23 @@ module prd_egress
   assign total_i = sum_i + carry_i;
   assign total_q = sum_q + carry_q;
 
+  // An RE before the occasion's first estimate is output as zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_valid <= 1'b0;
       sym_last  <= 1'b0;
+      sym_i     <= 16'd0;
+      sym_q     <= 16'd0;
+      sym_index <= 10'd0;
+      sym_tag   <= 8'd0;
     end else begin
       sym_valid <= pair_valid[14];
       sym_last  <= pair_valid[14] & row_last;
+      sym_i     <= (pair_valid[14] & row_est) ? saturate(total_i[29:12]) : 16'd0;
+      sym_q     <= (pair_valid[14] & row_est) ? saturate(total_q[29:12]) : 16'd0;
+      sym_index <= pair_valid[14] ? row_index : 10'd0;
+      sym_tag   <= pair_valid[14] ? occasion_tag : 8'd0;
     end
-  end
-
-  // An RE before the occasion's first estimate is output as zero.
-  always_ff @(posedge clk) begin
-    sym_i     <= (pair_valid[14] & row_est) ? saturate(total_i[29:12]) : 16'd0;
-    sym_q     <= (pair_valid[14] & row_est) ? saturate(total_q[29:12]) : 16'd0;
-    sym_index <= pair_valid[14] ? row_index : 10'd0;
-    sym_tag   <= pair_valid[14] ? occasion_tag : 8'd0;
   end
 
 endmodule
