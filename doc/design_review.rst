@@ -41,9 +41,11 @@ R5     LTE-M DMRS changes its cyclic shift per slot and    Starting slot per occ
        may hop; a fixed shift loses the DMRS sum           per-slot ``n_cs``, ``u`` and ``v`` from     over several repetitions)
                                                            the Gold sequence
 R6     Synthesis-inserted clock gates tie the test         Clock gates written in the RTL with test    CI ``clock_gate_test`` in
-       enable low, so shift misses edges                   enable on ``scan_en``; none inserted        ``scripts/check_floorplan.tcl``; the
-                                                                                                       scan shift simulation is not run yet
-                                                                                                       (open)
+       enable low, so shift misses edges                   enable on ``scan_en``; none inserted        ``scripts/check_floorplan.tcl``;
+                                                                                                       ``tests/checks/run_gate.sh`` flushes
+                                                                                                       all eight chains of the stitched
+                                                                                                       netlist and fails on a gate whose
+                                                                                                       enable is tied low
 R7     A CRC pass for an ended occasion drops the next     The drop order carries the tag and is       ``run:crc`` (pass for A in each cycle
        one                                                 applied once, to the occasion open in       from s-2 to s+8 around B's start)
                                                            cycle n+3; the start wins
@@ -53,14 +55,16 @@ R8     A core reset alone leaves the core with defaults    Core reset state sync
 R9     Wide products make each lane 13,000 to 22,000       Block-floated sums of 12 to 16 bits, one    runs 001 and 007: the lane is still
        cells                                               multiplier per antenna pair; ``LANES`` set  19,386 cells, so ``LANES`` is 5
                                                            from the first synthesis
-R10    SRAMs flipped in Y put clock and control pins far   No flip in Y: antenna 0 MY, antenna 1 R0    CI ``macro_orient``; run 007 (hold at
-       from the rows                                                                                   SRAM inputs before the tree); the
-                                                                                                       clock-tree run is not done yet (open)
-R11    A 14 um channel leaves rows too short for taps      Channels are routing only under hard        CI floorplan check; placement tap check
-                                                           blockage
+R10    SRAMs flipped in Y put clock and control pins far   No flip in Y: antenna 0 MY, antenna 1 R0;   CI ``macro_orient``; run 008 (SRAM
+       from the rows                                       each SRAM clock pin has its own buffer on   clock-pin slew 44.6 ps at most, taps
+                                                           its lane's tree, ahead of the lane flops    48 to 88 ps ahead, hold repaired at
+                                                                                                       both corners after the tree)
+R11    A 14 um channel leaves rows too short for taps      Channels are routing only under hard        CI floorplan check; ``signoff --early``
+                                                           blockage                                    taps on the placed database (CI);
+                                                                                                       run 009 for the routed database
 R12    The full sort does not fit the 24-cycle loop        Retire flags from one level of compares     ``run:workload`` (``track_cycles``);
-                                                           against a power-of-two threshold; the       run 007 (placed timing of the
-                                                           sort runs off the loop                      tracking path at SS, met)
+                                                           against a power-of-two threshold; the       run 007 (placed, met); run 009
+                                                           sort runs off the loop                      (routed timing at SS)
 =====  ==================================================  ==========================================  =======================================
 
 3 Minor findings
@@ -112,3 +116,27 @@ S4     A resend after a core reset sends a half-edited     Fixed: commit copies 
        staging set                                         committed set on ``apb_clk``, the only set  commit, staging edited afterwards)
                                                            sent
 =====  ==================================================  ==========================================  =======================================
+
+5 Findings of verification
+==========================
+
+The table lists the faults that the design's own runs found after the
+reviews.
+
+=====  ==================================================  ==========================================  =======================================
+id     failing case                                        outcome                                     covered by
+=====  ==================================================  ==========================================  =======================================
+V1     A core reset that lands while an attempt is in the  Fixed: the four data registers share the    ``run:reset_core`` (core reset 0 to 3
+       output stage shows ``sym_i``, ``sym_q``,            synchronous reset of ``sym_valid``          cycles into an attempt)
+       ``sym_index`` and ``sym_tag`` for one cycle with
+       ``sym_valid`` low
+V2     The four-state run of the placed netlist shows      Open: the RTL under random initial state    ``scripts/xprop.sh`` counts the cycles;
+       ``sym_i`` and ``sym_q`` unknown on 577 of 864       matches on every symbol, so the unknowns    not judged
+       symbols, from ``norm_shift_held`` of the leading    are taken as gate-level pessimism until
+       lane's correlator                                   traced to a cell
+V3     The clock tree balances ungated registers against   Open: fewer gating levels or a shared       run 008
+       three levels of lane clock gating with chains of    balanced trunk
+       delay buffers, 1.2 to 1.3 ns of insertion, and the
+       derates on the unshared branches cost hold buffers
+=====  ==================================================  ==========================================  =======================================
+
