@@ -82,34 +82,17 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
   }
   global_connect
   global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-
-  detailed_route \
-    -droute_end_iter      $::env(DRT_ITERATIONS) \
-    -output_drc           $reports_dir/eco_drc.rpt \
-    -verbose 1
-
-  if {[check_antennas] > 0} {
-    repair_antennas
-    global_connect
-    detailed_route \
-      -droute_end_iter      $::env(DRT_ITERATIONS) \
-      -output_drc           $reports_dir/eco_drc.rpt \
-      -verbose 1
-  }
-  if {![design_is_routed]} {
-    write_db $build_dir/5_eco_failed.odb
-    fail "unrouted nets after the ECO"
-  }
-  extract 5_eco
 }
 
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
+# The slack after repair rests on the extracted wires of unchanged nets and
+# estimates for the new ones; the routed result is timed at sign-off.
 lassign [slack_line] setup_after hold_after
 utl::redirectFileBegin $reports_dir/eco.txt
-puts [format "%-10s %10s %10s" "" "before" "after"]
+puts [format "%-10s %10s %10s" "" "extracted" "repaired"]
 puts [format "%-10s %10.1f %10.1f" "setup (ps)" $setup_before $setup_after]
 puts [format "%-10s %10.1f %10.1f" "hold (ps)" $hold_before $hold_after]
 report_tns -digits 1
@@ -123,4 +106,6 @@ utl::redirectFileEnd
 
 puts [exec cat $reports_dir/eco.txt]
 
-write_db $build_dir/5_eco.odb
+# The router runs in a session of its own, since with the timing data and
+# parasitics loaded as well it needs more memory than the machine has.
+write_db $build_dir/5_eco_grt.odb
