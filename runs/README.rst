@@ -22,4 +22,6 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 005  005_global_place_timebox.rst     global place      n/a       n/a       n/a        0.633     n/a  20,500 + 16,854 SRAM  53.04%
 006  006_first_placement.rst          detailed place    -617      -347.5    -5.2       n/a       n/a  30,953 with SRAM      52.92% at floorplan
 007  007_placement_met.rst            detailed place    +65.8     0         -5.7       n/a       n/a  30,896 with SRAM      52.97% at floorplan
+008  008_clock_tree.rst               clock tree        +7.3      0         +1.5       n/a       n/a  32,058 with SRAM      57% after the tree
+009  009_first_route.rst              routed            +18.0     0         -9.9       0         0    32,104 with SRAM      57% after routing
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. 009_first_route.rst: first routed pass of the full design
+.. ===========================================================================
+
+==============================================
+Run 009: global and detailed routing
+==============================================
+
+1 Run
+=====
+
+The run continues run 008b's tree (``4_cts.odb``) with the RTL of commit
+``d6d6546``, which precedes the egress reset fix (V1 of the design review).
+``flow/global_route.tcl`` routed globally on M2 to M7 with 50%, 40% and 20%
+of the tracks held back on M2, M3 and above, repaired slew, setup at the
+20 ps stage margin and hold at 10 ps on global-route parasitics, and checked
+antennas. ``flow/detail_route.tcl`` removed three buffers that repair had left
+without loads and routed on eight threads.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              782095        326715           41.77%             0 /  0 /  0
+   M3             1173463        487770           41.57%             0 /  0 /  0
+   Total          6601446       1341184           20.32%             0 /  0 /  0
+   worst slack max -12.4   tns max -34.2   worst slack min 10.0       (global route)
+   [INFO RSZ-0032] Inserted 309 hold buffers.
+
+   [INFO DRT-0199]   Number of violations = 26445.        (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2583.         (iteration 1)
+   [INFO DRT-0199]   Number of violations = 0.            (iteration 6)
+   [INFO DRT-0267] cpu time = 10:50:11, elapsed time = 01:25:40, memory = 38397.88 (MB), peak = 42848.11 (MB)
+   Total wire length = 780707 um.
+
+The first attempt, on twelve threads, was stopped by the kernel at 44 GB
+during iteration 1; the router's memory is mostly the design's own data, so
+the run on eight threads peaked at 42.8 GB. The violations of iteration 0
+were mostly end-of-line keep-outs and shorts on M2, as usual for the kit's
+M2 pin access, and the router cleared them in seven iterations.
+
+2 Extraction and ECO
+====================
+
+``flow/eco.tcl`` extracted the routed design with the kit's rules and timed
+it at both corners: setup +18.0 ps at SS and hold -9.9 ps at FF on 184
+endpoints. It repaired hold at the 5 ps ECO margin, legalized only new and
+resized cells and rerouted their nets incrementally. A first version that
+also ran the detailed router in the same session reached 49 GB and was
+stopped by the kernel, so the router now runs in a session of its own
+(``flow/eco_route.tcl``).
+
+The table gives the figures of each stage (SS setup, FF hold, ps).
+
+==================  ========  ========  =========  ===========
+stage               WNS       TNS (ns)  hold WNS   utilization
+==================  ========  ========  =========  ===========
+placement (007)     +65.8     0         -5.7       55%
+clock tree (008b)   +7.3      0         +1.5       57%
+global route        -12.4     -0.034    +10.0      57%
+routed, extracted   +18.0     0         -9.9       57%
+==================  ========  ========  =========  ===========
+
+3 Not checked
+=============
+
+The slack at each stage comes from the flow's own timer on its own
+parasitics. The sign-off figures are in ``runs/signoff.csv`` where a full
+sign-off run has recorded them.

@@ -11,45 +11,72 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 ![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
 
-**Status: not signed off.** The design passes its testbench and coverage
-and meets setup at SS after placement. The clock tree, routing, GDS and
-the full sign-off have not run yet (see below).
+**Status: not signed off.** The design passes its testbench, mutants and
+coverage. The full design has been placed, given its scan chains and clock
+tree, and routed without violations on M2 to M7 (runs 007 to 009); the
+full sign-off run on the routed design has not completed yet.
+
+The routed database is built from the RTL of commit d6d6546. The egress
+reset fix that followed (design review V1) changes `rtl/prd_egress.sv`, so
+the layout must be built again from the current RTL before it can be signed
+off.
 
 ## Targets and results
 
 The table gives each target against its latest measurement, with the run
-and commit that produced it.
+that produced it. Setup is at SS and hold at FF, in ps.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only bench`, CI run on commit 2b26bfb |
+| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only lock,design,bench`, commit deedcbe |
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
 | tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, build/lead/fun1, this commit |
-| line and branch coverage | 90% | passed | `signoff --only coverage`, CI run on commit 2b26bfb |
-| standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst, commit 33bd367 |
-| starting utilization | 53% | 52.97% | run 007 |
-| setup at SS after placement | WNS within 50 ps | +65.8 ps, TNS 0 (estimated wires, ideal clocks) | run 007 |
-| hold before the clock tree | repaired later | -5.7 ps at SRAM address pins | run 007 |
-| constraints, exceptions, taps before routing | clean | `signoff --early` passed | CI run on commit 2b26bfb, globally placed database |
-| SLVT share, stage margins, correlation, IR drop | see specification | not measured yet | |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 760cea7 |
+| line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
+| standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst |
+| starting utilization | 53% | 52.97% | run 007; `scripts/targets.py` |
+| setup after placement | WNS within 50 ps | +65.8 (estimated wires, ideal clocks) | run 007 |
+| setup and hold after the clock tree | met | +7.3 and +1.5 | runs/008_clock_tree.rst (008b) |
+| SRAM clock-pin slew | at most 60 ps | 44.6 ps | run 008b |
+| global-route overflow | none | 0 | runs/009_first_route.rst |
+| router violations | none | 0 after seven iterations | run 009 |
+| setup and hold, routed and extracted | met | +18.0 and -9.9 before the ECO | run 009, `flow/eco.tcl` |
+| SLVT share | at most 35% of cells | 31.6% on the routed database | `scripts/targets.py` |
+| stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
+| layer capacitance, estimate against extraction | within 10% | +9.2% worst (M2, M4) | `scripts/targets.py` on run 009 |
+| port-register skew, `core_clk` | reported | 49.1 ps after the tree (SS) | `scripts/targets.py` |
+| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes | `tests/checks/run_gate.sh` on `4_1_scan.v` |
+| endpoint correlation, sign-off timing, power, IR drop, DRC, LVS | see specification | not measured yet | needs the full sign-off run |
 
 ## What is closed
 
 - Specification, interface, model, full RTL, testbench and constraints; the
-  bench passes with its four figures (CI run on commit 2b26bfb).
+  bench passes with its four figures, and mutants and coverage pass.
 - Floorplan, scan swap, SRAM slices, pins, grid and placement of the full
-  design, with setup met at SS after placement (run 007).
+  design (run 007).
+- Scan chains stitched by location and reordered by clock leaf, clock tree
+  with SRAM taps, global and detailed routing to zero violations (runs 008
+  and 009).
+- The project's own checks: scan chain trace and shift, four-state run,
+  flow targets, each shown failing on a bad input.
 
 ## What is open
 
+- The full `signoff run` on the routed design, and the endpoint correlation,
+  routed clock figures and final SLVT share that read its output.
+- The layout is of the RTL before the egress reset fix and must be rebuilt;
+  RTL freeze is not declared.
 - The cell count is far above the planned 50,000: one lane is about 19,400
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
-- Setup at SS meets after placement (+65.8 ps, run 007), but only with
-  estimated wires and ideal clocks; no clock tree, routing or extraction has
-  run.
+- The clock tree has 1.2 to 1.3 ns of insertion, from three levels of lane
+  clock gating balanced with delay-buffer chains (design review V3).
+- The four-state run shows `sym_i` and `sym_q` unknown on most soft
+  symbols of the placed netlist; the RTL with random initial state matches
+  on every symbol, so the cause is taken to be gate-level pessimism until it
+  is traced (design review V2). The four-state run judges control outputs
+  only, and it has not been repeated since `scan_out` left the judged list.
 - Two control mutants survive. One inverts `scale_k[0]` on the hold path
   that is taken only after 2,048 repetitions of one occasion, about 4.1
   million cycles, beyond the bench's time budget. The other holds
@@ -57,9 +84,8 @@ and commit that produced it.
   address being read in the same cycle, and no later read sees it before
   that word's own write-back, as long as the SRAM model returns the old
   content on a read that meets a write.
-- Scan stitching, clock tree, routing, GDS, the full `signoff run` and the
-  project's own sign-off scripts (scan shift, Icarus four-state run,
-  correlation figures, SLVT share) have not run yet.
+- The bench starts from zero state only; the egress fault was found by runs
+  with random initial state outside the bench.
 
 ## Tools
 
@@ -74,6 +100,10 @@ ASAP7 platform of the flow.
 |---|---|
 | `bash .ci/run` | the test command: bench, mutants and coverage, model tests, flow through global placement, `signoff --early`, floorplan and scan checks, own checks on bad inputs |
 | `make synth floorplan place` | the implementation stages into `build/prd` |
+| `make cts grt route eco final gds` | scan chains, clock tree, routing, routed ECO, final views and GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run` in both modes with `--record runs/signoff.csv`, the gate-level checks and the own targets |
+| `bash tests/checks/run_gate.sh NETLIST` | scan shift and four-state runs on a netlist, and on planted faults |
+| `python3 scripts/targets.py` | the flow targets that the sign-off command does not measure |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` |
 | `signoff run signoff/prd.toml --only lock,design,bench` | the testbench under sign-off |
 
