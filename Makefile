@@ -160,10 +160,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-HASH_eco = flow/common.tcl flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
+HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
 VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DRT_ITERATIONS
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/hash/eco.md5
+	$(STAGE) flow/extract.tcl 2>&1 | tee $(LOGS)/5_extract.log
 	$(STAGE) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_eco) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_eco_route.log
 
@@ -205,7 +206,7 @@ TARGETS = $(PYTHON_EXE) scripts/targets.py --jobs $(NUM_CORES)
 
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \
-	signoff run signoff/prd.toml -j $(NUM_CORES) --record runs/signoff.csv 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/prd.toml -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	bash tests/checks/run_gate.sh $(BUILD)/6_final.v 2>&1 | tee $(LOGS)/gate.log || status=1; \
 	$(TARGETS) 2>&1 | tee $(LOGS)/targets.log || status=1; \
 	exit $$status

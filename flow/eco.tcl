@@ -10,15 +10,6 @@ load_design 5_route.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc extract {name} {
-  global build_dir
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build_dir/objects/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build_dir/objects/$name.spef
-  }
-}
-
 proc slack_line {} {
   set setup [sta::worst_slack_cmd max]
   set hold  [sta::worst_slack_cmd min]
@@ -29,8 +20,9 @@ proc slack_line {} {
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract 5_route
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build_dir/objects/5_route.spef
+}
 lassign [slack_line] setup_before hold_before
 puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 

@@ -43,11 +43,20 @@ M2 pin access, and the router cleared them in seven iterations.
 
 ``flow/eco.tcl`` extracted the routed design with the kit's rules and timed
 it at both corners: setup +18.0 ps at SS and hold -9.9 ps at FF on 184
-endpoints. It repaired hold at the 5 ps ECO margin, legalized only new and
-resized cells and rerouted their nets incrementally. A first version that
-also ran the detailed router in the same session reached 49 GB and was
-stopped by the kernel, so the router now runs in a session of its own
-(``flow/eco_route.tcl``).
+endpoints. Hold repair at the 5 ps ECO margin inserted 4 buffers and resized
+183 cells, and the incremental global route left 378 nets to route.
+
+The ECO did not complete. With the router in the same session, the stage
+reached 49 GB and was stopped by the kernel. With the router in a session of
+its own, it found 1.2 million violations in its first pass and was stopped:
+extraction drops the router's patches from the database in memory, and the
+ECO session had written that database. The extraction now runs in a session
+of its own that writes only the SPEF (``flow/extract.tcl``), and the ECO
+reads it. That version has not run yet.
+
+The sign-off run of this pass therefore reads a final database made from
+``5_route.odb`` without the ECO (``flow/final.tcl`` on the routed database),
+and the hold miss of -9.9 ps at FF stands in it.
 
 The table gives the figures of each stage (SS setup, FF hold, ps).
 
