@@ -35,6 +35,50 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
 
+# ---- Unread inputs ----------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "transfers are word-aligned, so the byte offset in the word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 21"
+
+# ---- Clock domain crossings -------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously into the two cleared stages of each reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset_sync.hold2"]
+modes  = ["func"]
+reason = "the core reset level reaches apb_clk through a prd_sync, so that the register side sees a core reset alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cdc.setup_req", "cdc.setup_ack", "cdc.status_req", "cdc.status_ack", "cdc.pending_valid"]
+reason = "request and acknowledge levels of the setup and status handshakes and the configured level, each through a two-stage prd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["regs.committed"]
+to     = ["cdc.pending"]
+reason = "the committed set is held from request to acknowledge and loaded on core_clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cdc.status_data"]
+to     = ["regs.status_copy", "regs.irq_status"]
+reason = "the status snapshot is held from request to acknowledge and loaded on apb_clk once the synchronized request arrives"
+
 # ---- Scan shift port budget -------------------------------------------------
 
 # The limits set no delay for the shift mode; the tester's scan ports are
