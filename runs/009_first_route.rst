@@ -69,9 +69,42 @@ global route        -12.4     -0.034    +10.0      57%
 routed, extracted   +18.0     0         -9.9       57%
 ==================  ========  ========  =========  ===========
 
-3 Not checked
+3 Sign-off
+==========
+
+``signoff run signoff/prd.toml -j 8 --record`` ran on this layout in both
+modes, from a worktree at commit ``4be9a08`` with the ECO split, the final
+views made from ``5_route.odb``. It took 35 minutes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1308 s
+   PASS  lvs          7 of 7 items passed, 488 s
+   PASS  routing      6 of 6 items passed, 2072 s
+   FAIL  slack        37 of 39 items passed, 1030 s
+         fail hold/func/FF: -0.00987 ns (at least 0), g_lane[1].lane/accum/lane_out[68]$_DFF_P_/QN to egress/entry[68]$_DFF_P_/D; 51 of 25510 endpoints miss, by 0.1096 ns in all
+   FAIL  clocks       11 of 16 items passed, 1624 s
+         fail port_skew/func/SS/core_clk: 0.10802 ns (at most 0.05), ingress/port_occ_end$_DFF_P_/CLK at 0.7172, mean 0.6092; 118 of 124 port registers over
+   FAIL  electrical   10 of 13 items passed, 1026 s
+         fail slew/func/SS: 79 pins over; worst egress/_5377_/A2 0.4304 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+   FAIL  rtl          5 of 6 items passed, 1418 s
+         fail registers: 27 of 12236 registers' next states differ from the RTL
+   figures: setup_slack_ns=0.017957 hold_slack_ns=-0.00987 power_mw=91.309 wire_length_um=7.8071e+05
+   SIGNOFF FAIL prd (not signed off): 21 passed; failed: rtl, structure, crossings, slack, clocks, electrical, sdc
+
+The figures went to ``runs/signoff.csv``. Structure, crossings and sdc failed
+for want of configuration entries (unread APB inputs, the crossing schemes, a
+scan-port budget in function mode), which were added afterwards; structure
+and crossings then passed with ``--only structure,crossings`` on the same
+layout, and sdc with ``--early`` on the placed database. The other misses
+stand in ``signoff/pending``. Setup at SS is met by +18.0 ps, as the flow's
+own extraction gave.
+
+4 Not checked
 =============
 
-The slack at each stage comes from the flow's own timer on its own
-parasitics. The sign-off figures are in ``runs/signoff.csv`` where a full
-sign-off run has recorded them.
+The scan shift and four-state runs have not run on the final netlist. The
+register comparison with the RTL names 27 registers that synthesis merged or
+removed; whether they need a ``[[retimed]]`` entry or differ in function is
+not traced.

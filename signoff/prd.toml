@@ -88,3 +88,13 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# In function mode the scan ports keep the stream budget of the flow SDC,
+# which holds each chain's ends near their pins.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

@@ -13,8 +13,10 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 **Status: not signed off.** The design passes its testbench, mutants and
 coverage. The full design has been placed, given its scan chains and clock
-tree, and routed without violations on M2 to M7 (runs 007 to 009); the
-full sign-off run on the routed design has not completed yet.
+tree, routed without violations on M2 to M7 and streamed to GDS (runs 007 to
+009), and the sign-off command has run on it in both modes. Setup, DRC, LVS,
+power, IR drop and the grid pass; hold at FF, slew, port-register skew and
+the register comparison with the RTL do not (see below).
 
 The routed database is built from the RTL of commit d6d6546. The egress
 reset fix that followed (design review V1) changes `rtl/prd_egress.sv`, so
@@ -42,12 +44,13 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | global-route overflow | none | 0 | runs/009_first_route.rst |
 | router violations | none | 0 after seven iterations | run 009 |
 | setup and hold, routed and extracted | met | +18.0 and -9.9 before the ECO | run 009, `flow/eco.tcl` |
+| sign-off, routed design without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), sdc (no scan-port budget in function mode); passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst, runs/signoff.csv |
 | SLVT share | at most 35% of cells | 31.6% on the routed database | `scripts/targets.py` |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
 | layer capacitance, estimate against extraction | within 10% | +9.2% worst (M2, M4) | `scripts/targets.py` on run 009 |
 | port-register skew, `core_clk` | reported | 49.1 ps after the tree (SS) | `scripts/targets.py` |
 | scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes | `tests/checks/run_gate.sh` on `4_1_scan.v` |
-| endpoint correlation, sign-off timing, power, IR drop, DRC, LVS | see specification | not measured yet | needs the full sign-off run |
+| endpoint correlation, routed port-register clocks, final SLVT share | see specification | not computed yet | `scripts/targets.py` on the sign-off output |
 
 ## What is closed
 
@@ -63,8 +66,20 @@ that produced it. Setup is at SS and hold at FF, in ps.
 
 ## What is open
 
-- The full `signoff run` on the routed design, and the endpoint correlation,
-  routed clock figures and final SLVT share that read its output.
+- Every miss of the sign-off run stands in `signoff/pending` with its figure
+  and cause. Hold at FF needs the routed ECO, whose first version wrote a
+  database without the router's patches and was stopped; the corrected
+  version has not run. Slew after routing and the unbuffered `scan_in[2]`
+  need repair in the ECO and the stitching stage. The port-register skew
+  comes from the clock tree's structure (design review V3).
+- Structure (unread APB inputs), crossings and the scan-port budget in
+  function mode failed in that run for want of configuration entries. The
+  entries are now in `signoff/prd.toml`; structure and crossings pass with
+  them (`--only structure,crossings`), and the budget has passed only
+  `signoff --early`.
+- The endpoint correlation, routed port-register clocks and final SLVT
+  share of `scripts/targets.py`, and the gate-level checks on the final
+  netlist, have not run on the sign-off output yet.
 - The layout is of the RTL before the egress reset fix and must be rebuilt;
   RTL freeze is not declared.
 - The cell count is far above the planned 50,000: one lane is about 19,400
