@@ -45,12 +45,14 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | router violations | none | 0 after seven iterations | run 009 |
 | setup and hold, routed and extracted | met | +18.0 and -9.9 before the ECO | run 009, `flow/eco.tcl` |
 | sign-off, routed design without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), sdc (no scan-port budget in function mode); passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst, runs/signoff.csv |
-| SLVT share | at most 35% of cells | 31.6% on the routed database | `scripts/targets.py` |
+| SLVT share | at most 35% of cells | 31.63% on the final database | `scripts/targets.py` |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
 | layer capacitance, estimate against extraction | within 10% | +9.2% worst (M2, M4) | `scripts/targets.py` on run 009 |
 | port-register skew, `core_clk` | reported | 49.1 ps after the tree (SS) | `scripts/targets.py` |
-| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes | `tests/checks/run_gate.sh` on `4_1_scan.v` |
-| endpoint correlation, routed port-register clocks, final SLVT share | see specification | not computed yet | `scripts/targets.py` on the sign-off output |
+| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on the final netlist |
+| control outputs after reset, four-state | never unknown | none unknown in 2,966 judged cycles | same run |
+| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 29.8% at placement (miss), 1.2% after the tree, 0% at global route | `scripts/targets.py` on the sign-off output |
+| routed port-register clocks | reported | not computed (SPEF annotation gap) | `scripts/targets.py` |
 
 ## What is closed
 
@@ -77,9 +79,10 @@ that produced it. Setup is at SS and hold at FF, in ps.
   entries are now in `signoff/prd.toml`; structure and crossings pass with
   them (`--only structure,crossings`), and the budget has passed only
   `signoff --early`.
-- The endpoint correlation, routed port-register clocks and final SLVT
-  share of `scripts/targets.py`, and the gate-level checks on the final
-  netlist, have not run on the sign-off output yet.
+- Placement is too optimistic against sign-off for 29.8% of the worst
+  endpoints, because ideal clocks hide the tree's skew; the routed
+  port-register clock figures are not computed, since the sign-off SPEF
+  leaves 1,661 routed nets unannotated for `scripts/targets.py`.
 - The layout is of the RTL before the egress reset fix and must be rebuilt;
   RTL freeze is not declared.
 - The cell count is far above the planned 50,000: one lane is about 19,400
@@ -88,10 +91,10 @@ that produced it. Setup is at SS and hold at FF, in ps.
 - The clock tree has 1.2 to 1.3 ns of insertion, from three levels of lane
   clock gating balanced with delay-buffer chains (design review V3).
 - The four-state run shows `sym_i` and `sym_q` unknown on most soft
-  symbols of the placed netlist; the RTL with random initial state matches
-  on every symbol, so the cause is taken to be gate-level pessimism until it
-  is traced (design review V2). The four-state run judges control outputs
-  only, and it has not been repeated since `scan_out` left the judged list.
+  symbols of the placed and of the final netlist (577 of 864); the RTL with
+  random initial state matches on every symbol, so the cause is taken to be
+  gate-level pessimism until it is traced (design review V2). The
+  four-state run judges control outputs only.
 - Two control mutants survive. One inverts `scale_k[0]` on the hold path
   that is taken only after 2,048 repetitions of one occasion, about 4.1
   million cycles, beyond the bench's time budget. The other holds
