@@ -43,7 +43,7 @@ R5     LTE-M DMRS changes its cyclic shift per slot and    Starting slot per occ
 R6     Synthesis-inserted clock gates tie the test         Clock gates written in the RTL with test    CI ``clock_gate_test`` in
        enable low, so shift misses edges                   enable on ``scan_en``; none inserted        ``scripts/check_floorplan.tcl``;
                                                                                                        ``tests/checks/run_gate.sh`` flushes
-                                                                                                       all eight chains of the stitched
+                                                                                                       all eight chains of the final
                                                                                                        netlist and fails on a gate whose
                                                                                                        enable is tied low
 R7     A CRC pass for an ended occasion drops the next     The drop order carries the tag and is       ``run:crc`` (pass for A in each cycle
