@@ -38,6 +38,11 @@ the run on eight threads peaked at 42.8 GB. The violations of iteration 0
 were mostly end-of-line keep-outs and shorts on M2, as usual for the kit's
 M2 pin access, and the router cleared them in seven iterations.
 
+The routed layout with its fillers, as written by ``flow/final.tcl``:
+
+.. image:: ../doc/images/prd_routed.png
+   :width: 100%
+
 2 Extraction and ECO
 ====================
 

@@ -11,6 +11,8 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 ![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
 
+The routed layout of run 009 is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
+
 **Status: not signed off.** The design passes its testbench, mutants and
 coverage. The full design has been placed, given its scan chains and clock
 tree, routed without violations on M2 to M7 and streamed to GDS (runs 007 to
@@ -44,10 +46,10 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | global-route overflow | none | 0 | runs/009_first_route.rst |
 | router violations | none | 0 after seven iterations | run 009 |
 | setup and hold, routed and extracted | met | +18.0 and -9.9 before the ECO | run 009, `flow/eco.tcl` |
-| sign-off, routed design without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), sdc (no scan-port budget in function mode); passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst, runs/signoff.csv |
+| sign-off, routed design without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst, runs/signoff.csv |
 | SLVT share | at most 35% of cells | 31.63% on the final database | `scripts/targets.py` |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
-| layer capacitance, estimate against extraction | within 10% | +9.2% worst (M2, M4) | `scripts/targets.py` on run 009 |
+| layer capacitance, estimate against extraction | within 10% | +9.6% worst (M2) | `scripts/targets.py` on run 009 |
 | port-register skew, `core_clk` | reported | 49.1 ps after the tree (SS) | `scripts/targets.py` |
 | scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on the final netlist |
 | control outputs after reset, four-state | never unknown | none unknown in 2,966 judged cycles | same run |
