@@ -134,8 +134,8 @@ place: $(BUILD)/3_place.odb
 # -----------------------------------------------------------------------------
 
 HASH_scan = flow/common.tcl flow/scan_chains.tcl
-HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILE) $(TECH_MK)
-VARS_cts  = HOLD_MARGIN_PS
+HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
+VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
 	$(STAGE) flow/scan_chains.tcl 2>&1 | tee $(LOGS)/4_1_scan.log
@@ -161,7 +161,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
-VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS DRT_ITERATIONS
+VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT DRT_ITERATIONS
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/hash/eco.md5
 	$(STAGE) flow/extract.tcl 2>&1 | tee $(LOGS)/5_extract.log

@@ -10,6 +10,14 @@
 # after global routing.
 export HOLD_MARGIN_PS = 10
 
+# Leaf nets whose sinks see more slew than this at the slow corner, on
+# placement parasitics, are split (the typical-corner limit is 60 ps)
+export CLOCK_LEAF_SLEW_PS = 58
+
+# Groups of registers on core_clk port paths are brought within this band
+# of the mean arrival at the flops (the limit is 50 ps either side)
+export PORT_CLOCK_BAND_PS = 25
+
 # -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
@@ -38,3 +46,6 @@ CORES_eco = $(CORES_route)
 
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS  = 5
+
+# Slew and capacitance are repaired to this share below their limits
+export ECO_SLEW_MARGIN_PCT = 5

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_reorder.tcl
+source $flow_dir/clock_balance.tcl
 
 load_design 4_1_scan.odb
 
@@ -184,6 +185,26 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Leaf slew and port-register arrivals
+# -----------------------------------------------------------------------------
+
+# Clock-pin slew at the typical corner is held to 60 ps. Leaf nets whose
+# sinks see more than CLOCK_LEAF_SLEW_PS at the slow corner here are split.
+set split [split_slow_clock_nets $block $::env(CLOCK_LEAF_SLEW_PS) BUFx12_ASAP7_75t_L]
+puts "clock slew: $split buffers on split leaf nets"
+
+# Registers on core_clk port paths must lie within 5% of the period of the
+# mean arrival at the flops, which the port budgets count from. Late ones
+# are tapped from earlier in their branch, early ones delayed.
+set core_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(re_|crc_|term_|sym_)} [$bterm getName]]} {
+    lappend core_ports $bterm
+  }
+}
+set port_balance [balance_port_clocks $block core_clk $core_ports $::env(PORT_CLOCK_BAND_PS) BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L]
+
+# -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
 
@@ -219,6 +240,10 @@ puts "hold"
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 report_design_area
+lassign $port_balance count low high mean taps buffers over
+puts [format "\nport registers of core_clk (slow corner): %d, %.1f to %.1f ps against a mean of %.1f ps at the flops; %d taps, %d delay buffers" \
+        $count $low $high $mean $taps $buffers]
+puts "clock leaf nets split for slew: [expr {$split / 2}]"
 puts "\nSRAM clock taps (ps, slow corner)"
 puts [format "%-48s %8s %8s %8s %8s" sram arrival flops lead slew]
 foreach entry $taps {

@@ -30,9 +30,15 @@ puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup_before $hold_before
 # Repair
 # -----------------------------------------------------------------------------
 
-# Unchanged cells stay where they are. Only new and resized cells are
-# legalized, and the nets on them are routed again.
-if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOLD_MARGIN_PS)} {
+# Slew and capacitance are judged on the extracted wires too. Unchanged
+# cells stay where they are. Only new and resized cells are legalized, and
+# the nets on them are routed again.
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set limits_before [utl::redirectStringEnd]
+set slew_before [regexp -all -line {VIOLATED} $limits_before]
+puts "extracted: $slew_before slew or capacitance violations"
+if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOLD_MARGIN_PS) || $slew_before > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -42,6 +48,7 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
@@ -87,6 +94,10 @@ utl::redirectFileBegin $reports_dir/eco.txt
 puts [format "%-10s %10s %10s" "" "extracted" "repaired"]
 puts [format "%-10s %10.1f %10.1f" "setup (ps)" $setup_before $setup_after]
 puts [format "%-10s %10.1f %10.1f" "hold (ps)" $hold_before $hold_after]
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set limits_after [utl::redirectStringEnd]
+puts [format "%-10s %10d %10d" "slew, cap" $slew_before [regexp -all -line {VIOLATED} $limits_after]]
 report_tns -digits 1
 report_design_area
 utl::redirectFileEnd

@@ -124,6 +124,7 @@ foreach {name pin} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AND
   lappend tie_masters $name
 }
 set out_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set in_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 dict for {chain order} $chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
@@ -137,7 +138,17 @@ dict for {chain order} $chains {
     set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $in_net
   }
-  set previous $in_net
+  # Each scan input gets a buffer beside its pin, so that no port meets a
+  # flop's SI directly; a short chain head would otherwise stay unbuffered.
+  set in_buffer [odb::dbInst_create $block $in_buffer_master scan_in_buffer_$chain]
+  set head_net  [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $head_net
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $in_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $in_buffer setPlacementStatus PLACED
+
+  set previous $head_net
   foreach entry $order {
     set inst [lindex $entry 0]
     set si [$inst findITerm SI]
