@@ -6,8 +6,17 @@
 # neighbours in a chain share their clock path almost to the flop. Shift hold
 # then needs no delay cells for the on-chip variation of separate branches.
 
+# The net behind the scan input's buffer
+proc chain_head {block chain} {
+  set buffer [$block findInst scan_in_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    fail "no scan_in_buffer_$chain"
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
 proc chain_flops {block chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [chain_head $block $chain]
   set flops {}
   while {1} {
     set next ""
@@ -84,7 +93,7 @@ proc reorder_chain {block chain} {
     lassign [[lindex $members end] getLocation] x y
   }
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [chain_head $block $chain]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
