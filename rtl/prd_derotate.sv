@@ -123,11 +123,21 @@ module prd_derotate #(
                                                product_rows(re_i, sin_in, 1'b1), 26'd1036);
 
   always_ff @(posedge clk) begin
-    product_i     <= reduced_i;
-    product_q     <= reduced_q;
-    product_scale <= scale_k;
-    product_side  <= side_in;
+    product_i[0][25:3] <= reduced_i[0][25:3];
+    product_i[1][25:3] <= reduced_i[1][25:3];
+    product_q[0][25:3] <= reduced_q[0][25:3];
+    product_q[1][25:3] <= reduced_q[1][25:3];
+    product_scale      <= scale_k;
+    product_side       <= side_in;
   end
+
+  // Bits 2:0 of both rows are not stored. The carry row is always zero
+  // there, so the sum row's low bits pass no carry into bit 3 and only
+  // reach sum bits that the rounding drops.
+  assign product_i[0][2:0] = 3'd0;
+  assign product_i[1][2:0] = 3'd0;
+  assign product_q[0][2:0] = 3'd0;
+  assign product_q[1][2:0] = 3'd0;
 
   // ---- Sums
   always_ff @(posedge clk) begin

@@ -204,7 +204,7 @@ module prd_dmrs_gen
   logic [3:0]  tone;
   logic [15:0] shift_phase;
   logic [15:0] root_phase;
-  logic [2:0]  base_phase;
+  logic [2:1]  base_phase;
 
   // Only 12-tone sequences read the base table, so the tone index is held
   // in range for the longer LTE-M symbol.
@@ -213,7 +213,7 @@ module prd_dmrs_gen
   always_ff @(posedge gclk) begin
     shift_phase <= W12[w];
     root_phase  <= ZC_PHASE[p];
-    base_phase  <= PHI_PHASE[u][tone][15:13];
+    base_phase  <= PHI_PHASE[u][tone][15:14];
   end
 
   // ---- Phase word
@@ -222,7 +222,9 @@ module prd_dmrs_gen
   // verilator lint_on UNUSEDSIGNAL
   logic [9:0]  angle;
 
-  assign theta = cfg.alloc ? ({base_phase, 13'd0} + shift_phase) : (shift_phase - root_phase);
+  // Every phi_u(n) is odd, so bit 13 of the base phase is always set and is
+  // not stored.
+  assign theta = cfg.alloc ? ({base_phase, 1'b1, 13'd0} + shift_phase) : (shift_phase - root_phase);
 
   always_ff @(posedge gclk) begin
     angle <= theta[15:6];

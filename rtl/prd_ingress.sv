@@ -565,10 +565,14 @@ module prd_ingress
 
   // The conjugate product is left in carry-save form here and added in
   // cycle 3, because a full 12 x 12 product does not fit one cycle at SS.
+  // Bits 2:0 of the rows are not stored. The carry row is always zero there,
+  // so the sum row's low bits pass no carry and lie below the rounding point.
   logic [17:0] seq_i_digits;
   logic [17:0] seq_q_digits;
+  // verilator lint_off UNUSEDSIGNAL
   logic [47:0] strip_i_rows;
   logic [47:0] strip_q_rows;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign seq_i_digits = recode(seq_i);
   assign seq_q_digits = recode(seq_q);
@@ -578,10 +582,10 @@ module prd_ingress
   logic               s2_valid;
   logic signed [11:0] s2_x_i;
   logic signed [11:0] s2_x_q;
-  logic [23:0]        s2_strip_i_sum;
-  logic [23:0]        s2_strip_i_carry;
-  logic [23:0]        s2_strip_q_sum;
-  logic [23:0]        s2_strip_q_carry;
+  logic [23:3]        s2_strip_i_sum;
+  logic [23:3]        s2_strip_i_carry;
+  logic [23:3]        s2_strip_q_sum;
+  logic [23:3]        s2_strip_q_carry;
   logic               s2_ant;
   logic               s2_dmrs;
   logic [9:0]         s2_index;
@@ -609,8 +613,10 @@ module prd_ingress
     end
     s2_x_i          <= $signed(port_i);
     s2_x_q          <= $signed(port_q);
-    {s2_strip_i_carry, s2_strip_i_sum} <= strip_i_rows;
-    {s2_strip_q_carry, s2_strip_q_sum} <= strip_q_rows;
+    s2_strip_i_sum   <= strip_i_rows[23:3];
+    s2_strip_i_carry <= strip_i_rows[47:27];
+    s2_strip_q_sum   <= strip_q_rows[23:3];
+    s2_strip_q_carry <= strip_q_rows[47:27];
     s2_ant          <= port_ant;
     s2_dmrs         <= dmrs_sym;
     s2_index        <= re_index;
@@ -635,8 +641,8 @@ module prd_ingress
 
   // ---- Conjugate product, rnd(., 11)
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [23:0] strip_i_sum;
-  logic signed [23:0] strip_q_sum;
+  logic signed [23:3] strip_i_sum;
+  logic signed [23:3] strip_q_sum;
   // verilator lint_on UNUSEDSIGNAL
   logic signed [12:0] strip_i;
   logic signed [12:0] strip_q;

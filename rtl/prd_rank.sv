@@ -98,8 +98,15 @@ module prd_rank (
     .gated_clk (clk_a)
   );
 
-  always_ff @(posedge clk_a) begin
-    stage_a <= level2;
+  // Levels 1 and 2 exchange only within lanes 0 to 3 and within lanes 4 to
+  // 7, so the top bit of each lane number is fixed by its place and is not
+  // stored.
+  for (genvar k = 0; k < 8; k++) begin : stage_a_lane
+    always_ff @(posedge clk_a) begin
+      stage_a[k][1:0] <= level2[k][1:0];
+    end
+
+    assign stage_a[k][2] = (k >= 4);
   end
 
   // ---- Levels 3 and 4
