@@ -240,9 +240,9 @@ puts "hold"
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 report_design_area
-lassign $port_balance count low high mean taps buffers over
+lassign $port_balance port_count port_low port_high port_mean port_taps port_delays port_over
 puts [format "\nport registers of core_clk (slow corner): %d, %.1f to %.1f ps against a mean of %.1f ps at the flops; %d taps, %d delay buffers" \
-        $count $low $high $mean $taps $buffers]
+        $port_count $port_low $port_high $port_mean $port_taps $port_delays]
 puts "clock leaf nets split for slew: [expr {$split / 2}]"
 puts "\nSRAM clock taps (ps, slow corner)"
 puts [format "%-48s %8s %8s %8s %8s" sram arrival flops lead slew]
