@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. 010_second_pass.rst: full pass with port taps, slew and hold ECO
+.. ===========================================================================
+
+==============================================
+Run 010: second full pass to GDS
+==============================================
+
+1 Run
+=====
+
+The run rebuilds every stage in a fresh clone with ``make`` on eight
+threads, from synthesis on. The RTL is that of commit ``0f760c6``, with the
+egress reset fix (design review V1). The flow scripts are those of main up
+to commit ``a671e76`` (branch ``flow-a`` in the clone, commit ``1e08a58``,
+which holds the older RTL and those scripts).
+
+The RTL change of commit ``b32d792`` (design review V5) came during the run.
+It removes from the RTL 41 bits that synthesis had already removed, and a
+synthesis of the new RTL keeps every flop and its name. The layout was
+therefore not rebuilt, and the sign-off run judges it against the new RTL,
+which the ``rtl`` check compares register by register.
+
+Changes against run 009:
+
+- A buffer at every scan input, so that no port meets a flop's SI directly
+  (``flow/scan_chains.tcl``).
+- Clock leaf nets whose sinks see more than 58 ps at SS on placement
+  parasitics are split in two (``flow/clock_balance.tcl``).
+- The ``core_clk`` port registers are moved to taps from earlier nets of
+  their own gating domain and polarity, to within 25 ps of the mean arrival
+  at the flops (design review V4).
+- The ECO repairs slew and capacitance as well as setup and hold.
+
+2 Clock tree
+============
+
+The tree builder gave the same structure as in run 008b. Three leaf nets
+were split (``clknet_leaf_21`` at 83.6 ps, ``clknet_leaf_15`` at 70.5 ps and
+``track/delaynet_47`` at 79.5 ps). The port registers were found 55 to
+111 ps after the mean arrival of 1,244.3 ps, and after 18 taps and 7 delay
+buffers they lay within 25 ps of it.
+
+.. code-block:: text
+
+   port registers: 117, arrivals 1299.4 to 1354.7 ps, mean at the flops 1244.3 ps
+   port registers after: 1219.3 to 1261.2 ps against a mean of 1243.8 ps at the flops;
+     18 taps, 7 delay buffers, 0 beyond twice the band
+   worst slack max 28.4      worst slack min 2.6
+   [INFO RSZ-0032] Inserted 6200 hold buffers.
+
+The SRAM clock taps lead their lane's flops by 13.6 to 85.5 ps, with
+clock-pin slew of 45.1 ps at most. Lane 1 leads by only 14 ps, because its
+tap was chosen before the port taps and delay buffers moved the lane's
+flops; hold at its SRAM inputs is repaired with the rest.
+
+3 Global route
+==============
+
+Global routing had no overflow. Repair found 44 slew violations, 230
+endpoints short of the 20 ps setup margin and 248 of the hold margin, and
+ended at +7.6 ps setup and +10.0 ps hold, with no antenna violation.
+
+.. code-block:: text
+
+   Total          6601500       1339380           20.29%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 86 buffers in 44 nets.
+   [INFO RSZ-0032] Inserted 257 hold buffers.
+   worst slack max 7.6       worst slack min 10.0
