@@ -90,14 +90,15 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
 # The slack after repair rests on the extracted wires of unchanged nets and
 # estimates for the new ones; the routed result is timed at sign-off.
 lassign [slack_line] setup_after hold_after
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set limits_after [utl::redirectStringEnd]
+set slew_after [regexp -all -line {VIOLATED} $limits_after]
 utl::redirectFileBegin $reports_dir/eco.txt
 puts [format "%-10s %10s %10s" "" "extracted" "repaired"]
 puts [format "%-10s %10.1f %10.1f" "setup (ps)" $setup_before $setup_after]
 puts [format "%-10s %10.1f %10.1f" "hold (ps)" $hold_before $hold_after]
-utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set limits_after [utl::redirectStringEnd]
-puts [format "%-10s %10d %10d" "slew, cap" $slew_before [regexp -all -line {VIOLATED} $limits_after]]
+puts [format "%-10s %10d %10d" "slew, cap" $slew_before $slew_after]
 report_tns -digits 1
 report_design_area
 utl::redirectFileEnd
