@@ -52,6 +52,13 @@ function                      definition
 (``k = phase >> 6``). Both follow from one quarter-wave table of 257 entries
 (``SIN(k)`` for ``k = 0..256``), because no table value lies on a rounding tie.
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit ``b32d792``. After the freeze, an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+message names that reason.
+
 2 Function
 ==========
 

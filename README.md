@@ -14,16 +14,19 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 The routed layout of run 009 is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
 
 **Status: not signed off.** The design passes its testbench, mutants and
-coverage. The full design has been placed, given its scan chains and clock
-tree, routed without violations on M2 to M7 and streamed to GDS (runs 007 to
-009), and the sign-off command has run on it in both modes. Setup, DRC, LVS,
-power, IR drop and the grid pass; hold at FF, slew, port-register skew and
-the register comparison with the RTL do not (see below).
+coverage. The full design has been through two passes to GDS. The first
+(runs 007 to 009) was routed without violations and judged by the sign-off
+command in both modes; it missed hold at FF, slew, port-register skew and
+the register comparison with the RTL. The second (run 010) rebuilt every
+stage with the fixes for those misses: scan-input buffers, split clock
+leaves, port registers tapped to the mean clock arrival, and a routed ECO
+that repairs slew and hold on extracted wires.
 
-The routed database is built from the RTL of commit d6d6546. The egress
-reset fix that followed (design review V1) changes `rtl/prd_egress.sv`, so
-the layout must be built again from the current RTL before it can be signed
-off.
+The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
+from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
+that synthesis had already removed, and a synthesis of the frozen RTL keeps
+every flop and its name. The `rtl` check compares the layout with the frozen
+RTL.
 
 ## Targets and results
 
@@ -56,6 +59,15 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 29.8% at placement (miss), 1.2% after the tree, 0% at global route | `scripts/targets.py` on the sign-off output |
 | routed port-register clocks | reported | not computed (SPEF annotation gap) | `scripts/targets.py` |
 
+## RTL freeze
+
+The RTL is frozen at commit b32d792, after the full pass of runs 007 to 009
+and the changes that its reports called for: the egress reset fix (design
+review V1) and the removal of constant register bits (V5). After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. CI runs the bench, mutants and coverage
+on every commit.
+
 ## What is closed
 
 - Specification, interface, model, full RTL, testbench and constraints; the
@@ -85,8 +97,8 @@ that produced it. Setup is at SS and hold at FF, in ps.
   endpoints, because ideal clocks hide the tree's skew; the routed
   port-register clock figures are not computed, since the sign-off SPEF
   leaves 1,661 routed nets unannotated for `scripts/targets.py`.
-- The layout is of the RTL before the egress reset fix and must be rebuilt;
-  RTL freeze is not declared.
+- Run 010's layout has not yet been judged by the sign-off command; the
+  figures of the sign-off row below are those of run 009.
 - The cell count is far above the planned 50,000: one lane is about 19,400
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
