@@ -27,6 +27,42 @@ puts "ECO: $open_nets nets without wires"
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# On a routed block the router can stop with DRT-1231 (a pin without an
+# access point) on nets that the ECO did not touch. The wires of those nets
+# are destroyed and the route is run again.
+proc route_with_retries {block route_args {attempts 3}} {
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} {
+      fail "detailed route: $message"
+    }
+    foreach {match pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, which is not found"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: wires of [$net getName] destroyed after DRT-1231 at $pin"
+    }
+  }
+  fail "detailed route: DRT-1231 after $attempts attempts"
+}
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
 if {$open_nets > 0} {
   set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -36,11 +72,11 @@ if {$open_nets > 0} {
     -output_drc      $reports_dir/eco_drc.rpt \
     -verbose 1]
 
-  detailed_route {*}$route_args
+  route_with_retries $block $route_args
   if {[check_antennas] > 0} {
     repair_antennas
     global_connect
-    detailed_route {*}$route_args
+    route_with_retries $block $route_args
   }
 }
 check_antennas -report_file $reports_dir/eco_antennas.rpt
