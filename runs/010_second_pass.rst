@@ -67,3 +67,39 @@ ended at +7.6 ps setup and +10.0 ps hold, with no antenna violation.
    [INFO RSZ-0038] Inserted 86 buffers in 44 nets.
    [INFO RSZ-0032] Inserted 257 hold buffers.
    worst slack max 7.6       worst slack min 10.0
+
+4 Detailed route
+================
+
+``flow/detail_route.tcl`` routed on eight threads to no violation in five
+iterations, in 69 minutes at a peak of 42.3 GB.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25941.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 0.          (iteration 4)
+   [INFO DRT-0267] cpu time = 08:43:54, elapsed time = 01:08:33, memory = 38855.25 (MB), peak = 42335.84 (MB)
+   Total wire length = 780902 um.
+
+5 Routed ECO
+============
+
+``flow/extract.tcl`` wrote the SPEF and ``flow/eco.tcl`` timed it at both
+corners and repaired it. Slew and capacitance misses fell from 67 to 14, and
+hold from -15.9 ps to +5.0 ps, with 374 cells added or resized.
+
+.. code-block:: text
+
+               extracted   repaired
+   setup (ps)       34.8       34.8
+   hold (ps)       -15.9        5.0
+   slew, cap          67         14
+
+``flow/eco_route.tcl`` left 702 nets to route. In its second iteration the
+router stopped with DRT-1231 (a pin without an access point) on the D pins of
+three flops whose nets the ECO had not touched
+(``track/lane[3].increment[15]``, ``track/lane[2].step[6]`` and
+``g_lane[1].lane/dmrs_corr/square_value[13]``). The stage now destroys the
+wires of the nets that DRT-1231 names and routes again, which has not run
+yet. The final views and the GDS of this run are therefore made from
+``5_route.odb`` without the ECO, and its hold and slew misses stand in them.
