@@ -12,8 +12,10 @@ Run 010: second full pass to GDS
 The run rebuilds every stage in a fresh clone with ``make`` on eight
 threads, from synthesis on. The RTL is that of commit ``0f760c6``, with the
 egress reset fix (design review V1). The flow scripts are those of main up
-to commit ``a671e76`` (branch ``flow-a`` in the clone, commit ``1e08a58``,
-which holds the older RTL and those scripts).
+to commit ``3f5eafa``, on branch ``flow-a`` of the clone (commit
+``26720dc``), which keeps that RTL. The synthesis outputs were deleted once by
+an interrupted ``make`` and were synthesized again from the same RTL in a
+separate checkout; the cell statistics of the two agree module by module.
 
 The RTL change of commit ``b32d792`` (design review V5) came during the run.
 It removes from the RTL 41 bits that synthesis had already removed, and a
@@ -103,3 +105,54 @@ three flops whose nets the ECO had not touched
 wires of the nets that DRT-1231 names and routes again, which has not run
 yet. The final views and the GDS of this run are therefore made from
 ``5_route.odb`` without the ECO, and its hold and slew misses stand in them.
+
+6 Sign-off
+==========
+
+``signoff run signoff/prd.toml -j 12 --record`` ran from main at commit
+``10f0fa3`` (the frozen RTL) on this layout, in both modes. It took about 25
+minutes.
+
+.. code-block:: text
+
+   PASS  drc, lvs, routing, equiv, placement, macros, grid, ir, power, parasitics,
+         corners, sdc, constrained, exceptions, structure, crossings, size, goals
+   FAIL  slack        hold/func/FF: -0.015871 ns ... 67 of 25510 endpoints miss
+                      hold/func/TT: -0.000839 ns, ingress/port_slot[1] to ingress/dmrs_slot[1]
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.055611 ns (at most 0.05),
+                      g_lane[0].lane/accum/antenna[1].word_slot[0].slot_data[31] at 0.5522, mean 0.6078;
+                      1 of 124 port registers over
+                      slew/func/TT: 45.66 ps (at most 60), 0 of 12049 pins over
+   FAIL  electrical   slew/func/SS: 67 pins over; worst egress/_5171_/A2 0.4504 ns
+   FAIL  gatesim, rtl  only the pending rows under which nothing failed any more
+   figures: setup_slack_ns=0.034765 hold_slack_ns=-0.015871 power_mw=91.512 wire_length_um=7.809e+05
+   SIGNOFF FAIL prd (not signed off): 23 passed; failed: gatesim, rtl, slack, clocks, electrical
+
+Against run 009, the register comparison with the RTL, the gate-level bench,
+the scan-input buffer and the clock slew at TT now pass, and the port skew
+fell from 108 ps on 118 registers to 55.6 ps on one, a register that the
+flow's own port search did not find. Hold at FF and slew at SS miss because
+the ECO did not land; hold at TT misses by 0.8 ps on one endpoint, since the
+flow repairs hold at the fast and slow corners only. The pending rows of
+``rtl``, ``gatesim``, the port buffer and the clock slew were removed, and
+the others carry the figures above.
+
+``tests/checks/run_gate.sh build/prd/6_final.v`` passed: the eight chains
+hold 12,039 of the 12,049 sequential cells and shift, and no control output
+is unknown in 2,966 ``core_clk`` and 589 ``apb_clk`` cycles; ``sym_i`` and
+``sym_q`` are unknown on 576 soft symbols, as in run 009 (design review V2).
+
+``scripts/targets.py`` gave 52.94% starting utilization, 31.99% SLVT cells,
+an endpoint correlation of 26.7% at placement (miss), 0.2% after the tree
+and 0% at global route, and layer capacitance within 10% but for M4
+(+10.3%) and M7 (-12.0%). The routed port-register figures were not
+computed; see ``signoff/pending``.
+
+7 Not checked
+=============
+
+The ECO's repaired result was not routed, so its +5.0 ps hold and 14
+remaining slew misses are estimates. The DRT-1231 retry in
+``flow/eco_route.tcl`` has not run. ``make signoff`` was not run as one
+command on a clean checkout of main: the stages ran by ``make`` in a clean
+clone (the RTL of ``0f760c6``), and the sign-off command ran from main.

@@ -24,4 +24,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 007  007_placement_met.rst            detailed place    +65.8     0         -5.7       n/a       n/a  30,896 with SRAM      52.97% at floorplan
 008  008_clock_tree.rst               clock tree        +7.3      0         +1.5       n/a       n/a  32,058 with SRAM      57% after the tree
 009  009_first_route.rst              routed            +18.0     0         -9.9       0         0    32,104 with SRAM      57% after routing
+010  010_second_pass.rst              routed, sign-off  +34.8     0         -15.9      0         0    32,104 with SRAM      57% after routing
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

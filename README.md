@@ -11,16 +11,15 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 ![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
 
-The routed layout of run 009 is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
+The routed layout of run 010 is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
 
 **Status: not signed off.** The design passes its testbench, mutants and
-coverage. The full design has been through two passes to GDS. The first
-(runs 007 to 009) was routed without violations and judged by the sign-off
-command in both modes; it missed hold at FF, slew, port-register skew and
-the register comparison with the RTL. The second (run 010) rebuilt every
-stage with the fixes for those misses: scan-input buffers, split clock
-leaves, port registers tapped to the mean clock arrival, and a routed ECO
-that repairs slew and hold on extracted wires.
+coverage. The full design has been through two passes to GDS, each judged
+by the sign-off command in both modes. The second (run 010) fixed the
+register comparison with the RTL, the gate-level bench, the unbuffered scan
+input, the clock slew and all but one port register's skew. It misses hold
+and slew, which its routed ECO repaired on extracted wires but did not
+route (see below).
 
 The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
 from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
@@ -44,20 +43,21 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst |
 | starting utilization | 53% | 52.97% | run 007; `scripts/targets.py` |
 | setup after placement | WNS within 50 ps | +65.8 (estimated wires, ideal clocks) | run 007 |
-| setup and hold after the clock tree | met | +7.3 and +1.5 | runs/008_clock_tree.rst (008b) |
-| SRAM clock-pin slew | at most 60 ps | 44.6 ps | run 008b |
-| global-route overflow | none | 0 | runs/009_first_route.rst |
-| router violations | none | 0 after seven iterations | run 009 |
-| setup and hold, routed and extracted | met | +18.0 and -9.9 before the ECO | run 009, `flow/eco.tcl` |
-| sign-off, routed design without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst, runs/signoff.csv |
-| SLVT share | at most 35% of cells | 31.63% on the final database | `scripts/targets.py` |
+| setup and hold after the clock tree | met | +28.4 and +2.6 | runs/010_second_pass.rst |
+| SRAM clock-pin slew | at most 60 ps | 45.1 ps | run 010 |
+| global-route overflow | none | 0 (setup +7.6, hold +10.0) | run 010 |
+| router violations | none | 0 after five iterations | run 010 |
+| setup and hold, routed and extracted | met | +34.8 and -15.9 before the ECO; +34.8 and +5.0 after its repair, whose route stopped (DRT-1231) | run 010, `flow/eco.tcl` |
+| sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
+| sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
+| SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
-| layer capacitance, estimate against extraction | within 10% | +9.6% worst (M2) | `scripts/targets.py` on run 009 |
-| port-register skew, `core_clk` | reported | 49.1 ps after the tree (SS) | `scripts/targets.py` |
-| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on the final netlist |
-| control outputs after reset, four-state | never unknown | none unknown in 2,966 judged cycles | same run |
-| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 29.8% at placement (miss), 1.2% after the tree, 0% at global route | `scripts/targets.py` on the sign-off output |
-| routed port-register clocks | reported | not computed (SPEF annotation gap) | `scripts/targets.py` |
+| layer capacitance, estimate against extraction | within 10% | M4 +10.3% and M7 -12.0% (misses), others within 8.4% | `scripts/targets.py` on run 010 |
+| port-register skew, `core_clk` | reported | 44.5 ps after the tree (SS); at sign-off 55.6 ps from the mean on 1 of 124 registers at SS (limit 50) | `scripts/targets.py`, sign-off, run 010 |
+| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on run 010's final netlist |
+| control outputs after reset, four-state | never unknown | none unknown in 2,966 `core_clk` and 589 `apb_clk` cycles | same run |
+| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.7% at placement (miss), 0.2% after the tree, 0% at global route | `scripts/targets.py` on run 010's sign-off output |
+| routed port-register clocks | reported | not computed (the script's SPEF reading) | `scripts/targets.py` |
 
 ## RTL freeze
 
@@ -74,38 +74,40 @@ on every commit.
   bench passes with its four figures, and mutants and coverage pass.
 - Floorplan, scan swap, SRAM slices, pins, grid and placement of the full
   design (run 007).
-- Scan chains stitched by location and reordered by clock leaf, clock tree
-  with SRAM taps, global and detailed routing to zero violations (runs 008
-  and 009).
+- Scan chains stitched by location with buffered scan inputs and reordered
+  by clock leaf, clock tree with SRAM taps, split slow leaves and port
+  registers tapped to the mean arrival, global and detailed routing to zero
+  violations, final views and GDS (runs 008 to 010).
+- The register comparison with the RTL and the gate-level bench pass on run
+  010's layout, as do DRC, LVS, IR drop, clock slew at TT and setup.
 - The project's own checks: scan chain trace and shift, four-state run,
   flow targets, each shown failing on a bad input.
 
 ## What is open
 
-- Every miss of the sign-off run stands in `signoff/pending` with its figure
-  and cause. Hold at FF needs the routed ECO, whose first version wrote a
-  database without the router's patches and was stopped; the corrected
-  version has not run. Slew after routing and the unbuffered `scan_in[2]`
-  need repair in the ECO and the stitching stage. The port-register skew
-  comes from the clock tree's structure (design review V3).
-- Structure (unread APB inputs), crossings and the scan-port budget in
-  function mode failed in that run for want of configuration entries. The
-  entries are now in `signoff/prd.toml`; structure and crossings pass with
-  them (`--only structure,crossings`), and the budget has passed only
-  `signoff --early`.
-- Placement is too optimistic against sign-off for 29.8% of the worst
-  endpoints, because ideal clocks hide the tree's skew; the routed
-  port-register clock figures are not computed, since the sign-off SPEF
-  leaves 1,661 routed nets unannotated for `scripts/targets.py`.
-- Run 010's layout has not yet been judged by the sign-off command; the
-  figures of the sign-off row below are those of run 009.
+- Every miss of run 010's sign-off run stands in `signoff/pending` with its
+  figure and cause. Hold at FF and TT and slew at SS wait for the routed
+  ECO: its repair met them on extracted wires, but its route stopped with
+  DRT-1231 on three untouched nets. `flow/eco_route.tcl` now destroys the
+  wires of such nets and routes again; that has not run. One port register
+  of `core_clk` is 55.6 ps from the mean arrival at SS, and the flow's own
+  search for port registers did not find it.
+- `make signoff` has not run as one command on a clean checkout of main.
+  Run 010's stages ran by `make` in a clean clone with the RTL before the
+  freeze, and the sign-off command ran from main (see run 010).
+- Placement is too optimistic against sign-off for 26.7% of the worst
+  endpoints, because ideal clocks hide the tree's skew. Layer capacitance
+  misses on M4 (+10.3%) and M7 (-12.0%). The routed port-register clock
+  figures are not computed: the script's own SPEF reading leaves 1,652
+  routed nets unannotated, while a plain `read_spef` of the same file leaves
+  only the 12 unread inputs.
 - The cell count is far above the planned 50,000: one lane is about 19,400
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
 - The clock tree has 1.2 to 1.3 ns of insertion, from three levels of lane
   clock gating balanced with delay-buffer chains (design review V3).
 - The four-state run shows `sym_i` and `sym_q` unknown on most soft
-  symbols of the placed and of the final netlist (577 of 864); the RTL with
+  symbols of the placed and of the final netlist (576 or 577 of 864); the RTL with
   random initial state matches on every symbol, so the cause is taken to be
   gate-level pessimism until it is traced (design review V2). The
   four-state run judges control outputs only.
