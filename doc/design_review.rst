@@ -142,7 +142,9 @@ V4     The port registers of ``core_clk`` sit at the end   Fixed in the flow: af
        of those delay chains, 90 to 146 ps after the mean  group of port registers on a leaf is moved  run
        arrival at the flops, so the port budgets, which    to a buffer tapped from an earlier net of
        count from that mean, do not hold at the registers  its own gating domain and clock polarity
-                                                           (``flow/clock_balance.tcl``)
+                                                           (``flow/clock_balance.tcl``); one register
+                                                           that the flow's search missed is still
+                                                           55.6 ps early at SS
 V5     The register comparison with the RTL fails on 27    Fixed in the RTL: the lane-number top bits  ``rtl`` in the sign-off run of run 010;
        registers (``track.sort.stage_b``, ``level5``,      of the first sort stage and bit 13 of the   bench, mutants and coverage unchanged
        ``ingress.dmrs_gen.angle[9:7]``), because           base phase are constants, and the low bits
