@@ -4,7 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_design 5_eco_grt.odb 0
+# flow/eco_route.sh names the input: the ECO database, or the one that a
+# stopped attempt wrote
+load_design $::env(ECO_ROUTE_INPUT) 0
 
 set block [ord::get_db_block]
 
@@ -28,35 +30,51 @@ puts "ECO: $open_nets nets without wires"
 # -----------------------------------------------------------------------------
 
 # On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on nets that the ECO did not touch. The wires of those nets
-# are destroyed and the route is run again.
-proc route_with_retries {block route_args {attempts 3}} {
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {[llength $pins] == 0} {
-      fail "detailed route: $message"
-    }
-    foreach {match pin} $pins {
-      set pin [string map {\\ ""} $pin]
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names $pin, which is not found"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "ECO: wires of [$net getName] destroyed after DRT-1231 at $pin"
-    }
+# access point) on nets that the ECO did not touch. The router keeps its
+# own copy of the design between calls, so a retry runs in a new session:
+# the wires of the named nets are destroyed, the database is written as
+# 5_eco_retry.odb and the stage exits with status 3, on which
+# flow/eco_route.sh runs this script again on that database.
+proc find_pin_net {block pin} {
+  # DRT prints the name as the database holds it (brackets escaped)
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set term_name [string range $pin [expr {$slash + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
   }
-  fail "detailed route: DRT-1231 after $attempts attempts"
+  if {$inst eq "NULL"} {
+    fail "DRT-1231 names $pin, whose instance is not found"
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "DRT-1231 names $pin, which has no net"
+  }
+  return [$iterm getNet]
+}
+
+proc route_once {block route_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {[llength $pins] == 0} {
+    fail "detailed route: $message"
+  }
+  foreach {match pin} $pins {
+    set net [find_pin_net $block $pin]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: wires of [$net getName] destroyed after DRT-1231 at $pin"
+  }
+  write_db $::build_dir/5_eco_retry.odb
+  puts "ECO: route stopped with DRT-1231; 5_eco_retry.odb written for the next attempt"
+  exit 3
 }
 
 # -----------------------------------------------------------------------------
@@ -72,11 +90,11 @@ if {$open_nets > 0} {
     -output_drc      $reports_dir/eco_drc.rpt \
     -verbose 1]
 
-  route_with_retries $block $route_args
+  route_once $block $route_args
   if {[check_antennas] > 0} {
     repair_antennas
     global_connect
-    route_with_retries $block $route_args
+    route_once $block $route_args
   }
 }
 check_antennas -report_file $reports_dir/eco_antennas.rpt
