@@ -195,10 +195,13 @@ puts "clock slew: $split buffers on split leaf nets"
 
 # Registers on core_clk port paths must lie within 5% of the period of the
 # mean arrival at the flops, which the port budgets count from. Late ones
-# are tapped from earlier in their branch, early ones delayed.
+# are tapped from earlier in their branch, early ones delayed. The scan
+# ports of the seven core_clk chains count too: the chain tails drive
+# scan_out in both modes, and the heads take scan_in in shift.
 set core_ports {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^(re_|crc_|term_|sym_)} [$bterm getName]]} {
+  if {[regexp {^(re_|crc_|term_|sym_)} [$bterm getName]] ||
+      [regexp {^scan_(in|out)\[[0-6]\]$} [$bterm getName]]} {
     lappend core_ports $bterm
   }
 }
