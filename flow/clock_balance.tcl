@@ -396,21 +396,42 @@ proc balance_port_clocks {block clock_port ports band_ps tap_master_name delay_m
         puts [format "port registers on %s: %.1f ps, no earlier tap found" $name $mean]
         continue
       }
-      buffer_loads $block $tap_master $best $pins port_clock_tap_$taps
-      incr taps
-      # A tap of an earlier pass that drives nothing now goes
-      if {[llength [$net getITerms]] == 1 && [string match port_clock_tap_* [[$driver getInst] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
-      }
+      set tap [buffer_loads $block $tap_master $best $pins port_clock_tap_$taps]
       estimate_parasitics -placement
       refresh_timing
       set now 0.0
       foreach pin $pins {
         set now [expr {$now + [pin_arrival $pin]}]
       }
+      set now [expr {$now / [llength $pins]}]
+
+      # A tap that leaves the group further from the target is undone: the
+      # estimate of its arrival can miss by more than the group's lateness.
+      if {abs($now - $target) >= abs($mean - $target)} {
+        set tap_net [[$tap findITerm Y] getNet]
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $net
+        }
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        estimate_parasitics -placement
+        refresh_timing
+        puts [format "port registers on %s: %d at %.1f ps, a tap from %s gave %.1f ps and is undone" \
+                $name [llength $pins] $mean [$best getName] $now]
+        continue
+      }
+      incr taps
       puts [format "port registers on %s: %d at %.1f ps, tapped from %s, now %.1f ps" \
-              $name [llength $pins] $mean [$best getName] [expr {$now / [llength $pins]}]]
+              $name [llength $pins] $mean [$best getName] $now]
+
+      # A tap of an earlier pass that drives nothing now goes
+      if {[llength [$net getITerms]] == 1 && [string match port_clock_tap_* [[$driver getInst] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        refresh_timing
+      }
     }
 
   }
