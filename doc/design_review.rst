@@ -138,13 +138,18 @@ V3     The clock tree balances ungated registers against   Open: fewer gating le
        three levels of lane clock gating with chains of    balanced trunk
        delay buffers, 1.2 to 1.3 ns of insertion, and the
        derates on the unshared branches cost hold buffers
-V4     The port registers of ``core_clk`` sit at the end   Fixed in the flow: after the tree, each     run 010, ``clocks`` in its sign-off
-       of those delay chains, 90 to 146 ps after the mean  group of port registers on a leaf is moved  run
-       arrival at the flops, so the port budgets, which    to a buffer tapped from an earlier net of
-       count from that mean, do not hold at the registers  its own gating domain and clock polarity
-                                                           (``flow/clock_balance.tcl``); one register
-                                                           that the flow's search missed is still
-                                                           55.6 ps early at SS
+V4     The port registers of ``core_clk`` sit at the end   Fixed in the flow: after the tree, each     runs 010 and 011, ``clocks`` in their
+       of those delay chains, 90 to 146 ps after the mean  group of port registers on a leaf is moved  sign-off runs; the undo of a bad tap
+       arrival at the flops, so the port budgets, which    to a buffer tapped from an earlier net of   was tried on run 011's placed
+       count from that mean, do not hold at the registers  its own gating domain and clock polarity    database only, not routed
+                                                           (``flow/clock_balance.tcl``). Run 010
+                                                           missed the scan chain tails that drive
+                                                           ``scan_out``, which sign-off counts as
+                                                           port registers; the seven ``core_clk``
+                                                           scan ports are searched since run 011.
+                                                           A tap that leaves its group further from
+                                                           the mean is undone (after run 011, whose
+                                                           tree had one such tap, 65 ps late)
 V5     The register comparison with the RTL fails on 27    Fixed in the RTL: the lane-number top bits  ``rtl`` in the sign-off run of run 010;
        registers (``track.sort.stage_b``, ``level5``,      of the first sort stage and bit 13 of the   bench, mutants and coverage unchanged
        ``ingress.dmrs_gen.angle[9:7]``), because           base phase are constants, and the low bits

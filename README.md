@@ -15,17 +15,17 @@ The routed layout of run 010 is in [doc/images/prd_routed.png](doc/images/prd_ro
 
 **Status: not signed off.** The design passes its testbench, mutants and
 coverage. The full design has been through two passes to GDS, each judged
-by the sign-off command in both modes. The second (run 010) fixed the
+by the sign-off command in both modes (runs 009 and 010). Run 010 fixed the
 register comparison with the RTL, the gate-level bench, the unbuffered scan
-input, the clock slew and all but one port register's skew. It misses hold
-and slew, which its routed ECO repaired on extracted wires but did not
-route (see below).
+input, the clock slew and all but one port register's skew; it misses hold
+and slew, since its routed ECO did not route. Run 011, `make signoff` on a
+clean checkout of the frozen RTL, has routed with no violation; its ECO
+stopped once with DRT-1231 and is routing again from the database that the
+stop wrote (see runs/011_clean_checkout.rst).
 
 The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
 from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
-that synthesis had already removed, and a synthesis of the frozen RTL keeps
-every flop and its name. The `rtl` check compares the layout with the frozen
-RTL.
+that synthesis had already removed. Run 011 is built from the frozen RTL.
 
 ## Targets and results
 
@@ -40,14 +40,14 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 760cea7 |
 | line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
-| standard cells | about 50,000 | 116,158 with five lanes | runs/007_placement_met.rst |
-| starting utilization | 53% | 52.97% | run 007; `scripts/targets.py` |
+| standard cells | about 50,000 | 116,313 with five lanes after synthesis of the frozen RTL | runs/011_clean_checkout.rst |
+| starting utilization | 53% | 53.02% | run 011 floorplan; 52.94% by `scripts/targets.py` on run 010 |
 | setup after placement | WNS within 50 ps | +65.8 (estimated wires, ideal clocks) | run 007 |
-| setup and hold after the clock tree | met | +28.4 and +2.6 | runs/010_second_pass.rst |
-| SRAM clock-pin slew | at most 60 ps | 45.1 ps | run 010 |
-| global-route overflow | none | 0 (setup +7.6, hold +10.0) | run 010 |
-| router violations | none | 0 after five iterations | run 010 |
-| setup and hold, routed and extracted | met | +34.8 and -15.9 before the ECO; +34.8 and +5.0 after its repair, whose route stopped (DRT-1231) | run 010, `flow/eco.tcl` |
+| setup and hold after the clock tree | met | +19.1 and +2.5 | runs/011_clean_checkout.rst |
+| SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 011 |
+| global-route overflow | none | 0 (setup -5.6, hold +10.0) | run 011 |
+| router violations | none | 0 after seven iterations | run 011 |
+| setup and hold, routed and extracted | met | +3.0 and -8.4 before the ECO; +12.4 and +5.1 after its repair, on estimated wires for the new cells; the ECO route is running its second attempt after DRT-1231 | run 011, `flow/eco.tcl` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
 | SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
@@ -86,21 +86,26 @@ on every commit.
 ## What is open
 
 - Every miss of run 010's sign-off run stands in `signoff/pending` with its
-  figure and cause. Hold at FF and TT and slew at SS wait for the routed
-  ECO: its repair met them on extracted wires, but its route stopped with
-  DRT-1231 on three untouched nets. `flow/eco_route.tcl` now destroys the
-  wires of such nets and routes again; that has not run. One port register
-  of `core_clk` is 55.6 ps from the mean arrival at SS, and the flow's own
-  search for port registers did not find it.
-- `make signoff` has not run as one command on a clean checkout of main.
-  Run 010's stages ran by `make` in a clean clone with the RTL before the
-  freeze, and the sign-off command ran from main (see run 010).
+  figure and cause. Hold at FF and TT and slew at SS wait for a routed ECO.
+  The ECO route of run 011 stopped with DRT-1231 on two untouched nets; the
+  stage destroyed their wires and is routing again, which takes about as
+  long as the detailed route. The port register that run 010 missed is the
+  tail of scan chain 1, which drives `scan_out[1]`; the flow now searches
+  the scan ports too (run 011). In run 011's tree one re-tapped group landed
+  65 ps late; since commit bd0dfab such a tap is undone, which was tried on
+  run 011's placed database (1,216 to 1,280 ps against a mean of 1,243 ps)
+  but has not been routed.
+- `make signoff` on a clean checkout (run 011) has reached the routed ECO;
+  its sign-off run has not run yet.
 - Placement is too optimistic against sign-off for 26.7% of the worst
-  endpoints, because ideal clocks hide the tree's skew. Layer capacitance
-  misses on M4 (+10.3%) and M7 (-12.0%). The routed port-register clock
-  figures are not computed: the script's own SPEF reading leaves 1,652
-  routed nets unannotated, while a plain `read_spef` of the same file leaves
-  only the 12 unread inputs.
+  endpoints (run 010). Of the 267 such endpoints, 227 are correlator
+  registers that placement, 70 ps margin included, sees 12 ps too good on
+  average; the largest gaps are clock-gate enables (up to 380 ps), whose
+  gate the tree clocks early, and port registers, whose budgets follow the
+  tree. Layer capacitance misses on M4 (+10.3%) and M7 (-12.0%). The
+  routed port-register clock figures were not computed on run 010, because
+  the script set the network's divider to the SPEF's; it now reads the
+  file as the database names its nets.
 - The cell count is far above the planned 50,000: one lane is about 19,400
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
