@@ -45,6 +45,8 @@ scan chains         15:47      under 1
 clock tree          16:15      28
 global route        16:37      22
 detailed route      18:14      97
+routed ECO          21:48      214, three route attempts
+final views, GDS    21:50      2
 ==================  =========  ==================================
 
 2 Synthesis to placement
@@ -127,6 +129,21 @@ it, as designed:
    ECO: wires of g_lane\[3\].lane/dmrs_corr/_10816_ destroyed after DRT-1231 at g_lane\[3\].lane/dmrs_corr/_18849_/A
    ECO: route stopped with DRT-1231; 5_eco_retry.odb written for the next attempt
 
+The second attempt ran the same first iterations (2,957 and 1,297
+violations) and stopped in the third with DRT-1231 on
+``cdc/status_data[19]`` (SI), another untouched pin; its net ``cdc/_031_``
+lost its wires in turn. The third attempt routed to zero violations in six
+iterations (2,957, 1,297, 1,276, 3, 0) in 76 minutes at a peak of 41.5 GB,
+with no antenna violation; 793,097 um of wire. In the database of the second
+stop, no cell that the ECO added stands within 0.2 um of the three named
+cells in their row or over them in the rows above and below; two of them
+sit under a BUFx24 clock buffer in the next row. Why the router loses their access points in its
+third iteration was not traced.
+
 Each attempt routes the whole block again from its first iteration (30
-minutes for the first iteration alone, at 41 GB), so an attempt costs about
-as much as the detailed route.
+minutes for the first iteration alone, at 41 GB), so the three attempts
+took 3.5 hours. The final views and the GDS followed in two minutes; the
+final database holds 132,187 netlist instances, 58% utilization.
+
+.. image:: ../doc/images/prd_routed.png
+   :width: 60%

@@ -25,5 +25,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 008  008_clock_tree.rst               clock tree        +7.3      0         +1.5       n/a       n/a  32,058 with SRAM      57% after the tree
 009  009_first_route.rst              routed            +18.0     0         -9.9       0         0    32,104 with SRAM      57% after routing
 010  010_second_pass.rst              routed, sign-off  +34.8     0         -15.9      0         0    32,104 with SRAM      57% after routing
-011  011_clean_checkout.rst           routed ECO        +3.0      0         -8.4       0         0    see record            53.02% at floorplan
+011  011_clean_checkout.rst           routed ECO, GDS   +3.0      0         -8.4       0         0    32,387 with SRAM      58% after the ECO
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

@@ -11,7 +11,7 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 ![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
 
-The routed layout of run 010 is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
+The routed layout of run 011 (after its ECO) is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
 
 **Status: not signed off.** The design passes its testbench, mutants and
 coverage. The full design has been through two passes to GDS, each judged
@@ -19,9 +19,9 @@ by the sign-off command in both modes (runs 009 and 010). Run 010 fixed the
 register comparison with the RTL, the gate-level bench, the unbuffered scan
 input, the clock slew and all but one port register's skew; it misses hold
 and slew, since its routed ECO did not route. Run 011, `make signoff` on a
-clean checkout of the frozen RTL, has routed with no violation; its ECO
-stopped once with DRT-1231 and is routing again from the database that the
-stop wrote (see runs/011_clean_checkout.rst).
+clean checkout of the frozen RTL, has reached GDS after its routed ECO,
+whose route stopped twice with DRT-1231 and routed clean on its third
+attempt (see runs/011_clean_checkout.rst); its sign-off run is under way.
 
 The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
 from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
@@ -47,7 +47,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 011 |
 | global-route overflow | none | 0 (setup -5.6, hold +10.0) | run 011 |
 | router violations | none | 0 after seven iterations | run 011 |
-| setup and hold, routed and extracted | met | +3.0 and -8.4 before the ECO; +12.4 and +5.1 after its repair, on estimated wires for the new cells; the ECO route is running its second attempt after DRT-1231 | run 011, `flow/eco.tcl` |
+| setup and hold, routed and extracted | met | +3.0 and -8.4 before the ECO; +12.4 and +5.1 after its repair, on estimated wires for the new cells; ECO routed to 0 violations on the third attempt | run 011, `flow/eco.tcl`, `flow/eco_route.sh` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
 | SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
