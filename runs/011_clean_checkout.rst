@@ -147,3 +147,28 @@ final database holds 132,187 netlist instances, 58% utilization.
 
 .. image:: ../doc/images/prd_routed.png
    :width: 60%
+
+7 Sign-off
+==========
+
+``make signoff`` then ran ``signoff run signoff/prd.toml -j 8 --record`` on
+the final views, in both modes (log lines quoted from the make log):
+
+.. code-block:: text
+
+   PASS  lock, size, bench, structure, design, coverage, grid, equiv, placement, macros, lvs,
+         gatesim, crossings, parasitics, corners, mutants, power, drc, constrained,
+         exceptions, sdc, rtl, ir
+   FAIL  slack        hold/func/FF: -0.009186 ns, ingress/term_tag[5] to ingress/drop_now_tag[5];
+                      1 of 25510 endpoints miss (hold/shift/FF the same);
+                      the pending rows for hold at TT are stale: hold at TT passes
+   OPEN  electrical   slew/func/SS: 2 pins over; worst egress/_5136_/A2 0.3418 ns (at most 0.32),
+                      g_lane[0].lane/accum/_3456_/Y 0.3336 ns (shift the same)
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.055117 ns (at most 0.05),
+                      egress/entry[57] at 0.6448, mean 0.5897; 13 of 124 port registers over
+
+Against run 010, hold at FF fell from -15.9 ps on 67 endpoints to -9.2 ps
+on one, hold at TT passes, and slew at SS fell from 67 pins to two. The
+port skew now misses on the group that the tree re-tapped too late
+(section 3), which commit ``bd0dfab`` addresses. The two stale TT rows were
+removed from ``signoff/pending`` and the other rows carry these figures.

@@ -19,9 +19,10 @@ by the sign-off command in both modes (runs 009 and 010). Run 010 fixed the
 register comparison with the RTL, the gate-level bench, the unbuffered scan
 input, the clock slew and all but one port register's skew; it misses hold
 and slew, since its routed ECO did not route. Run 011, `make signoff` on a
-clean checkout of the frozen RTL, has reached GDS after its routed ECO,
-whose route stopped twice with DRT-1231 and routed clean on its third
-attempt (see runs/011_clean_checkout.rst); its sign-off run is under way.
+clean checkout of the frozen RTL, reached GDS after its routed ECO and was
+judged by the sign-off command in both modes. It misses hold at FF by
+9.2 ps on one endpoint, slew at SS on two pins and port skew at SS by
+5.1 ps (see runs/011_clean_checkout.rst).
 
 The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
 from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
@@ -50,6 +51,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | setup and hold, routed and extracted | met | +3.0 and -8.4 before the ECO; +12.4 and +5.1 after its repair, on estimated wires for the new cells; ECO routed to 0 violations on the third attempt | run 011, `flow/eco.tcl`, `flow/eco_route.sh` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
+| sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | not signed off: fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
 | SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
 | layer capacitance, estimate against extraction | within 10% | M4 +10.3% and M7 -12.0% (misses), others within 8.4% | `scripts/targets.py` on run 010 |
@@ -77,26 +79,24 @@ on every commit.
 - Scan chains stitched by location with buffered scan inputs and reordered
   by clock leaf, clock tree with SRAM taps, split slow leaves and port
   registers tapped to the mean arrival, global and detailed routing to zero
-  violations, final views and GDS (runs 008 to 010).
+  violations, routed ECO, final views and GDS (runs 008 to 011); run 011
+  is `make signoff` on a clean checkout of the frozen RTL.
 - The register comparison with the RTL and the gate-level bench pass on run
-  010's layout, as do DRC, LVS, IR drop, clock slew at TT and setup.
+  011's layout, as do DRC, LVS, IR drop, setup and hold at TT.
 - The project's own checks: scan chain trace and shift, four-state run,
   flow targets, each shown failing on a bad input.
 
 ## What is open
 
-- Every miss of run 010's sign-off run stands in `signoff/pending` with its
-  figure and cause. Hold at FF and TT and slew at SS wait for a routed ECO.
-  The ECO route of run 011 stopped with DRT-1231 on two untouched nets; the
-  stage destroyed their wires and is routing again, which takes about as
-  long as the detailed route. The port register that run 010 missed is the
-  tail of scan chain 1, which drives `scan_out[1]`; the flow now searches
-  the scan ports too (run 011). In run 011's tree one re-tapped group landed
-  65 ps late; since commit bd0dfab such a tap is undone, which was tried on
-  run 011's placed database (1,216 to 1,280 ps against a mean of 1,243 ps)
-  but has not been routed.
-- `make signoff` on a clean checkout (run 011) has reached the routed ECO;
-  its sign-off run has not run yet.
+- Every miss of run 011's sign-off run stands in `signoff/pending` with its
+  figure and cause: hold at FF (-9.2 ps, one endpoint), slew at SS (two
+  pins) and port skew at SS (55.1 ps, 13 registers, from a re-tap that
+  landed late in the tree; the undo of such taps, commit bd0dfab, was tried
+  on run 011's placed database and has not been routed).
+- The routed ECO's route stops with DRT-1231 on pins that it did not touch;
+  the stage retries from a written database, but each attempt reroutes the
+  whole block (about 75 minutes), and the cause is not traced.
+- The flow targets of `scripts/targets.py` were last measured on run 010.
 - Placement is too optimistic against sign-off for 26.7% of the worst
   endpoints (run 010). Of the 267 such endpoints, 227 are correlator
   registers that placement, 70 ps margin included, sees 12 ps too good on
