@@ -166,9 +166,17 @@ the final views, in both modes (log lines quoted from the make log):
                       g_lane[0].lane/accum/_3456_/Y 0.3336 ns (shift the same)
    OPEN  clocks       port_skew/func/SS/core_clk: 0.055117 ns (at most 0.05),
                       egress/entry[57] at 0.6448, mean 0.5897; 13 of 124 port registers over
+   PASS  routing, goals
+   figures: setup_slack_ns=0.016052 hold_slack_ns=-0.009186 power_mw=91.891 wire_length_um=7.931e+05
+   SIGNOFF FAIL prd (not signed off): 25 passed; failed: slack; open: clocks, electrical
 
 Against run 010, hold at FF fell from -15.9 ps on 67 endpoints to -9.2 ps
 on one, hold at TT passes, and slew at SS fell from 67 pins to two. The
 port skew now misses on the group that the tree re-tapped too late
 (section 3), which commit ``bd0dfab`` addresses. The two stale TT rows were
 removed from ``signoff/pending`` and the other rows carry these figures.
+
+The figures are recorded in ``runs/signoff.csv``. ``tests/checks/run_gate.sh``
+then passed on the final netlist (scan shift and four-state run, and each
+planted fault failing as expected). ``scripts/targets.py`` had not finished
+when this record was written; the targets stand as measured on run 010.

@@ -51,12 +51,12 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | setup and hold, routed and extracted | met | +3.0 and -8.4 before the ECO; +12.4 and +5.1 after its repair, on estimated wires for the new cells; ECO routed to 0 violations on the third attempt | run 011, `flow/eco.tcl`, `flow/eco_route.sh` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
-| sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | not signed off: fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
+| sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +16.1 ps at SS, power 91.9 mW; fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
 | SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
 | layer capacitance, estimate against extraction | within 10% | M4 +10.3% and M7 -12.0% (misses), others within 8.4% | `scripts/targets.py` on run 010 |
 | port-register skew, `core_clk` | reported | 44.5 ps after the tree (SS); at sign-off 55.6 ps from the mean on 1 of 124 registers at SS (limit 50) | `scripts/targets.py`, sign-off, run 010 |
-| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on run 010's final netlist |
+| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on run 010's final netlist; passes on run 011's too |
 | control outputs after reset, four-state | never unknown | none unknown in 2,966 `core_clk` and 589 `apb_clk` cycles | same run |
 | endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.7% at placement (miss), 0.2% after the tree, 0% at global route | `scripts/targets.py` on run 010's sign-off output |
 | routed port-register clocks | reported | not computed (the script's SPEF reading) | `scripts/targets.py` |
