@@ -55,7 +55,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
 | layer capacitance, estimate against extraction | within 10% | M4 +10.3% and M7 -12.0% (misses), others within 8.4% | `scripts/targets.py` on run 010 |
-| port-register skew, `core_clk` | reported | 44.5 ps after the tree (SS); at sign-off 55.6 ps from the mean on 1 of 124 registers at SS (limit 50) | `scripts/targets.py`, sign-off, run 010 |
+| port-register skew, `core_clk` | at most 50 ps from the mean | after the tree 1,198 to 1,308 ps against a mean of 1,243 ps (SS estimate); at sign-off 55.1 ps on 13 of 124 registers at SS (miss) | run 011 (tree log, sign-off) |
 | scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on run 010's final netlist; passes on run 011's too |
 | control outputs after reset, four-state | never unknown | none unknown in 2,966 `core_clk` and 589 `apb_clk` cycles | same run |
 | endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.7% at placement (miss), 0.2% after the tree, 0% at global route | `scripts/targets.py` on run 010's sign-off output |
