@@ -41,11 +41,16 @@ export ANTENNA_ITERATIONS = 5
 # Routed ECO
 # -----------------------------------------------------------------------------
 
-# Setup and hold are repaired on extracted parasitics to these margins
+# Setup and hold are repaired on extracted parasitics to these margins. The
+# block is routed again after the repair (flow/eco_route.tcl), which moves
+# wires that the repair did not touch: hold is repaired to the margin of the
+# earlier stages. Run 011 repaired hold to 5 ps and missed it at sign-off by
+# 9.2 ps on one endpoint.
 CORES_eco = $(CORES_route)
 
 export ECO_SETUP_MARGIN_PS = 5
-export ECO_HOLD_MARGIN_PS  = 5
+export ECO_HOLD_MARGIN_PS  = 10
 
-# Slew and capacitance are repaired to this share below their limits
-export ECO_SLEW_MARGIN_PCT = 5
+# Slew and capacitance are repaired to this share below their limits; run
+# 011 repaired to 5% and missed the slew limit on two pins at sign-off
+export ECO_SLEW_MARGIN_PCT = 10

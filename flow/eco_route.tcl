@@ -1,12 +1,10 @@
 # =============================================================================
-# eco_route.tcl: detailed routing of the nets that the ECO changed
+# eco_route.tcl: detailed routing after the ECO
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-# flow/eco_route.sh names the input: the ECO database, or the one that a
-# stopped attempt wrote
-load_design $::env(ECO_ROUTE_INPUT) 0
+load_design 5_eco_grt.odb 0
 
 set block [ord::get_db_block]
 
@@ -15,86 +13,64 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 set open_nets 0
+set signal_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lappend signal_nets $net
+  if {[$net getWire] eq "NULL"} {
     incr open_nets
   }
 }
 puts "ECO: $open_nets nets without wires"
 
 # -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-
-# On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on nets that the ECO did not touch. The router keeps its
-# own copy of the design between calls, so a retry runs in a new session:
-# the wires of the named nets are destroyed, the database is written as
-# 5_eco_retry.odb and the stage exits with status 3, on which
-# flow/eco_route.sh runs this script again on that database.
-proc find_pin_net {block pin} {
-  # DRT prints the name as the database holds it (brackets escaped)
-  set slash [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$slash - 1}]]
-  set term_name [string range $pin [expr {$slash + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    fail "DRT-1231 names $pin, whose instance is not found"
-  }
-  set iterm [$inst findITerm $term_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    fail "DRT-1231 names $pin, which has no net"
-  }
-  return [$iterm getNet]
-}
-
-proc route_once {block route_args} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {[llength $pins] == 0} {
-    fail "detailed route: $message"
-  }
-  foreach {match pin} $pins {
-    set net [find_pin_net $block $pin]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO: wires of [$net getName] destroyed after DRT-1231 at $pin"
-  }
-  write_db $::build_dir/5_eco_retry.odb
-  puts "ECO: route stopped with DRT-1231; 5_eco_retry.odb written for the next attempt"
-  exit 3
-}
-
-# -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
 
+# The router's incremental mode (the unchanged nets keep their wires) stopped
+# with DRT-1231, a pin without an access point, on pins that the ECO had not
+# touched, in its third iteration, in two of three attempts on one database;
+# each attempt took over an hour, since the incremental mode still visits the
+# whole block in its first three iterations. The route stage, which routes
+# every net from the global routes, has not met that error in any run, and
+# takes about as long as one incremental attempt. So, once the ECO has changed any net,
+# every signal net loses its wires and the block is routed afresh along the
+# same global routes.
 if {$open_nets > 0} {
+  set destroyed 0
+  foreach net $signal_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed more nets destroyed; routing every signal net"
+
   set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set route_args [list \
-    -droute_end_iter $::env(DRT_ITERATIONS) \
-    -output_drc      $reports_dir/eco_drc.rpt \
+    -droute_end_iter      $::env(DRT_ITERATIONS) \
+    -output_drc           $reports_dir/eco_drc.rpt \
+    -drc_report_iter_step 8 \
     -verbose 1]
 
-  route_once $block $route_args
-  if {[check_antennas] > 0} {
+  detailed_route {*}$route_args
+
+  # As in the route stage: diodes and a new route until the check is clean
+  # or the rounds run out
+  for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
     repair_antennas
     global_connect
-    route_once $block $route_args
+    detailed_route {*}$route_args
   }
 }
 check_antennas -report_file $reports_dir/eco_antennas.rpt
