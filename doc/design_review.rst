@@ -130,10 +130,18 @@ V1     A core reset that lands while an attempt is in the  Fixed: the four data 
        output stage shows ``sym_i``, ``sym_q``,            synchronous reset of ``sym_valid``          cycles into an attempt)
        ``sym_index`` and ``sym_tag`` for one cycle with
        ``sym_valid`` low
-V2     The four-state run of the placed netlist shows      Open: the RTL under random initial state    ``scripts/xprop.sh`` counts the cycles;
-       ``sym_i`` and ``sym_q`` unknown on 577 of 864       matches on every symbol, so the unknowns    not judged
-       symbols, from ``norm_shift_held`` of the leading    are taken as gate-level pessimism until
-       lane's correlator                                   traced to a cell
+V2     The four-state run of the placed netlist shows      Not a fault. Synthesis merges the restart   Traced by hand on the synthesized
+       ``sym_i`` and ``sym_q`` unknown on 577 of 864       select of the H, C and P sums into their    netlist of run 012 (576 unknown
+       symbols, from ``norm_shift_held`` of the leading    adders, so in six upper bits the old value  symbols there): each of the six cells
+       lane's correlator                                   of the register, which has no reset,        is constant over every value of its
+                                                           reaches one gate both directly and          unknown inputs, and with their outputs
+                                                           inverted (``h_i_reg[17]`` of antenna 0      forced for their one edge the run
+                                                           through an AO21). Each two-valued value     shows no unknown symbol and matches a
+                                                           gives the same output and the RTL discards  four-state RTL run on all 864. The
+                                                           the old value, but four-state simulation    trace scripts are not kept;
+                                                           keeps the unknown. It reaches the estimate  ``scripts/xprop.sh`` judges control
+                                                           through ``norm_shift_held`` and the step    outputs only
+                                                           through ``dtheta``
 V3     The clock tree balances ungated registers against   Open: fewer gating levels or a shared       run 008
        three levels of lane clock gating with chains of    balanced trunk
        delay buffers, 1.2 to 1.3 ns of insertion, and the

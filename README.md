@@ -85,6 +85,10 @@ on every commit.
   011's layout, as do DRC, LVS, IR drop, setup and hold at TT.
 - The project's own checks: scan chain trace and shift, four-state run,
   flow targets, each shown failing on a bad input.
+- The unknown soft symbols of the four-state run (576 or 577 of 864) are
+  simulation pessimism, traced to six cells where synthesis merged the
+  restart select of the correlator sums into their adders (design review
+  V2). The four-state run judges control outputs only.
 
 ## What is open
 
@@ -111,11 +115,6 @@ on every commit.
   count allowed.
 - The clock tree has 1.2 to 1.3 ns of insertion, from three levels of lane
   clock gating balanced with delay-buffer chains (design review V3).
-- The four-state run shows `sym_i` and `sym_q` unknown on most soft
-  symbols of the placed and of the final netlist (576 or 577 of 864); the RTL with
-  random initial state matches on every symbol, so the cause is taken to be
-  gate-level pessimism until it is traced (design review V2). The
-  four-state run judges control outputs only.
 - Two control mutants survive. One inverts `scale_k[0]` on the hold path
   that is taken only after 2,048 repetitions of one occasion, about 4.1
   million cycles, beyond the bench's time budget. The other holds
