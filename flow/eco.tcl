@@ -23,6 +23,14 @@ proc slack_line {} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build_dir/objects/5_route.spef
 }
+
+# Without an estimate source a net that the repair changes keeps its
+# extracted parasitics. A flop output that repair_design buffered away from
+# most of its load then still looked 35 ps slower, and hold missed by 27 ps
+# at sign-off (run 012). With placement as the source, changed nets are
+# estimated again and the others keep their extraction.
+est::set_parasitics_src placement
+
 lassign [slack_line] setup_before hold_before
 puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
