@@ -11,7 +11,7 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 ![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
 
-The routed layout of run 011 (after its ECO) is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
+The routed layout of run 012 (after its ECO) is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
 
 **Status: not signed off.** The design passes its testbench, mutants and
 coverage. The full design has been through two passes to GDS, each judged
@@ -20,13 +20,17 @@ register comparison with the RTL, the gate-level bench, the unbuffered scan
 input, the clock slew and all but one port register's skew; it misses hold
 and slew, since its routed ECO did not route. Run 011, `make signoff` on a
 clean checkout of the frozen RTL, reached GDS after its routed ECO and was
-judged by the sign-off command in both modes. It misses hold at FF by
-9.2 ps on one endpoint, slew at SS on two pins and port skew at SS by
-5.1 ps (see runs/011_clean_checkout.rst).
+judged by the sign-off command in both modes. Run 012 repeats it with the
+ECO routed afresh and the port-register taps corrected. Port skew now
+passes. It misses hold at FF by 26.9 ps on four endpoints (13.4 ps at TT
+on two), because the ECO timed a net that it had changed with that net's
+old extraction, and slew at SS on three pins by up to 5.6 ps (see
+runs/012_eco_full_route.rst). The ECO fix, commit e82ce75, has not been
+routed.
 
 The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
 from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
-that synthesis had already removed. Run 011 is built from the frozen RTL.
+that synthesis had already removed. Runs 011 and 012 are built from the frozen RTL.
 
 ## Targets and results
 
@@ -44,18 +48,19 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | standard cells | about 50,000 | 116,313 with five lanes after synthesis of the frozen RTL | runs/011_clean_checkout.rst |
 | starting utilization | 53% | 53.02% | run 011 floorplan; 52.94% by `scripts/targets.py` on run 010 |
 | setup after placement | WNS within 50 ps | +65.8 (estimated wires, ideal clocks) | run 007 |
-| setup and hold after the clock tree | met | +19.1 and +2.5 | runs/011_clean_checkout.rst |
-| SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 011 |
-| global-route overflow | none | 0 (setup -5.6, hold +10.0) | run 011 |
-| router violations | none | 0 after seven iterations | run 011 |
-| setup and hold, routed and extracted | met | +3.0 and -8.4 before the ECO; +12.4 and +5.1 after its repair, on estimated wires for the new cells; ECO routed to 0 violations on the third attempt | run 011, `flow/eco.tcl`, `flow/eco_route.sh` |
+| setup and hold after the clock tree | met | +4.2 and +2.5 | runs/012_eco_full_route.rst |
+| SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 012 |
+| global-route overflow | none | 0 (setup -9.4, hold +6.7) | run 012 |
+| router violations | none | 0 after six iterations; the ECO's route 0 after seven | run 012 |
+| setup and hold, routed and extracted | met | +6.4 and -7.1 before the ECO; +11.2 and +10.0 after its repair, with changed nets wrongly kept at their old extraction | run 012, `flow/eco.tcl` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
 | sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +16.1 ps at SS, power 91.9 mW; fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
+| sign-off of run 012, `make signoff` on a clean checkout, commit f8e4de8 | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +14.9 ps at SS, power 91.9 mW; fails slack (hold -26.9 ps at FF on 4 of 25,510 endpoints, -13.4 ps at TT on 2), electrical (slew at SS, 3 pins, worst 325.6 ps against 320), clocks (only the stale port-skew pending row: port skew passes); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage, routing | runs/012_eco_full_route.rst |
 | SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
 | layer capacitance, estimate against extraction | within 10% | M4 +10.3% and M7 -12.0% (misses), others within 8.4% | `scripts/targets.py` on run 010 |
-| port-register skew, `core_clk` | at most 50 ps from the mean | after the tree 1,198 to 1,308 ps against a mean of 1,243 ps (SS estimate); at sign-off 55.1 ps on 13 of 124 registers at SS (miss) | run 011 (tree log, sign-off) |
+| port-register skew, `core_clk` | at most 50 ps from the mean | after the tree 1,216 to 1,280 ps against a mean of 1,243 ps (SS estimate); passes at sign-off in both modes and every corner | run 012 (tree log, sign-off) |
 | scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on run 010's final netlist; passes on run 011's too |
 | control outputs after reset, four-state | never unknown | none unknown in 2,966 `core_clk` and 589 `apb_clk` cycles | same run |
 | endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.7% at placement (miss), 0.2% after the tree, 0% at global route | `scripts/targets.py` on run 010's sign-off output |
@@ -79,10 +84,11 @@ on every commit.
 - Scan chains stitched by location with buffered scan inputs and reordered
   by clock leaf, clock tree with SRAM taps, split slow leaves and port
   registers tapped to the mean arrival, global and detailed routing to zero
-  violations, routed ECO, final views and GDS (runs 008 to 011); run 011
-  is `make signoff` on a clean checkout of the frozen RTL.
+  violations, routed ECO, final views and GDS (runs 008 to 012); runs 011
+  and 012 are `make signoff` on a clean checkout of the frozen RTL.
+- Port-register skew of `core_clk` at sign-off (run 012).
 - The register comparison with the RTL and the gate-level bench pass on run
-  011's layout, as do DRC, LVS, IR drop, setup and hold at TT.
+  012's layout, as do DRC, LVS, IR drop and setup.
 - The project's own checks: scan chain trace and shift, four-state run,
   flow targets, each shown failing on a bad input.
 - The unknown soft symbols of the four-state run (576 or 577 of 864) are
@@ -92,14 +98,14 @@ on every commit.
 
 ## What is open
 
-- Every miss of run 011's sign-off run stands in `signoff/pending` with its
-  figure and cause: hold at FF (-9.2 ps, one endpoint), slew at SS (two
-  pins) and port skew at SS (55.1 ps, 13 registers, from a re-tap that
-  landed late in the tree; the undo of such taps, commit bd0dfab, was tried
-  on run 011's placed database and has not been routed).
-- The routed ECO's route stops with DRT-1231 on pins that it did not touch;
-  the stage retries from a written database, but each attempt reroutes the
-  whole block (about 75 minutes), and the cause is not traced.
+- Every miss of run 012's sign-off run stands in `signoff/pending` with its
+  figure and cause: hold at FF (-26.9 ps, four endpoints) and TT (-13.4 ps,
+  two), and slew at SS (three pins in the output stage). The hold miss
+  comes from the ECO's timing of the nets that it changed, fixed in commit
+  e82ce75 and tried on run 012's routed database only. Two of the hold
+  endpoints and the slew pins were not traced.
+- The routed ECO routes the whole block again (91 minutes in run 012),
+  since its incremental route stopped with DRT-1231 on untouched pins.
 - The flow targets of `scripts/targets.py` were last measured on run 010.
 - Placement is too optimistic against sign-off for 26.7% of the worst
   endpoints (run 010). Of the 267 such endpoints, 227 are correlator
