@@ -42,14 +42,16 @@ set margins {
 # Per-layer R (kohm/um) and C (fF/um) for placement and global routing.
 # M2 to M7 start from the kit's own correlation (setRC.tcl), and M8 and M9
 # from the RCX rules at minimum width and spacing, because the kit gives them
-# none. The values are fitted to sign-off extraction of this block.
+# none. The values are fitted to sign-off extraction of this block; M7's
+# capacitance is the fit of run 012's final views (0.1675 fF/um), against
+# which the kit's value was 12% low.
 set layer_table {
     M2  4.62311e-02  1.84542e-01  signal
     M3  3.63251e-02  1.53955e-01  signal
     M4  2.03083e-02  1.89434e-01  signal
     M5  1.93005e-02  1.71593e-01  signal
     M6  1.18619e-02  1.76146e-01  signal
-    M7  1.25311e-02  1.47030e-01  signal
+    M7  1.25311e-02  1.67500e-01  signal
     M8  8.44656e-03  2.35200e-01  grid
     M9  8.89465e-03  2.35800e-01  grid
 }
