@@ -158,3 +158,57 @@ The two lane-output endpoints into ``egress/entry`` (-1.4 and -0.9 ps) and
 the three slew pins in the output stage (322.4 to 325.6 ps against 320)
 were not traced. The figures are recorded in ``runs/signoff.csv`` and the
 misses stand in ``signoff/pending``.
+
+8 The project's own checks
+==========================
+
+``tests/checks/run_gate.sh`` passed on the final netlist in 320 s. Every
+chain shifted with no mismatch, the four-state run judged 2,966
+``core_clk`` and 589 ``apb_clk`` cycles with no unknown control output,
+and each planted fault failed as expected:
+
+.. code-block:: text
+
+   PASS  scan_shift: passed the netlist
+   PASS  xprop: passed the netlist
+   PASS  scan_shift_link: failed as expected (off chain: scan flop)
+   PASS  scan_shift_gate_se: failed as expected (scan_out x)
+   PASS  xprop_irq_x: failed as expected (^irq +[1-9][0-9]* judged)
+
+``scripts/targets.py`` took 131 s and missed two targets. The table
+compares them with run 010, the last run that measured them.
+
+==========================================  ===========  ===========  ========
+target                                      run 010      run 012      bar
+==========================================  ===========  ===========  ========
+starting utilization (%)                    52.94        53.02        52 to 54
+SLVT share of the final cells (%)           31.99        30.51        35
+endpoints optimistic at placement (%)       26.7         37.0         5
+endpoints optimistic after the tree (%)     0.2          1.8          5
+endpoints optimistic at global route (%)    0            0.1          5
+M4 capacitance, estimate to extraction (%)  +10.3        +9.5         10
+M7 capacitance, estimate to extraction (%)  -12.0        -12.2        10
+==========================================  ===========  ===========  ========
+
+.. code-block:: text
+
+   TARGET optimistic_place_pct 37.0 <=5 FAIL
+       largest: g_lane[1].lane/lane_gate/gate/ENA 527.8 ps at the stage, 34.3 ps at sign-off
+   TARGET capacitance_M7_pct -12.2 [-10,10] FAIL
+       estimate 0.1470 fF/um, extracted 0.1675 +- 0.0018 fF/um over 12669 um of 274 nets
+
+The M7 value is set to the fit in commit ``ff4e808``; M7 carries no
+estimated wire, so only global-route parasitics of nets on M7 change. The
+placement correlation rests on clock-gate enables, whose gate the tree
+clocks early, as in run 010 (design review V3); run 012's endpoints were
+not broken down by unit. On the routed views, the 117 ``core_clk`` port
+registers arrive at 583.7 to 654.8 ps at SS and the 268 ``apb_clk`` ones
+within 11.3 ps.
+
+9 Not checked
+=============
+
+The ECO fix of commit ``e82ce75`` and the M7 value of ``ff4e808`` have not
+been through a full run. The two hold endpoints into ``egress/entry`` and
+the three slew pins were not traced. The layout was not inspected beyond
+the picture.

@@ -46,7 +46,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 760cea7 |
 | line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
 | standard cells | about 50,000 | 116,313 with five lanes after synthesis of the frozen RTL | runs/011_clean_checkout.rst |
-| starting utilization | 53% | 53.02% | run 011 floorplan; 52.94% by `scripts/targets.py` on run 010 |
+| starting utilization | 53% | 53.02% | `scripts/targets.py` on run 012 |
 | setup after placement | WNS within 50 ps | +65.8 (estimated wires, ideal clocks) | run 007 |
 | setup and hold after the clock tree | met | +4.2 and +2.5 | runs/012_eco_full_route.rst |
 | SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 012 |
@@ -57,14 +57,14 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
 | sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +16.1 ps at SS, power 91.9 mW; fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
 | sign-off of run 012, `make signoff` on a clean checkout, commit f8e4de8 | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +14.9 ps at SS, power 91.9 mW; fails slack (hold -26.9 ps at FF on 4 of 25,510 endpoints, -13.4 ps at TT on 2), electrical (slew at SS, 3 pins, worst 325.6 ps against 320), clocks (only the stale port-skew pending row: port skew passes); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage, routing | runs/012_eco_full_route.rst |
-| SLVT share | at most 35% of cells | 31.99% on the final database | `scripts/targets.py`, run 010 |
-| stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` |
-| layer capacitance, estimate against extraction | within 10% | M4 +10.3% and M7 -12.0% (misses), others within 8.4% | `scripts/targets.py` on run 010 |
+| SLVT share | at most 35% of cells | 30.51% on the final database | `scripts/targets.py` on run 012 |
+| stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` on run 012 |
+| layer capacitance, estimate against extraction | within 10% | M7 -12.2% (miss; corrected in commit ff4e808, not rerun), M2 to M6 within 9.5% | `scripts/targets.py` on run 012 |
 | port-register skew, `core_clk` | at most 50 ps from the mean | after the tree 1,216 to 1,280 ps against a mean of 1,243 ps (SS estimate); passes at sign-off in both modes and every corner | run 012 (tree log, sign-off) |
-| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386, 12,039 of 12,049 flops; shift passes | `tests/checks/run_gate.sh` on run 010's final netlist; passes on run 011's too |
+| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes on every chain | `tests/checks/run_gate.sh` on run 012's final netlist |
 | control outputs after reset, four-state | never unknown | none unknown in 2,966 `core_clk` and 589 `apb_clk` cycles | same run |
-| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.7% at placement (miss), 0.2% after the tree, 0% at global route | `scripts/targets.py` on run 010's sign-off output |
-| routed port-register clocks | reported | not computed (the script's SPEF reading) | `scripts/targets.py` |
+| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 37.0% at placement (miss), 1.8% after the tree, 0.1% at global route | `scripts/targets.py` on run 012's sign-off output |
+| routed port-register clocks | reported | `core_clk` 117 registers, late arrival 583.7 to 654.8 ps at SS and 363.9 to 422.1 ps at FF; `apb_clk` 268 registers within 11.3 ps at SS | `scripts/targets.py` on run 012 |
 
 ## RTL freeze
 
@@ -106,16 +106,13 @@ on every commit.
   endpoints and the slew pins were not traced.
 - The routed ECO routes the whole block again (91 minutes in run 012),
   since its incremental route stopped with DRT-1231 on untouched pins.
-- The flow targets of `scripts/targets.py` were last measured on run 010.
-- Placement is too optimistic against sign-off for 26.7% of the worst
-  endpoints (run 010). Of the 267 such endpoints, 227 are correlator
-  registers that placement, 70 ps margin included, sees 12 ps too good on
-  average; the largest gaps are clock-gate enables (up to 380 ps), whose
-  gate the tree clocks early, and port registers, whose budgets follow the
-  tree. Layer capacitance misses on M4 (+10.3%) and M7 (-12.0%). The
-  routed port-register clock figures were not computed on run 010, because
-  the script set the network's divider to the SPEF's; it now reads the
-  file as the database names its nets.
+- Placement is too optimistic against sign-off for 37.0% of the 1,000
+  worst endpoints (run 012; 26.7% in run 010, where 227 of 267 were
+  correlator registers seen about 12 ps too good with the 70 ps margin).
+  The largest gaps are clock-gate enables (up to 494 ps), whose gate the
+  tree clocks early, and port registers, whose budgets follow the tree.
+  Run 012's breakdown by unit was not made. Layer capacitance missed on M7
+  (-12.2%); the value is corrected in the technology set-up and not rerun.
 - The cell count is far above the planned 50,000: one lane is about 19,400
   cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
   count allowed.
