@@ -14,23 +14,20 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 The routed layout of run 012 (after its ECO) is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
 
 **Status: not signed off.** The design passes its testbench, mutants and
-coverage. The full design has been through two passes to GDS, each judged
-by the sign-off command in both modes (runs 009 and 010). Run 010 fixed the
-register comparison with the RTL, the gate-level bench, the unbuffered scan
-input, the clock slew and all but one port register's skew; it misses hold
-and slew, since its routed ECO did not route. Run 011, `make signoff` on a
-clean checkout of the frozen RTL, reached GDS after its routed ECO and was
-judged by the sign-off command in both modes. Run 012 repeats it with the
-ECO routed afresh and the port-register taps corrected. Port skew now
-passes. It misses hold at FF by 26.9 ps on four endpoints (13.4 ps at TT
-on two), because the ECO timed a net that it had changed with that net's
-old extraction, and slew at SS on three pins by up to 5.6 ps (see
-runs/012_eco_full_route.rst). The ECO fix, commit e82ce75, has not been
-routed.
+coverage. The latest full pass, run 012, is `make signoff` on a clean
+checkout of the frozen RTL (commit f8e4de8), from synthesis to GDS, judged
+by the sign-off command in both modes: SIGNOFF FAIL with 25 checks passed.
+Port skew passes since the tree's bad taps are undone. Hold misses at FF by
+26.9 ps on four endpoints and at TT by 13.4 ps on two. The worst two come
+from the routed ECO, which timed a net that it had changed with that net's
+old extraction (fixed in commit e82ce75, not yet routed). Slew at SS misses
+on three pins by up to 5.6 ps. See runs/012_eco_full_route.rst, and
+runs/README.rst for the earlier passes (runs 009 to 011).
 
 The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
 from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
-that synthesis had already removed. Runs 011 and 012 are built from the frozen RTL.
+that synthesis had already removed. Runs 011 and 012 are built from the
+frozen RTL.
 
 ## Targets and results
 
