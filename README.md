@@ -44,7 +44,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
 | standard cells | about 50,000 | 116,313 with five lanes after synthesis of the frozen RTL | runs/011_clean_checkout.rst |
 | starting utilization | 53% | 53.02% | `scripts/targets.py` on run 012 |
-| setup after placement | WNS within 50 ps | +65.8 (estimated wires, ideal clocks) | run 007 |
+| setup after placement | WNS within 50 ps | +57.6 (estimated wires, ideal clocks) | run 012 |
 | setup and hold after the clock tree | met | +4.2 and +2.5 | runs/012_eco_full_route.rst |
 | SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 012 |
 | global-route overflow | none | 0 (setup -9.4, hold +6.7) | run 012 |
@@ -57,7 +57,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | SLVT share | at most 35% of cells | 30.51% on the final database | `scripts/targets.py` on run 012 |
 | stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` on run 012 |
 | layer capacitance, estimate against extraction | within 10% | M7 -12.2% (miss; corrected in commit ff4e808, not rerun), M2 to M6 within 9.5% | `scripts/targets.py` on run 012 |
-| port-register skew, `core_clk` | at most 50 ps from the mean | after the tree 1,216 to 1,280 ps against a mean of 1,243 ps (SS estimate); passes at sign-off in both modes and every corner | run 012 (tree log, sign-off) |
+| port-register skew, `core_clk` | at most 50 ps from the mean | after the tree 1,216 to 1,280 ps against a mean of 1,243 ps (SS estimate); the clocks check finds no port-skew miss in either mode | run 012 (tree log, sign-off) |
 | scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes on every chain | `tests/checks/run_gate.sh` on run 012's final netlist |
 | control outputs after reset, four-state | never unknown | none unknown in 2,966 `core_clk` and 589 `apb_clk` cycles | same run |
 | endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 37.0% at placement (miss), 1.8% after the tree, 0.1% at global route | `scripts/targets.py` on run 012's sign-off output |
