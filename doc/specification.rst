@@ -18,7 +18,7 @@ baseband SoC, each for the preconfigured-uplink and early-data occasions of
 three cells. The RE replay lies to the west, SC-FDMA deprecoding and turbo
 decoding to the east.
 
-The block contains ``LANES`` hypothesis lanes (parameter, 5 to 7, default 6).
+The block contains ``LANES`` hypothesis lanes (parameter, 5 to 7, default 5).
 Each lane owns two 256 x 128 SRAMs, one per receive antenna. Port and register
 behaviour is specified in the interface specification; this document gives
 the function, number formats, pipeline, clocking and physical plan.
@@ -27,7 +27,54 @@ The normative arithmetic is that of the reference model (``model/prd_model.py``)
 Where this text and the model disagree, the disagreement is a defect of one of
 them and is fixed in both.
 
-1.1 Notation
+1.1 Planned size
+----------------
+
+The first estimate was about 50,000 standard cells with six lanes, 7,500 of
+them per lane. Trial synthesis of the full design on this kit gave about
+19,400 cells per lane, so ``LANES`` is 5, the lowest value of its range,
+with ten SRAMs. The planned size is corrected to the measured figures below.
+No function is removed and no logic is added to reach a size. Narrower
+products and shared multipliers in the lane are left to a later area
+recovery, because the widths are fixed by this specification and the model.
+
+The following table gives the trial synthesis that set the size: the frozen
+RTL (commit ``b32d792``) synthesized by ``make synth`` in run 012.
+
+==========================  ===========  ==========
+unit                        instances    cells
+==========================  ===========  ==========
+``prd_lane``                5            97,324
+``prd_ingress``             1            7,493
+``prd_egress``              1            4,914
+``prd_track``               1            4,667
+``prd_regs``                1            1,340
+``prd_cdc``                 1            557
+``prd_reset_sync``          2            18
+total                                    116,313
+==========================  ===========  ==========
+
+One lane (lane 1) breaks down as follows, counted like the table above
+(buffers and tie cells left out). The DMRS correlator alone is above the
+whole lane's first estimate, because of its phase product, its CORDIC and
+its two squarers on block-floated sums.
+
+==============================  ==========
+lane submodule                  cells
+==============================  ==========
+``prd_dmrs_corr``               11,486
+``prd_derotate``                4,567
+``prd_accum``                   2,307
+``prd_nco``                     843
+``prd_lane`` own logic, gate    150
+total                           19,353
+==============================  ==========
+
+The sign-off command counts about 124,000 cells in the same netlist, and
+the routed block holds about 132,000 instances once the clock tree, timing
+repair and the routed ECO have added theirs (run 012).
+
+1.2 Notation
 ------------
 
 All numbers are two's-complement integers. ``a >>> s`` is an arithmetic shift
@@ -52,7 +99,7 @@ function                      definition
 (``k = phase >> 6``). Both follow from one quarter-wave table of 257 entries
 (``SIN(k)`` for ``k = 0..256``), because no table value lies on a rounding tie.
 
-1.2 RTL freeze
+1.3 RTL freeze
 --------------
 
 The RTL is frozen at commit ``b32d792``. After the freeze, an RTL change
@@ -419,8 +466,11 @@ register bank with an enable. Synthesis inserts none.
 7 Floorplan
 ===========
 
-The die is a 2:1 rectangle, west-east twice north-south, sized for 53%
-starting utilization of synthesized cells and macros over the core. The
+The die is a 2:1 rectangle, west-east twice north-south, of 341.8 by
+170.9 um (58,420 um2) with a core margin of 2.16 um. It was sized at RTL
+freeze for 53% starting utilization of the frozen RTL's synthesized cells
+and macros over the core, and is fixed in the flow from then on; the
+floorplan stage reports the starting utilization against it. The
 SRAMs stand in one row along the south edge, one slice per lane from lane 0
 in the west. In each slice the antenna 0 SRAM is placed MY, with pins facing
 east, and the antenna 1 SRAM R0, with pins facing west, across a routing
