@@ -17,6 +17,7 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
@@ -344,12 +345,71 @@ def stage_slacks(stage, given):
     return read_slacks(output), f"{database} (no stage list)"
 
 
+def endpoint_kinds():
+    """{kind: names} from the final database: clock gates, SRAMs, and port registers with the output ports."""
+    database = BUILD / DATABASE["final"]
+    if not database.exists():
+        raise Unreadable(f"no {DATABASE['final']} to sort the endpoints by kind")
+    output = openroad("endpoint_kinds", OUTPUT / "endpoint_kinds.txt", [database], TARGETS_DATABASE=database.name)
+    kinds = {"gate": set(), "sram": set(), "port": set()}
+    for line in output.read_text().splitlines():
+        words = line.split()
+        if len(words) != 2 or words[0] not in kinds:
+            raise Unreadable(f"{show(output)}: cannot read '{line}'")
+        kinds[words[0]].add(words[1])
+    for kind, names in kinds.items():
+        if not names:
+            raise Unreadable(f"{show(output)} names no {kind}")
+    return kinds
+
+
+def endpoint_kind(pin, kinds):
+    instance, _, port = pin.rpartition("/")
+    if instance in kinds["gate"] and port == "ENA":
+        return "gate"
+    if instance in kinds["sram"]:
+        return "sram"
+    if instance in kinds["port"] or pin in kinds["port"]:
+        return "port"
+    return "other"
+
+
+def endpoint_unit(pin):
+    lane = re.match(r"g_lane\[(\d+)\]", pin)
+    if lane:
+        return f"lane {lane.group(1)}"
+    top = pin.split("/", 1)[0] if "/" in pin else ""
+    if top in ("ingress", "egress", "track"):
+        return top
+    if top in ("regs", "cdc", "core_reset_sync", "apb_reset_sync"):
+        return "regs/cdc"
+    return "top"
+
+
+def breakdown(remaining, kinds):
+    """Table rows of the optimistic endpoints of each stage, by unit and kind."""
+    columns = ["gate", "sram", "port", "other"]
+    rows = [f"{'stage':<6} {'unit':<10}" + "".join(f"{column:>7}" for column in columns) + f"{'total':>7}"]
+    for stage, pins in remaining.items():
+        counts = {}
+        for pin in pins:
+            unit = counts.setdefault(endpoint_unit(pin), dict.fromkeys(columns, 0))
+            unit[endpoint_kind(pin, kinds)] += 1
+        counts["all"] = {column: sum(unit[column] for unit in counts.values()) for column in columns}
+        order = ["ingress", *(f"lane {lane}" for lane in range(10)), "egress", "track", "regs/cdc", "top", "all"]
+        for unit, by_kind in sorted(counts.items(), key=lambda item: order.index(item[0])):
+            rows.append(f"{stage:<6} {unit:<10}" + "".join(f"{by_kind[column]:>7}" for column in columns)
+                        + f"{sum(by_kind.values()):>7}")
+    return rows
+
+
 def endpoint_targets(tech_mk, given, signoff_list, pool):
     bar = f"<={OPTIMISTIC_MAX_PCT:g}"
 
     # Stage lists first, so that those that can be had are written even
     # before sign-off has run
     jobs = {stage: pool.submit(stage_slacks, stage, given) for stage in PRE_ROUTE}
+    kinds_job = pool.submit(endpoint_kinds)
     stages = {}
     for stage, job in jobs.items():
         try:
@@ -371,6 +431,7 @@ def endpoint_targets(tech_mk, given, signoff_list, pool):
         return
     worst = sorted(signoff, key=signoff.get)[:WORST_ENDPOINTS]
 
+    remaining = {}
     for stage, listed in stages.items():
         if isinstance(listed, Unreadable):
             target(f"optimistic_{stage}_pct", "-", bar, False, [str(listed)])
@@ -380,6 +441,7 @@ def endpoint_targets(tech_mk, given, signoff_list, pool):
         # An endpoint that the stage did not time counts as optimistic
         missing = [pin for pin in worst if pin not in slacks]
         optimistic = [pin for pin in worst if pin in slacks and slacks[pin] - found[stage] > signoff[pin]]
+        remaining[stage] = optimistic + missing
         share = 100.0 * (len(optimistic) + len(missing)) / len(worst)
         notes = [f"{len(optimistic)} of the {len(worst)} worst sign-off endpoints beat sign-off with the "
                  f"{found[stage]:g} ps margin, {len(missing)} untimed; stage {origin}, sign-off {source}"]
@@ -387,6 +449,16 @@ def endpoint_targets(tech_mk, given, signoff_list, pool):
             pin = max(optimistic, key=lambda one: slacks[one] - found[stage] - signoff[one])
             notes.append(f"largest: {pin} {slacks[pin]:.1f} ps at the stage, {signoff[pin]:.1f} ps at sign-off")
         target(f"optimistic_{stage}_pct", f"{share:.1f}", bar, share <= OPTIMISTIC_MAX_PCT, notes)
+
+    # Those counted above, untimed ones included, by unit and kind: clock-gate
+    # enable, SRAM input, port register (or output port), other
+    try:
+        kinds = kinds_job.result()
+    except Unreadable as error:
+        target("optimistic_kinds", "-", "-", False, [str(error)])
+        return
+    if remaining:
+        target("optimistic_kinds", sum(map(len, remaining.values())), "-", True, breakdown(remaining, kinds))
 
 
 # -----------------------------------------------------------------------------

@@ -115,6 +115,61 @@ proc endpoint_slacks {output} {
 }
 
 # -----------------------------------------------------------------------------
+# Endpoint kinds: clock gates, SRAMs and port registers
+# -----------------------------------------------------------------------------
+
+proc endpoint_kinds {output} {
+  set ::env(CORNERS) slow
+  set ::clock_tree_built 1
+  load_design $::env(TARGETS_DATABASE)
+  set channel [open $output w]
+
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      puts $channel "gate [get_full_name $cell]"
+    } elseif {$master eq "fakeram_256x128"} {
+      puts $channel "sram [get_full_name $cell]"
+    }
+  }
+
+  # Data ports, taken as for the port-register clocks below
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs  {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || [string match *_rst_n $name] || $name in $clock_ports} {
+      continue
+    }
+    switch [get_property $port direction] {
+      input  { lappend inputs $port }
+      output {
+        lappend outputs $port
+        puts $channel "port $name"
+      }
+    }
+  }
+
+  # Registers that a path from an input reaches, and those that start a path to an output
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach register [dict keys $registers] {
+    puts $channel "port $register"
+  }
+  close $channel
+}
+
+# -----------------------------------------------------------------------------
 # Clock arrival at the port registers
 # -----------------------------------------------------------------------------
 
@@ -229,7 +284,7 @@ proc layer_wires {output} {
 # -----------------------------------------------------------------------------
 
 set step $::env(TARGETS_STEP)
-if {$step ni {cell_counts endpoint_slacks port_clocks layer_wires}} {
+if {$step ni {cell_counts endpoint_slacks endpoint_kinds port_clocks layer_wires}} {
   fail "unknown step $step"
 }
 $step $::env(TARGETS_OUTPUT)
