@@ -83,3 +83,9 @@ write_stage 6_final.odb final.png full
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
+
+# Units, macros and the clock tree, with a legend
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+if {[catch {exec $::env(PYTHON_EXE) $flow_dir/picture.py $build_dir/6_final.def $reports_dir/prd_routed.png units {*}$lefs} message]} {
+  fail "picture prd_routed.png: $message"
+}
