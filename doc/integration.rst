@@ -1,0 +1,451 @@
+.. ===========================================================================
+.. integration.rst: PRD integration notes for the SoC
+.. ===========================================================================
+
+=========================
+PRD integration notes
+=========================
+
+1 Overview
+==========
+
+``prd`` is a flat hard block on ASAP7 that detects the repetitions of
+grant-free NB-IoT and LTE-M PUSCH occasions at 1.0 GHz. It takes the RE
+stream of the replay on its west edge, returns the leading hypothesis' soft
+symbols to the decoder on its east edge, and is set up over APB on its north
+edge. It holds five hypothesis lanes, each with two 256 x 128 SRAMs, and
+about 132,000 instances after routing. The function is given in the block
+specification and the ports and registers in the interface specification.
+
+Measured figures are those of run 012, ``make signoff`` on a clean checkout
+at commit ``f8e4de8``, and each table names the report or script of that run
+that gave them. The block is not signed off. Run 012 ended with SIGNOFF FAIL,
+and its open misses are listed in section 11.
+
+The figures read from the databases come from ``scripts/integration.tcl``,
+run once for each database and corner (``slow`` or ``fast``), with
+``INTEGRATION_SPEF`` left empty for placement parasitics. For run 012 it
+ran as follows, with ``R`` the run's build folder and ``BUILD_DIR`` a folder
+that links ``4_cts.odb`` and ``6_final.odb``:
+
+.. code-block:: text
+
+   env BUILD_DIR=... TECH_DIR=$R/tech ORFS_VARS=$R/prd/objects/vars.tcl \
+       SDC_FILE=constraints/func.sdc INTEGRATION_DATABASE=6_final.odb \
+       INTEGRATION_CORNER=slow INTEGRATION_SPEF=$R/signoff/prd/parasitics/SS.spef \
+       openroad -exit -no_init -threads 2 scripts/integration.tcl
+
+2 Pins
+======
+
+Every signal pin is one shape of 0.024 by 0.084 um on the die edge, with
+its long side across the edge, on M4 on the west and east edges and on M5
+on the north and south edges. Within a
+group the pins lie at a pitch of 0.096 um. A position is the pin's centre,
+measured along the edge from the die's lower-left corner (y on the west and
+east edges, x on the north and south edges).
+
+The following table lists the pin groups of run 012's final database, as
+``scripts/integration.tcl`` reads them.
+
+======  ================  =====  ======  =====  ==========  ==========
+edge    port              width  dir     layer  from (um)   to (um)
+======  ================  =====  ======  =====  ==========  ==========
+west    ``re_ant``        1      in      M4     95.388      95.388
+west    ``re_cell``       2      in      M4     95.484      95.580
+west    ``re_dmrs``       1      in      M4     95.676      95.676
+west    ``re_i``          12     in      M4     95.772      96.828
+west    ``re_occ_end``    1      in      M4     96.924      96.924
+west    ``re_occ_start``  1      in      M4     97.020      97.020
+west    ``re_q``          12     in      M4     97.116      98.172
+west    ``re_rep_end``    1      in      M4     98.268      98.268
+west    ``re_slot``       5      in      M4     98.364      98.748
+west    ``re_sym_end``    1      in      M4     98.844      98.844
+west    ``re_tag``        8      in      M4     98.940      99.612
+west    ``re_valid``      1      in      M4     99.708      99.708
+west    ``term_tag``      8      out     M4     99.804      100.476
+west    ``term_valid``    1      out     M4     100.572     100.572
+east    ``crc_pass``      1      in      M4     88.380      88.380
+east    ``crc_tag``       8      in      M4     88.476      89.148
+east    ``crc_valid``     1      in      M4     89.244      89.244
+east    ``sym_i``         16     out     M4     89.340      90.780
+east    ``sym_index``     10     out     M4     90.876      91.740
+east    ``sym_last``      1      out     M4     91.836      91.836
+east    ``sym_q``         16     out     M4     91.932      93.372
+east    ``sym_tag``       8      out     M4     93.468      94.140
+east    ``sym_valid``     1      out     M4     94.236      94.236
+north   ``apb_clk``       1      in      M5     163.452     163.452
+north   ``apb_paddr``     12     in      M5     163.548     164.604
+north   ``apb_penable``   1      in      M5     164.700     164.700
+north   ``apb_prdata``    32     out     M5     164.796     167.772
+north   ``apb_pready``    1      out     M5     167.868     167.868
+north   ``apb_psel``      1      in      M5     167.964     167.964
+north   ``apb_pslverr``   1      out     M5     168.060     168.060
+north   ``apb_pwdata``    32     in      M5     168.156     171.132
+north   ``apb_pwrite``    1      in      M5     171.228     171.228
+north   ``apb_rst_n``     1      in      M5     171.324     171.324
+north   ``irq``           1      out     M5     171.420     171.420
+south   ``core_clk``      1      in      M5     171.708     171.708
+south   ``core_rst_n``    1      in      M5     171.804     171.804
+south   ``scan_en``       1      in      M5     171.900     171.900
+south   ``scan_in``       8      in      M5     171.996     172.668
+south   ``scan_mode``     1      in      M5     172.764     172.764
+south   ``scan_out``      8      out     M5     172.860     173.532
+======  ================  =====  ======  =====  ==========  ==========
+
+Bits of a bus are in index order from its lowest to its highest position.
+The supply pins are described in section 7.
+
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+The constraints give every port an external delay, counted from the mean
+clock arrival at the block's own port registers, and time every input
+against a ``BUFx2_ASAP7_75t_R`` driver and every output against a 4 fF load.
+The minimum external delay is 0 for every port.
+
+The following table gives the maximum external delays of the functional
+and scan shift constraints.
+
+====================  ===================================  ========  ========  ========
+interface             ports                                clock     input     output
+====================  ===================================  ========  ========  ========
+RE stream             ``re_*``                             core_clk  400 ps
+terminate             ``term_*``                           core_clk            400 ps
+soft symbols          ``sym_*``                            core_clk            450 ps
+CRC return            ``crc_*``                            core_clk  450 ps
+APB                   ``apb_p*``                           apb_clk   2.0 ns    2.0 ns
+interrupt             ``irq``                              apb_clk             2.0 ns
+scan, function mode   ``scan_in[6:0]``, ``scan_out[6:0]``  core_clk  400 ps    400 ps
+scan, function mode   ``scan_in[7]``, ``scan_out[7]``      apb_clk   400 ps    400 ps
+scan shift            every port                           both      4.0 ns    4.0 ns
+====================  ===================================  ========  ========  ========
+
+In run 012's sign-off every port path meets its budget at SS, TT and FF in
+both modes. Every output of the stream side comes from a register.
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` do not. They depend on
+``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr`` in the same
+cycle (``apb_pready`` also on ``apb_pwdata[0]``, for the wait on a commit),
+so the SoC's APB fabric and the block share the 5.0 ns period along that
+path. Run 012's sign-off gives it +441.6 ps of setup slack at SS, from
+``apb_paddr`` to ``apb_prdata``.
+
+3.2 Clock at the port registers
+-------------------------------
+
+Because the budgets count from the port registers' clock, the SoC must
+balance its interface registers against the block's port registers, not
+against the clock pin. The following table gives the rising-edge clock
+arrival at the port registers of run 012, from the clock pin. The first two
+columns come from ``scripts/targets.py`` (117 ``core_clk`` and 268
+``apb_clk`` port registers), after the tree on placement parasitics and on
+the routed views with sign-off's extraction. The last two come from
+sign-off's ``clocks`` check, whose port registers also include the scan
+chain ends (124 and 269).
+
+========  ======  ================  ================  ============  ==================
+clock     corner  after the tree    routed            sign-off      sign-off, furthest
+                  (ps)              (ps)              mean (ps)     from the mean (ps)
+========  ======  ================  ================  ============  ==================
+core_clk  SS      626.3 to 709.2    583.7 to 654.8    589.7         41.0 (limit 50)
+core_clk  TT      not measured      not measured      436.5         39.4 (limit 50)
+core_clk  FF      388.9 to 442.7    363.9 to 422.1    354.4         43.8 (limit 50)
+apb_clk   SS      231.0 to 238.6    221.3 to 232.6    209.1         7.1 (limit 250)
+apb_clk   FF      127.5 to 137.1    123.2 to 135.7    119.9         7.2 (limit 250)
+========  ======  ================  ================  ============  ==================
+
+The next table gives the rising-edge arrival at every clocked cell of run
+012, from ``scripts/integration.tcl``, after the tree (``4_cts.odb``,
+placement parasitics) and on the routed views (``6_final.odb`` with
+sign-off's extraction).
+
+========  ==================  ======  ===========================  ===========================
+clock     sinks               corner  after the tree (ps)          routed (ps)
+========  ==================  ======  ===========================  ===========================
+core_clk  11,657 registers    SS      626.3 to 838.3, mean 696.9   564.8 to 776.2, mean 633.5
+core_clk  10 SRAMs            SS      655.5 to 703.0, mean 672.5   586.9 to 635.9, mean 606.2
+core_clk  11,657 registers    FF      373.6 to 529.8, mean 410.4   327.5 to 495.0, mean 379.5
+core_clk  10 SRAMs            FF      377.7 to 410.7, mean 392.4   347.8 to 384.1, mean 359.9
+apb_clk   392 registers       SS      231.0 to 239.9, mean 236.3   221.3 to 232.6, mean 228.3
+apb_clk   392 registers       FF      127.5 to 137.1, mean 132.2   123.2 to 135.7, mean 130.0
+========  ==================  ======  ===========================  ===========================
+
+The clock tree stage's own report quotes falling-edge arrivals, which
+include the 500 ps half period of ``core_clk`` (1,216 to 1,280 ps for the
+port registers in run 012). Every figure in this section is a rising-edge
+arrival. The clock tree is being rebuilt with every clock gate at one
+level, so all these figures will change.
+
+3.3 Latency
+-----------
+
+The latencies seen at the ports are fixed. The following table gives them
+with their references.
+
+=======================================================  ======  =====================================
+path                                                     cycles  reference
+=======================================================  ======  =====================================
+antenna 0 RE at the west port to its soft symbol         16      interface specification, section 3.2
+antenna 1 RE at the west port to its soft symbol         15      block specification, section 3
+CRC pass at ``crc_*`` to ``term_valid``                  3       interface specification, section 4
+=======================================================  ======  =====================================
+
+In run 012's sign-off the testbench measured 16 cycles for every soft
+symbol of its workload.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The block has two clock inputs, which are asynchronous to each other. The
+following table gives their constraints.
+
+============  ===========  ==========  =====================  =================================
+clock         function     scan shift  uncertainty, setup     clocks
+                                       and hold
+============  ===========  ==========  =====================  =================================
+``core_clk``  1.0 GHz      100 MHz     30 ps, 8 ps            datapath and SRAMs
+``apb_clk``   200 MHz      100 MHz     30 ps, 8 ps            APB slave and its register copies
+============  ===========  ==========  =====================  =================================
+
+Both are timed with 5% early and late derates on cells and nets. Clock-pin
+slew at TT is at most 42.8 ps against a limit of 60 ps (run 012, sign-off
+``clocks``). Run 012's final netlist holds 203 integrated clock gates, each
+with its test enable on ``scan_en``.
+
+4.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a synchronizer
+in its own domain, so the SoC need not time the release. The constraints
+bound the assertion path inside the block to 1.0 ns. The following table
+gives the minimum assertion and the delay of the internal reset, from the
+block specification, section 5.
+
+==============  ==========  ====================================  ====================================
+reset           clock       minimum assertion                     internal reset
+==============  ==========  ====================================  ====================================
+``core_rst_n``  core_clk    8 rising edges, with the clock        2 edges after assertion, 4 edges
+                            running                               after release
+``apb_rst_n``   apb_clk     8 rising edges, with the clock        2 edges after assertion, 4 edges
+                            running                               after release
+==============  ==========  ====================================  ====================================
+
+Either reset may be applied alone. A core reset
+alone keeps the APB registers, and the APB side sends the committed setup
+again after it. Until that setup arrives, occasions are rejected as
+unconfigured. An APB reset alone leaves the core running on its own copy of
+the setup. The block specification, section 5.2, gives the full behaviour
+and the interface specification, section 7, the windows in which the ports
+are held. With ``scan_mode`` high the reset ports reach the registers
+directly, bypassing the synchronizers.
+
+5 Clock-domain crossings
+========================
+
+Every path between ``core_clk`` and ``apb_clk`` passes through one of the
+schemes below, and the constraints bound each direction to 1.0 ns (one
+``core_clk`` period, clock latency ignored) with hold cut. Data words are
+held stable from request to acknowledge (block specification, sections 5.1
+and 8.5).
+
+The following table lists the crossings that sign-off's ``crossings`` check
+found in run 012's final netlist, 312 in all, each with its scheme.
+
+======================  ==========================================  ====================================  =========
+scheme                  from                                        to                                    crossings
+======================  ==========================================  ====================================  =========
+reset synchronizer      ``core_rst_n``, ``apb_rst_n``               ``prd_reset_sync`` of each domain     4
+reset level             core reset (``core_clk``)                   ``STATE.CORE_RESET`` (``apb_clk``)    1
+two-flop synchronizer   setup and status request and acknowledge,   the other domain                      5
+                        core configured level
+held data               committed setup (``apb_clk``)               core pending copy (``core_clk``)      114
+held data               status snapshot (``core_clk``)              status copy and ``IRQ_STATUS``        188
+                                                                    (``apb_clk``)
+======================  ==========================================  ====================================  =========
+
+6 Scan
+======
+
+Full scan covers every register except the two asynchronously cleared
+stages of each reset synchronizer and the first stage of each data
+synchronizer. The tester shifts at 100 MHz on both clock ports with both
+resets released. The following table gives the test ports.
+
+===================  ===  ==============================================================
+port                 dir  function
+===================  ===  ==============================================================
+``scan_en``          in   shift enable, selects SI on every scan flop and holds every
+                          clock gate open
+``scan_mode``        in   static test mode, selects the reset ports in place of the
+                          reset synchronizer outputs
+``scan_in[7:0]``     in   chain inputs, chain k starts at ``scan_in[k]``
+``scan_out[7:0]``    out  chain outputs, driven by a buffer from the last flop of each
+                          chain in every mode, so they toggle in function mode
+===================  ===  ==============================================================
+
+In function mode ``scan_en`` and ``scan_mode`` must be held low. The
+following table gives the chains that ``tests/checks/run_gate.sh`` traced
+in run 012's final netlist, where 12,039 of the 12,049 flops lie on a chain.
+The stitching stage's report of the run gives the same lengths.
+An inverted chain delivers the complement of the shifted data at its
+``scan_out``.
+
+=====  ============  ======  ========
+chain  clock         flops   inverted
+=====  ============  ======  ========
+0      ``core_clk``  1,664   no
+1      ``core_clk``  1,665   yes
+2      ``core_clk``  1,665   yes
+3      ``core_clk``  1,664   no
+4      ``core_clk``  1,665   yes
+5      ``core_clk``  1,665   yes
+6      ``core_clk``  1,665   yes
+7      ``apb_clk``   386     no
+=====  ============  ======  ========
+
+The tester drives and strobes the ports within 4.0 ns of the 10 ns shift
+cycle. In run 012 the shift mode has +667.7 ps of setup slack at SS, and
+its hold misses are those of function mode (section 11). The shift
+simulation through every chain passed on the final netlist.
+
+7 Power
+=======
+
+7.1 Supply pins and grid
+------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Each net's pin is the
+set of its M9 straps, which run north to south over the core height, and
+the SoC grid may connect to them anywhere along their length. M8 straps
+run east to west below them. Lower levels are M7 straps (0.544 um at a
+pitch of 10.8 um), M5 and M6 straps at 5.4 um, and the M1 and M2 rails.
+
+The following table gives the upper grid of run 012's final database, from
+``scripts/integration.tcl``. Centres are across the strap direction and the
+span along it.
+
+=======  =====  =====  ======  ===========  ===========  ===================  ===================
+net      layer  pin    straps  width (um)   pitch (um)   centres (um)         span (um)
+=======  =====  =====  ======  ===========  ===========  ===================  ===================
+``VDD``  M9     yes    42      1.600        8.000        x 8.160 to 336.160   y 2.151 to 168.960
+``VSS``  M9     yes    42      1.600        8.000        x 4.160 to 332.160   y 2.151 to 168.759
+``VDD``  M8     no     21      1.600        8.000        y 8.160 to 168.160   x 4.232 to 339.576
+``VSS``  M8     no     21      1.600        8.000        y 4.160 to 164.160   x 2.888 to 338.232
+=======  =====  =====  ======  ===========  ===========  ===================  ===================
+
+7.2 Static IR drop
+------------------
+
+Sign-off's ``ir`` check computes the static drop at the workload's power
+(section 7.3) at TT, 0.70 V, with every M9 strap of a net held at the ideal
+supply. The following table gives its figures for run 012 against the
+specification's limit of 3% per rail.
+
+=======  =========  =============  =====  ==========================================
+rail     drop (mV)  drop (%)       limit  worst point (um)
+=======  =========  =============  =====  ==========================================
+``VDD``  4.92       0.70           3%     (49.41, 80.73), a lane 0 clock buffer
+``VSS``  4.53       0.65           3%     (49.41, 81.54), a ``core_clk`` delay buffer
+=======  =========  =============  =====  ==========================================
+
+In the SoC the drop of the grid levels above the block's M9 straps adds to
+these figures, so the SoC's budget for each rail must hold both. The SRAM
+power in these figures is an estimate (section 9).
+
+7.3 Power
+---------
+
+Sign-off's ``power`` check ran the final netlist with extracted parasitics
+at TT, with the activity of the testbench's sustained workload (case
+``workload``, seed 8, 17,001.7 ns, ``core_clk`` at 1.0 GHz and ``apb_clk``
+at 200 MHz). Glitches are not counted. The following table gives run 012's
+figures by group.
+
+=============  ==========  ==========================================================
+group          power (mW)  note
+=============  ==========  ==========================================================
+clock          9.0         clock network
+sequential     8.2
+combinational  29.1
+macro          45.6        25.6 from the SRAM Liberty, and 20.0 added as the
+                           specification's 2 mW for each of the ten SRAMs
+total          91.9
+=============  ==========  ==========================================================
+
+The 71.9 mW that the Liberty views give split into 51.2 mW internal, 19.0 mW
+switching and 1.8 mW leakage power.
+
+8 Outline and keep-outs
+=======================
+
+The outline is a rectangle of 341.820 by 170.910 um (58,420 um2) with its
+origin at the lower-left corner. The core is inset by 2.160 um on every
+side (337.500 by 166.590 um). Signals use M2 to M7 and the supply grid uses
+M8 and M9 over the whole core, so the SoC routes no wire over the block.
+
+Inside the outline the SRAMs stand in one row along the south edge, from
+x = 52.488 um to 289.258 um and from y = 2.160 um to 86.160 um, one slice per
+lane from lane 0 in the west. The standard cells fill the rows beside that
+row and the logic band above it, from y = 88.320 um to the core's top edge.
+The following table lists the keep-outs of run 012's final database, from
+``scripts/integration.tcl``.
+
+=====================  ======  ==============================================================
+keep-out               count   extent
+=====================  ======  ==============================================================
+SRAM halo              10      2.160 um around each SRAM, no cells
+SRAM channel           5       13.898 um wide between the two SRAMs of each slice, from
+                               y = 2.160 um to 88.320 um, hard placement blockage,
+                               routing only
+=====================  ======  ==============================================================
+
+9 SRAM timing view
+==================
+
+The kit's ``fakeram_256x128`` (16.72 by 84.00 um) has a single Liberty
+view, typical at 0.70 V and 25 C. The flow and sign-off use it unchanged at
+SS and FF, with the SRAM's own delays derated by 10% early and late. Every
+figure that rests on that view is an estimate:
+
+* timing of paths to and from the SRAMs, such as run 012's worst setup at an
+  SRAM input (+323.1 ps at SS, ``ce_in`` of lane 3) and its worst hold
+  (+7.0 ps at FF, ``wd_in[57]`` of lane 2, antenna 1),
+* the SRAM clock arrivals of section 3.2,
+* the SRAM power of section 7.3, and with it the total power and the IR
+  drop of section 7.2.
+
+10 Hand-off views
+=================
+
+The hand-off views are written by ``make views``.
+
+11 Open items
+=============
+
+Run 012's sign-off ended with SIGNOFF FAIL, with 25 checks passed. Each
+miss stands in the sign-off pending list with its figure, and the following
+table gives them. No miss lies on a port path.
+
+==============================  =============================  ===================================================
+check                           figure                         cause and state
+==============================  =============================  ===================================================
+hold at FF, both modes          -26.9 ps, 4 of 25,510          two on ``ingress/term_tag[7]`` to
+                                endpoints                      ``drop_now_tag[7]`` and ``re_index[4]``, from the
+                                                               ECO timing a net that it had changed with that
+                                                               net's old extraction, fixed in commit ``e82ce75``
+                                                               and not yet routed; two lane outputs into
+                                                               ``egress/entry`` (-1.4 and -0.9 ps), not traced
+hold at TT, both modes          -13.4 ps, 2 endpoints          the first two above, same cause
+slew at SS, both modes          3 pins in ``egress``, worst    left by the ECO, which timed its changed nets
+                                325.6 ps (limit 320 ps)        with their old extraction
+endpoint correlation at         37.0% (limit 5%)               flow figure, see the flow correlation record
+placement
+M7 capacitance                  -12.2% (limit 10%)             flow figure, corrected in commit ``ff4e808`` and
+                                                               not yet run
+==============================  =============================  ===================================================
