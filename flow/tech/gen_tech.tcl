@@ -42,9 +42,9 @@ set margins {
 # Per-layer R (kohm/um) and C (fF/um) for placement and global routing.
 # M2 to M7 start from the kit's own correlation (setRC.tcl), and M8 and M9
 # from the RCX rules at minimum width and spacing, because the kit gives them
-# none. The values are fitted to sign-off extraction of this block; M7's
-# capacitance is the fit of run 012's final views (0.1675 fF/um), against
-# which the kit's value was 12% low.
+# none. M2 to M6 keep the kit's values, which lay within 10% of sign-off
+# extraction of this block in run 012. M7's capacitance is the fit of run
+# 012's final views (0.1675 fF/um), against which the kit's value was 12% low.
 set layer_table {
     M2  4.62311e-02  1.84542e-01  signal
     M3  3.63251e-02  1.53955e-01  signal
