@@ -61,14 +61,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=smoke +seed=1",
-      "+case=lte_track +seed=2",
+      "+case=lte_track,lane_reuse +seed=2",
       "+case=nbiot_track +seed=3 +apb_phase_ns=0.4142",
       "+case=scale +seed=4",
       "+case=cells +seed=5",
       "+case=crc +seed=6",
       "+case=faults +seed=7",
       "+case=workload +seed=8",
-      "+case=reset_core +seed=9 +apb_period_ns=5.0031",
+      "+case=reset_core,reset_retired +seed=9 +apb_period_ns=5.0031",
       "+case=reset_apb +seed=10 +apb_period_ns=4.9969 +apb_phase_ns=3.1416",
       "+case=regs +seed=11 +apb_phase_ns=0.5772",
       "+case=corners +seed=12"

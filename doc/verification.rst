@@ -72,8 +72,11 @@ cycle.
 3 Runs
 ======
 
-The testbench runs once for every case below, each with its own seed for
-the reset phases. Sign-off appends ``+period_ns`` to every run. The runs
+The testbench runs once for every line below, each with its own seed for
+the reset phases. A run may execute several cases in turn, and every case
+after the first starts again from the boot sequence of section 4.4, because
+each case is generated from a model after power-on. Sign-off appends
+``+period_ns`` to every run and allows twelve runs. The runs
 ``reset_core`` and ``reset_apb`` use an ``apb_clk`` period slightly off
 5.0 ns, so that the phase between the clocks sweeps through a whole
 ``core_clk`` cycle during the run.
@@ -83,8 +86,10 @@ run            plusargs                                             covers      
 =============  ===================================================  ==============================================  ==========
 smoke          ``+case=smoke +seed=1``                              one LTE-M occasion, an attempt on every
                                                                     repetition
-lte_track      ``+case=lte_track +seed=2``                          hopping, a new leader while the old one         R1, R4, R5
-                                                                    streams, retirement of the old leader
+lte_track      ``+case=lte_track,lane_reuse +seed=2``               hopping, a new leader while the old one         R1, R4, R5
+                                                                    streams, retirement of the old leader; lanes
+                                                                    retired in one occasion that run again and
+                                                                    lead the next, with stream gaps
 nbiot_track    ``+case=nbiot_track +seed=3 +apb_phase_ns=0.4142``   step convergence in the 12-tone allocation      R4
 scale          ``+case=scale +seed=4``                              scale changes at repetitions 9 and 17,          R2, M6
                                                                     retirement before them
@@ -95,10 +100,13 @@ crc            ``+case=crc +seed=6``                                terminate, a
 faults         ``+case=faults +seed=7``                             malformed, early and unconfigured occasions     S2, M4
 workload       ``+case=workload +seed=8``                           sustained traffic, the figures of section 5,    R12
                                                                     the activity for power
-reset_core     ``+case=reset_core +seed=9 +apb_period_ns=5.0031``   core reset at boot and in mid-traffic, a start  R8, S3, S4
-                                                                    in the first cycle after it, resets 0 to 3
+reset_core     ``+case=reset_core,reset_retired +seed=9``           core reset at boot and in mid-traffic, a start  R8, S3, S4
+               ``+apb_period_ns=5.0031``                            in the first cycle after it, resets 0 to 3
                                                                     cycles after the first soft symbol of an
-                                                                    attempt and 0 to 40 cycles after a commit
+                                                                    attempt and 0 to 40 cycles after a commit;
+                                                                    a core reset while lanes are retired, then an
+                                                                    occasion on the resent setup led by one of
+                                                                    them
 reset_apb      ``+case=reset_apb +seed=10 +apb_period_ns=4.9969``   APB reset in an occasion, an access in the      S3
                ``+apb_phase_ns=3.1416``                             first cycle after it, both resets together
 regs           ``+case=regs +seed=11 +apb_phase_ns=0.5772``         register map, masks, unmapped addresses,
@@ -118,7 +126,8 @@ a run needs only ``+case``.
 ==================  ===============  ============================================================
 plusarg             default          effect
 ==================  ===============  ============================================================
-``case``            ``smoke``        runs ``tests/cases/NAME.hex``
+``case``            ``smoke``        runs ``tests/cases/NAME.hex``, or several names separated
+                                     by commas in turn
 ``case_dir``        ``tests/cases``  folder of the case files
 ``seed``            1                phases of reset assertion and release, length of the boot
                                      reset and of the directed core reset

@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import random
 import sys
 from dataclasses import replace
 
@@ -70,6 +71,22 @@ def truncated_occasion(case, transmitter, cell_index, tag, stop_pair, antenna=0,
     for index, (passed, other_tag) in (passes or {}).items():
         stream[index] = with_crc(stream[index], passed, other_tag)
     case.stream(stream[:landing + 2 * tail_pairs])
+
+
+def subcarrier_gaps(transmitter, reps, seed, share=0.08, longest=3):
+    """Idle cycles before a random share of subcarriers, never before the occasion start."""
+    chooser = random.Random(seed)
+    gaps = {}
+    for rep in range(1, reps + 1):
+        for sym in range(transmitter.nsym):
+            for sc in range(transmitter.nsc):
+                if chooser.random() < share and (rep, sym, sc) != (1, 0, 0):
+                    gaps[(rep, sym, sc)] = chooser.randint(1, longest)
+    return gaps
+
+
+def retired_lanes(ranking):
+    return [lane for lane in range(LANES) if not ranking[5] >> lane & 1]
 
 
 def nbiot_user(seed, offset=-0.02, cell=CELL_NBIOT, slot=3, noise=120.0):
@@ -505,6 +522,63 @@ def case_corners():
     return case
 
 
+def case_lane_reuse():
+    case = Case("lane_reuse", "lanes retired in one occasion lead the next ones")
+    case.program(SETUP_BASE)
+
+    # lanes 0 and 1 lie far from the offset and are retired by the first ranking
+    first = Transmitter(CELL_NBIOT, 4, Channel(gains=(0.9, -0.4 + 0.6j), offset=1500 / 65536),
+                        seed=201)
+    occasion(case, first, 2, 2, 0x90, gaps=subcarrier_gaps(first, 2, 211))
+    assert retired_lanes(rankings(case)[0]) == [0, 1]
+
+    # the next occasion starts after the shortest gap, on lane 0's offset
+    gap(case, OCCASION_GAP)
+    second = Transmitter(CELL_GROUP, 9, Channel(gains=(0.5 + 0.7j, 1.0), offset=-3000 / 65536),
+                         seed=202)
+    occasion(case, second, 2, 0, 0x91, gaps=subcarrier_gaps(second, 2, 212))
+    assert rankings(case)[2][3][0] == 0
+
+    # the second retired lanes 2 to 4, and lane 2 streams the first
+    # repetition of a third occasion, on lane 1's offset
+    assert retired_lanes(rankings(case)[3]) == [2, 3, 4]
+    gap(case, OCCASION_GAP)
+    third = Transmitter(CELL_NBIOT, 15, Channel(gains=(0.8j, 0.6 - 0.2j), offset=-1450 / 65536),
+                        seed=203)
+    occasion(case, third, 2, 2, 0x92, gaps=subcarrier_gaps(third, 2, 213))
+    assert rankings(case)[4][3][0] == 1
+    case.check_status()
+    return case
+
+
+def case_reset_retired():
+    case = Case("reset_retired", "core reset alone while lanes are retired")
+    case.program(SETUP_BASE)
+
+    # the first ranking retires lanes 0 and 1, then the core is reset in
+    # repetition 2 with them still retired. The stream runs on through the
+    # reset and after it, and all of it must be ignored.
+    first = Transmitter(CELL_NBIOT, 4, Channel(gains=(0.9, -0.4 + 0.6j), offset=1500 / 65536),
+                        seed=221)
+    stream = occasion_inputs(first, 3, 2, 0xA0, gaps=subcarrier_gaps(first, 3, 231))
+    cut = 2 * RE_PER_REP + 700
+    case.stream(stream[:cut])
+    assert len(rankings(case)) == 1 and retired_lanes(rankings(case)[0]) == [0, 1]
+    case.stream(replace(inputs, core_reset=1) for inputs in stream[cut:cut + 8])
+    case.stream(stream[cut + 8:cut + 208])
+    case.drain()
+    case.idle(100)
+    case.wait_config()
+
+    # the committed set comes back, and lane 0 leads from repetition 2
+    second = Transmitter(CELL_GROUP, 9, Channel(gains=(0.5 + 0.7j, 1.0), offset=-3000 / 65536),
+                         seed=222)
+    occasion(case, second, 2, 0, 0xA1, gaps=subcarrier_gaps(second, 2, 232))
+    assert rankings(case)[1][3][0] == 0
+    case.check_status()
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "lte_track": case_lte_track,
@@ -518,6 +592,8 @@ CASES = {
     "reset_apb": case_reset_apb,
     "regs": case_regs,
     "corners": case_corners,
+    "lane_reuse": case_lane_reuse,
+    "reset_retired": case_reset_retired,
 }
 
 

@@ -133,7 +133,9 @@ module prd_tb;
   // Run settings
   // ===========================================================================
 
-  string case_name = "smoke";
+  string case_list = "smoke";
+  string case_names [$];
+  string case_name = "";
   string case_dir  = "tests/cases";
   int    seed      = 1;
   int    random_state = 1;
@@ -788,15 +790,20 @@ module prd_tb;
   endfunction
 
   // ---- Watchdog and reset probe processes
-  event watchdog_start;
+  // Each case moves the deadline on, so the watchdog polls it rather than
+  // waiting once.
+  real  watchdog_deadline_ns = -1.0;
   event probe_state_start;
   bit   probe_state_done;
 
   initial begin
-    @(watchdog_start);
-    #(case_budget_ns());
-    $display("ERROR watchdog expired after %0.0f ns at case line %0d", case_budget_ns(), case_line);
-    finish_fail();
+    forever begin
+      #(1000.0);
+      if (watchdog_deadline_ns >= 0.0 && $realtime > watchdog_deadline_ns) begin
+        $display("ERROR watchdog expired at %0.0f ns, case %s line %0d", $realtime, case_name, case_line);
+        finish_fail();
+      end
+    end
   end
 
   initial begin
@@ -812,41 +819,14 @@ module prd_tb;
   // Main sequence
   // ===========================================================================
 
-  initial begin
-    int          file;
-    logic [31:0] rdata;
-    logic        slverr;
-    logic [3:0]  command;
-    bit          stepping;
-    bit          found;
-    string       text;
-    byte         first;
-    int          line_number;
-    real         watchdog_ns;
+  task automatic load_case();
+    int    file;
+    string text;
+    byte   first;
+    int    line_number;
 
-    // Settings
-    found = $value$plusargs("case=%s", case_name);
-    found = $value$plusargs("case_dir=%s", case_dir);
-    found = $value$plusargs("seed=%d", seed);
-    found = $value$plusargs("period_ns=%f", core_period_ns);
-    found = $value$plusargs("apb_period_ns=%f", apb_period_ns);
-    found = $value$plusargs("apb_phase_ns=%f", apb_phase_ns);
-    random_state = seed;
-    workload_run = case_name == "workload";
-
-    core_high_ns   = half_ns(core_period_ns, 1'b1);
-    core_low_ns    = half_ns(core_period_ns, 1'b0);
-    core_drive_ns  = (core_high_ns + core_low_ns) * 0.1;
-    core_sample_ns = (core_high_ns + core_low_ns) * 0.9;
-    apb_high_ns    = half_ns(apb_period_ns, 1'b1);
-    apb_low_ns     = half_ns(apb_period_ns, 1'b0);
-    apb_drive_ns   = (apb_high_ns + apb_low_ns) * 0.1;
-    apb_sample_ns  = (apb_high_ns + apb_low_ns) * 0.9;
-    $display("case %s, seed %0d, core_clk %0.3f ns, apb_clk %0.4f ns, apb phase %0.4f ns",
-             case_name, seed, core_high_ns + core_low_ns, apb_high_ns + apb_low_ns, apb_phase_ns);
-
-    // Case file
     line_number = 0;
+    case_length = 0;
     for (int index = 0; index < CASE_DEPTH; index++) begin
       case_words[index] = '1;
       file_lines[index] = 0;
@@ -854,26 +834,27 @@ module prd_tb;
     for (int tag = 0; tag < 256; tag++)
       for (int index = 0; index < 1024; index++)
         presented_cycle[tag][index] = -1;
+
     file = $fopen({case_dir, "/", case_name, ".hex"}, "r");
     if (file == 0) begin
       report_error($sformatf("case file %s/%s.hex cannot be read", case_dir, case_name));
       finish_fail();
     end
-    else begin
-      // Lines of the file, for messages: $readmemh skips comments and blank lines.
-      while (!$feof(file) && case_length < CASE_DEPTH) begin
-        if ($fgets(text, file) == 0)
-          break;
-        line_number++;
-        first = text.len() > 0 ? text[0] : 8'h00;
-        if ((first >= "0" && first <= "9") || (first >= "a" && first <= "f") || (first >= "A" && first <= "F")) begin
-          file_lines[case_length] = line_number;
-          case_length++;
-        end
+
+    // Lines of the file, for messages: $readmemh skips comments and blank lines.
+    while (!$feof(file) && case_length < CASE_DEPTH) begin
+      if ($fgets(text, file) == 0)
+        break;
+      line_number++;
+      first = text.len() > 0 ? text[0] : 8'h00;
+      if ((first >= "0" && first <= "9") || (first >= "a" && first <= "f") || (first >= "A" && first <= "F")) begin
+        file_lines[case_length] = line_number;
+        case_length++;
       end
-      $fclose(file);
-      $readmemh({case_dir, "/", case_name, ".hex"}, case_words);
     end
+    $fclose(file);
+    $readmemh({case_dir, "/", case_name, ".hex"}, case_words);
+
     case_length = 0;
     while (case_length < CASE_DEPTH && case_words[case_length][127:124] != CMD_END)
       case_length++;
@@ -881,19 +862,12 @@ module prd_tb;
       report_error($sformatf("case %s has no END command", case_name));
       finish_fail();
     end
+  endtask
 
-    // Watchdog
-    watchdog_ns = case_budget_ns();
-    -> watchdog_start;
+  task automatic run_commands();
+    logic [3:0] command;
+    bit         stepping;
 
-    // Both resets fall after time 0 so that the asynchronous clears see an edge.
-    run_clocks();
-    #(core_drive_ns * 0.5);
-    core_rst_n = 1'b0;
-    apb_rst_n  = 1'b0;
-    boot();
-
-    // Commands
     stepping = 1'b0;
     for (case_line = 1; case_line <= case_length + 1; case_line++) begin
       command = case_words[case_line - 1][127:124];
@@ -928,13 +902,82 @@ module prd_tb;
       endcase
     end
     expect_on = 1'b0;
+  endtask
 
-    // Workload acceptance
-    if (workload_run)
-      apb_poll(ADDR_COUNT0, starts_since_reset, 32'h0000_FFFF, STATUS_POLLS, "OCC_COUNT against the starts presented");
+  initial begin
+    bit    found;
+    string name;
 
-    directed_core_reset();
-    repeat (4) @(posedge apb_clk);
+    // Settings
+    found = $value$plusargs("case=%s", case_list);
+    found = $value$plusargs("case_dir=%s", case_dir);
+    found = $value$plusargs("seed=%d", seed);
+    found = $value$plusargs("period_ns=%f", core_period_ns);
+    found = $value$plusargs("apb_period_ns=%f", apb_period_ns);
+    found = $value$plusargs("apb_phase_ns=%f", apb_phase_ns);
+    random_state = seed;
+
+    name = "";
+    for (int index = 0; index <= case_list.len(); index++) begin
+      if (index == case_list.len() || case_list[index] == ",") begin
+        if (name != "")
+          case_names.push_back(name);
+        name = "";
+      end
+      else
+        name = {name, case_list.substr(index, index)};
+    end
+    if (case_names.size() == 0) begin
+      report_error($sformatf("no case named in +case=%s", case_list));
+      finish_fail();
+    end
+    foreach (case_names[index])
+      if (case_names[index] == "workload")
+        workload_run = 1'b1;
+
+    core_high_ns   = half_ns(core_period_ns, 1'b1);
+    core_low_ns    = half_ns(core_period_ns, 1'b0);
+    core_drive_ns  = (core_high_ns + core_low_ns) * 0.1;
+    core_sample_ns = (core_high_ns + core_low_ns) * 0.9;
+    apb_high_ns    = half_ns(apb_period_ns, 1'b1);
+    apb_low_ns     = half_ns(apb_period_ns, 1'b0);
+    apb_drive_ns   = (apb_high_ns + apb_low_ns) * 0.1;
+    apb_sample_ns  = (apb_high_ns + apb_low_ns) * 0.9;
+    $display("cases %s, seed %0d, core_clk %0.3f ns, apb_clk %0.4f ns, apb phase %0.4f ns",
+             case_list, seed, core_high_ns + core_low_ns, apb_high_ns + apb_low_ns, apb_phase_ns);
+
+    // Cases
+    // Every case starts from a boot with both resets, as the generator
+    // starts every case from a model after power-on.
+    run_clocks();
+    foreach (case_names[index]) begin
+      case_name = case_names[index];
+      case_line = 0;
+      load_case();
+      watchdog_deadline_ns = $realtime + case_budget_ns();
+
+      if (index == 0) begin
+        // Both resets fall after time 0 so that the asynchronous clears see an edge.
+        #(core_drive_ns * 0.5);
+        core_rst_n = 1'b0;
+        apb_rst_n  = 1'b0;
+      end
+      else begin
+        @(posedge core_clk);
+        #(core_drive_ns);
+        core_inputs_low();
+        core_reset_edge(1'b0);
+      end
+      boot();
+      run_commands();
+
+      // Workload acceptance
+      if (case_name == "workload")
+        apb_poll(ADDR_COUNT0, starts_since_reset, 32'h0000_FFFF, STATUS_POLLS, "OCC_COUNT against the starts presented");
+
+      directed_core_reset();
+      repeat (4) @(posedge apb_clk);
+    end
 
     // Figures
     if (workload_run) begin
