@@ -288,6 +288,65 @@ figure                     measurement
 
 Because every soft symbol of the workload is compared with the model,
 matching outputs show that the block sustained the measured spacing and
-applied each step update within the measured tracking budget. A step update
-of zero cannot be told from a late one at the ports, so ``track_cycles``
-rests on the case containing non-zero updates.
+applied each step update within the spacing that the stream gave it. A step
+update of zero cannot be told from a late one at the ports, so
+``track_cycles`` rests on the case containing non-zero updates.
+
+``track_cycles`` is therefore the spacing exercised, not the length of the
+loop. The loop cannot be seen at the ports, because a new step acts only
+from the start of a symbol, and in a 12-tone allocation the stream cannot
+present the second symbol after a DMRS symbol sooner than 25 cycles after
+its last RE. Nor can the bench of sign-off look inside the design: the
+design check counts every reference into ``dut``, and the mutant and
+gate-level runs simulate flattened netlists, in which the names of the RTL
+do not exist. The loop itself is measured by a separate build of the bench
+(section 5.1).
+
+5.1 Tracking loop
+-----------------
+
+``tests/checks/run_track.sh`` builds the testbench with
+``tb/prd_track_probe.sv`` bound into it and executes every run of
+``design.json``. The probe reads these registers of each lane ``k`` by
+name.
+
+===============================================  ================================
+name                                             register
+===============================================  ================================
+``prd_tb.dut.g_lane[k].lane.nco.step``           step register of the NCO
+``prd_tb.dut.g_lane[k].lane.nco.pending``        flag of a step held for the next
+                                                 symbol
+``prd_tb.dut.g_lane[k].lane.lane_en``            lane enable register
+===============================================  ================================
+
+A measurement starts at the last RE (antenna 1, ``re_sym_end``) of every
+DMRS symbol but the first of its occasion, presented with ``re_valid`` while
+``core_rst_n`` is high, in every lane whose enable is set at that cycle. For
+each lane it ends at the first cycle in which the step register differs from
+the cycle before or the pending flag rises, and, separately, at the first
+cycle in which the lane enable is low. The pending flag rises instead of the
+step register when the next symbol has not yet reached the lane, so both
+show the loop's arrival. The result counts the rising ``core_clk`` edges
+from the one that takes the RE into the port register to the one that loads
+the lane's register, both included. This is the numbering of the loop table
+of the block specification (section 3), where the port register is cycle 1
+and the step register and lane enable load in cycle 24. An occasion start or
+a core reset ends every open measurement, and a step update of zero leaves
+the register unchanged, so it is not counted.
+
+A result above 24 cycles is an error of the run. The check also fails when
+a run does not pass or prints no result, or when all runs together measure
+no step load or no retirement. It then builds a copy of the RTL in which
+``tests/cases/track_late.sv`` adds one output stage to the tracking unit,
+and the workload run must fail with a 25-cycle result.
+
+On the frozen RTL (commit ``b32d792``) with the cases of this repository
+the check gives:
+
+.. code-block:: text
+
+   PASS  track: steps in 24 cycles over 2198 loads, lane enables in 24 cycles over 49 retirements, limit 24
+   PASS  track_late: failed as expected, lane 0 holds its new step 25 cycles after the last DMRS RE of cycle 1841, above 24
+
+Every load and every retirement took exactly 24 cycles, the specification's
+limit, with no cycle to spare.
