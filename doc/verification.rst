@@ -350,3 +350,67 @@ the check gives:
 
 Every load and every retirement took exactly 24 cycles, the specification's
 limit, with no cycle to spare.
+
+6 Start state
+=============
+
+The sign-off bench check runs the RTL in Verilator with no
+``+verilator+rand+reset`` option (see the ``.cmd`` file beside each run's
+log), so every register, memory and variable starts at zero. Its
+description of the gate-level check, ``signoff help function``, reads:
+
+.. code-block:: text
+
+   Every run passes on files.synth and on the final netlist, from three
+   random starts and from all ones. These also fill memories and the bench's
+   uninitialised variables, and reseed $urandom: judge no output before
+   reset has acted.
+
+Every run begins with the boot sequence of section 4.4, so on the two
+netlists the boot reset (both resets together, the APB reset released
+first, then the core reset) is the one reset that runs from a random start
+state and from all ones. The later resets of a run start from the state
+that the run has reached, not from a random one: the core resets of
+``reset_core`` and ``reset_retired``, the APB resets of ``reset_apb``, the
+boot that precedes the second case of a run, and the directed core reset
+at the end of every case. The gate-level check needs the synthesized and
+final netlists, so it runs with ``make signoff`` and not in CI.
+
+7 Mutants
+=========
+
+Sign-off's mutant check runs every bench run against mutated copies of the
+RTL. Two control mutants survive, and no run within the bench's time
+budget reaches either.
+
+``rtl/prd_ingress.sv``, ``scale_k[0]`` inverted on the hold path of
+``if (rep_inc)``. That path is taken only at the last RE of a repetition once
+the count stands at 2,048, so the first output that differs belongs to
+repetition 2,049 of one occasion. An occasion start sets the count to 1, no
+register or port presets it, and every repetition carries 1,008 RE pairs in
+at least 2,016 cycles. A killing run therefore needs at least 2,048 x 2,016
+= 4,128,768 cycles of one occasion. The bench's runs simulate 20,000 to
+57,000 cycles per second on the RTL, depending on the machine's load
+(sign-off bench checks of commits ``c855fd3`` and ``76e31c4``), so that one
+run would take 72 to 206 seconds against 40 seconds for all twelve runs.
+Its case file would hold more than four million ``STEP`` words, where the
+bench holds 1,048,576, and the gate-level check would repeat it eight times
+on netlists. The saturation of the repetition count at 2,048 and of
+``REPS`` at 4,095 is not reached by any run.
+
+``rtl/prd_accum.sv``, ``read_issue`` stuck at 0 in ``!read_issue`` of
+``write_go``, in lane 3, antenna 0. When a word's read meets the previous
+word's write-back, the mutant writes the previous word to the address being
+read in that same cycle. The SRAM model, like the kit's, returns the old
+content on that read, and the correct write follows from the one-word
+buffer in the next cycle, as without the mutant. The overwritten word is
+read once in a repetition, and that read has already happened. Its own
+write-back, after its fourth RE in the same repetition, restores it before
+the next read of it, which comes in the next repetition. When that
+write-back is lost instead, because the occasion ends, the core is reset or
+the lane is retired, the SRAM is next read in the second repetition of a
+later occasion, after the first has written every word without reading. The
+mutant therefore changes no output for any input, with either SRAM model. A
+copy of the RTL with this change in every lane and antenna passes all
+twelve runs, in which 1,226 reads meet a write-back (in the cases
+``corners``, ``lane_reuse`` and ``reset_retired``).
