@@ -174,7 +174,8 @@ command            execution
                    output compared with zero
 ``APB_RESET``      ``apb_rst_n`` low for the given cycles, at least eight,
                    then the directed access of section 4.4
-``END``            the directed core reset of section 4.4, then the verdict
+``END``            the directed core reset of section 4.4, then the next
+                   case of the run, or the verdict after the last
 =================  ========================================================
 
 ``STEP`` and ``IDLE`` commands that follow each other form one unbroken run
@@ -236,7 +237,7 @@ boot                   Both resets fall together. An access is held open
 ``APB_RESET``          An access held open must not complete, and ``ID``
                        is read in the first cycle after the four release
                        edges.
-end of run             The core is reset alone. ``STATE.CORE_RESET`` must
+end of case            The core is reset alone. ``STATE.CORE_RESET`` must
                        read 1 during the reset, and a start and a CRC pass
                        presented in it must have no effect. One start is
                        presented in the last cycle that must be ignored and
@@ -251,12 +252,12 @@ end of run             The core is reset alone. ``STATE.CORE_RESET`` must
 4.5 Verdict
 -----------
 
-Each failed check prints the time, the case line, and the expected and
-actual values. The run stops after ten errors or at ``END``, and its last
-line is ``BENCH FAIL`` with the error count, or ``BENCH PASS``. A case file
-that cannot be read, a word with an unknown command or a file without
-``END`` fails the run. A watchdog set from the length of the case ends a run
-that hangs with ``BENCH FAIL``.
+Each failed check prints the time, the case and its line, and the expected
+and actual values. The run stops after ten errors or at the ``END`` of its
+last case, and its last line is ``BENCH FAIL`` with the error count, or
+``BENCH PASS``. A case file that cannot be read, a word with an unknown
+command or a file without ``END`` fails the run. A watchdog, set again from
+the length of each case, ends a run that hangs with ``BENCH FAIL``.
 
 5 Figures
 =========

@@ -176,8 +176,14 @@ module prd_tb;
                             value[9], value[8], value[7:0]);
   endfunction
 
+  // The simulator may run its processes on after $finish, so the verdict is
+  // printed once.
+  bit failed = 1'b0;
+
   task automatic finish_fail();
-    $display("BENCH FAIL %0d error(s), case %s", errors, case_name);
+    if (!failed)
+      $display("BENCH FAIL %0d error(s), case %s", errors, case_name);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -839,6 +845,7 @@ module prd_tb;
     if (file == 0) begin
       report_error($sformatf("case file %s/%s.hex cannot be read", case_dir, case_name));
       finish_fail();
+      return;
     end
 
     // Lines of the file, for messages: $readmemh skips comments and blank lines.
