@@ -72,8 +72,11 @@ cycle.
 3 Runs
 ======
 
-The testbench runs once for every case below, each with its own seed for
-the reset phases. Sign-off appends ``+period_ns`` to every run. The runs
+The testbench runs once for every line below, each with its own seed for
+the reset phases. A run may execute several cases in turn, and every case
+after the first starts again from the boot sequence of section 4.4, because
+each case is generated from a model after power-on. Sign-off appends
+``+period_ns`` to every run and allows twelve runs. The runs
 ``reset_core`` and ``reset_apb`` use an ``apb_clk`` period slightly off
 5.0 ns, so that the phase between the clocks sweeps through a whole
 ``core_clk`` cycle during the run.
@@ -83,8 +86,10 @@ run            plusargs                                             covers      
 =============  ===================================================  ==============================================  ==========
 smoke          ``+case=smoke +seed=1``                              one LTE-M occasion, an attempt on every
                                                                     repetition
-lte_track      ``+case=lte_track +seed=2``                          hopping, a new leader while the old one         R1, R4, R5
-                                                                    streams, retirement of the old leader
+lte_track      ``+case=lte_track,lane_reuse +seed=2``               hopping, a new leader while the old one         R1, R4, R5
+                                                                    streams, retirement of the old leader; lanes
+                                                                    retired in one occasion that run again and
+                                                                    lead the next, with stream gaps
 nbiot_track    ``+case=nbiot_track +seed=3 +apb_phase_ns=0.4142``   step convergence in the 12-tone allocation      R4
 scale          ``+case=scale +seed=4``                              scale changes at repetitions 9 and 17,          R2, M6
                                                                     retirement before them
@@ -95,10 +100,13 @@ crc            ``+case=crc +seed=6``                                terminate, a
 faults         ``+case=faults +seed=7``                             malformed, early and unconfigured occasions     S2, M4
 workload       ``+case=workload +seed=8``                           sustained traffic, the figures of section 5,    R12
                                                                     the activity for power
-reset_core     ``+case=reset_core +seed=9 +apb_period_ns=5.0031``   core reset at boot and in mid-traffic, a start  R8, S3, S4
-                                                                    in the first cycle after it, resets 0 to 3
+reset_core     ``+case=reset_core,reset_retired +seed=9``           core reset at boot and in mid-traffic, a start  R8, S3, S4
+               ``+apb_period_ns=5.0031``                            in the first cycle after it, resets 0 to 3
                                                                     cycles after the first soft symbol of an
-                                                                    attempt and 0 to 40 cycles after a commit
+                                                                    attempt and 0 to 40 cycles after a commit;
+                                                                    a core reset while lanes are retired, then an
+                                                                    occasion on the resent setup led by one of
+                                                                    them
 reset_apb      ``+case=reset_apb +seed=10 +apb_period_ns=4.9969``   APB reset in an occasion, an access in the      S3
                ``+apb_phase_ns=3.1416``                             first cycle after it, both resets together
 regs           ``+case=regs +seed=11 +apb_phase_ns=0.5772``         register map, masks, unmapped addresses,
@@ -118,7 +126,8 @@ a run needs only ``+case``.
 ==================  ===============  ============================================================
 plusarg             default          effect
 ==================  ===============  ============================================================
-``case``            ``smoke``        runs ``tests/cases/NAME.hex``
+``case``            ``smoke``        runs ``tests/cases/NAME.hex``, or several names separated
+                                     by commas in turn
 ``case_dir``        ``tests/cases``  folder of the case files
 ``seed``            1                phases of reset assertion and release, length of the boot
                                      reset and of the directed core reset
@@ -165,7 +174,8 @@ command            execution
                    output compared with zero
 ``APB_RESET``      ``apb_rst_n`` low for the given cycles, at least eight,
                    then the directed access of section 4.4
-``END``            the directed core reset of section 4.4, then the verdict
+``END``            the directed core reset of section 4.4, then the next
+                   case of the run, or the verdict after the last
 =================  ========================================================
 
 ``STEP`` and ``IDLE`` commands that follow each other form one unbroken run
@@ -227,7 +237,7 @@ boot                   Both resets fall together. An access is held open
 ``APB_RESET``          An access held open must not complete, and ``ID``
                        is read in the first cycle after the four release
                        edges.
-end of run             The core is reset alone. ``STATE.CORE_RESET`` must
+end of case            The core is reset alone. ``STATE.CORE_RESET`` must
                        read 1 during the reset, and a start and a CRC pass
                        presented in it must have no effect. One start is
                        presented in the last cycle that must be ignored and
@@ -242,12 +252,12 @@ end of run             The core is reset alone. ``STATE.CORE_RESET`` must
 4.5 Verdict
 -----------
 
-Each failed check prints the time, the case line, and the expected and
-actual values. The run stops after ten errors or at ``END``, and its last
-line is ``BENCH FAIL`` with the error count, or ``BENCH PASS``. A case file
-that cannot be read, a word with an unknown command or a file without
-``END`` fails the run. A watchdog set from the length of the case ends a run
-that hangs with ``BENCH FAIL``.
+Each failed check prints the time, the case and its line, and the expected
+and actual values. The run stops after ten errors or at the ``END`` of its
+last case, and its last line is ``BENCH FAIL`` with the error count, or
+``BENCH PASS``. A case file that cannot be read, a word with an unknown
+command or a file without ``END`` fails the run. A watchdog, set again from
+the length of each case, ends a run that hangs with ``BENCH FAIL``.
 
 5 Figures
 =========
@@ -279,6 +289,129 @@ figure                     measurement
 
 Because every soft symbol of the workload is compared with the model,
 matching outputs show that the block sustained the measured spacing and
-applied each step update within the measured tracking budget. A step update
-of zero cannot be told from a late one at the ports, so ``track_cycles``
-rests on the case containing non-zero updates.
+applied each step update within the spacing that the stream gave it. A step
+update of zero cannot be told from a late one at the ports, so
+``track_cycles`` rests on the case containing non-zero updates.
+
+``track_cycles`` is the spacing exercised, not the length of the loop. The
+loop cannot be seen at the ports, because a new step acts only from the
+start of a symbol, and in a 12-tone allocation the stream cannot present
+the second symbol after a DMRS symbol sooner than 25 cycles after its last
+RE. Nor can the bench of sign-off look inside the design: the design check
+counts every reference into ``dut``, and the mutant and gate-level runs
+simulate flattened netlists, in which the names of the RTL do not exist.
+The loop itself is measured by a separate build of the bench (section 5.1).
+
+5.1 Tracking loop
+-----------------
+
+``tests/checks/run_track.sh`` builds the testbench with
+``tb/prd_track_probe.sv`` bound into it and executes every run of
+``design.json``. The probe reads these registers of each lane ``k`` by
+name.
+
+===============================================  ================================
+name                                             register
+===============================================  ================================
+``prd_tb.dut.g_lane[k].lane.nco.step``           step register of the NCO
+``prd_tb.dut.g_lane[k].lane.nco.pending``        flag of a step held for the next
+                                                 symbol
+``prd_tb.dut.g_lane[k].lane.lane_en``            lane enable register
+===============================================  ================================
+
+A measurement starts at the last RE (antenna 1, ``re_sym_end``) of every
+DMRS symbol but the first of its occasion, presented with ``re_valid`` while
+``core_rst_n`` is high, in every lane whose enable is set at that cycle. For
+each lane it ends at the first cycle in which the step register differs from
+the cycle before or the pending flag rises, and, separately, at the first
+cycle in which the lane enable is low. The pending flag rises instead of the
+step register when the next symbol has not yet reached the lane, so both
+show the loop's arrival. The result counts the rising ``core_clk`` edges
+from the one that takes the RE into the port register to the one that loads
+the lane's register, both included. This is the numbering of the loop table
+of the block specification (section 3), where the port register is cycle 1
+and the step register and lane enable load in cycle 24. An occasion start or
+a core reset ends every open measurement, and a step update of zero leaves
+the register unchanged, so it is not counted.
+
+A result above 24 cycles is an error of the run. The check also fails when
+a run does not pass or prints no result, or when all runs together measure
+no step load or no retirement. It then builds a copy of the RTL in which
+``tests/cases/track_late.sv`` adds one output stage to the tracking unit,
+and the workload run must fail with a 25-cycle result.
+
+On the frozen RTL (commit ``b32d792``) with the cases of this repository
+the check gives:
+
+.. code-block:: text
+
+   PASS  track: steps in 24 cycles over 2198 loads, lane enables in 24 cycles over 49 retirements, limit 24
+   PASS  track_late: failed as expected, lane 0 holds its new step 25 cycles after the last DMRS RE of cycle 1841, above 24
+
+Every load and every retirement took exactly 24 cycles, the specification's
+limit, with no cycle to spare.
+
+6 Start state
+=============
+
+The sign-off bench check runs the RTL in Verilator with no
+``+verilator+rand+reset`` option (see the ``.cmd`` file beside each run's
+log), so every register, memory and variable starts at zero. Its
+description of the gate-level check, ``signoff help function``, reads:
+
+.. code-block:: text
+
+   Every run passes on files.synth and on the final netlist, from three
+   random starts and from all ones. These also fill memories and the bench's
+   uninitialised variables, and reseed $urandom: judge no output before
+   reset has acted.
+
+Every run begins with the boot sequence of section 4.4, so on the two
+netlists the boot reset (both resets together, the APB reset released
+first, then the core reset) is the one reset that runs from a random start
+state and from all ones. The later resets of a run start from the state
+that the run has reached, not from a random one: the core resets of
+``reset_core`` and ``reset_retired``, the APB resets of ``reset_apb``, the
+boot that precedes the second case of a run, and the directed core reset
+at the end of every case. The gate-level check needs the synthesized and
+final netlists, so it runs with ``make signoff`` and not in CI.
+
+7 Mutants
+=========
+
+Sign-off's mutant check runs every bench run against mutated copies of the
+RTL. On commit ``72f2f3c`` it catches 30 of 30 mutants over all modules and
+18 of 20 in control logic. The two control mutants that survive are
+described below, and no run within the bench's time budget reaches either.
+
+``rtl/prd_ingress.sv``, ``scale_k[0]`` inverted on the hold path of
+``if (rep_inc)``. That path is taken only at the last RE of a repetition once
+the count stands at 2,048, so the first output that differs belongs to
+repetition 2,049 of one occasion. An occasion start sets the count to 1, no
+register or port presets it, and every repetition carries 1,008 RE pairs in
+at least 2,016 cycles. A killing run therefore needs at least 2,048 x 2,016
+= 4,128,768 cycles of one occasion. The bench's runs simulate 20,000 to
+57,000 cycles per second on the RTL, depending on the machine's load
+(sign-off bench checks of commits ``c855fd3`` and ``76e31c4``), so that one
+run would take 72 to 206 seconds against 40 seconds for all twelve runs.
+Its case file would hold more than four million ``STEP`` words, where the
+bench holds 1,048,576, and the gate-level check would repeat it eight times
+on netlists. The saturation of the repetition count at 2,048 and of
+``REPS`` at 4,095 is not reached by any run.
+
+``rtl/prd_accum.sv``, ``read_issue`` stuck at 0 in ``!read_issue`` of
+``write_go``, in lane 3, antenna 0. When a word's read meets the previous
+word's write-back, the mutant writes the previous word to the address being
+read in that same cycle. The SRAM model, like the kit's, returns the old
+content on that read, and the correct write follows from the one-word
+buffer in the next cycle, as without the mutant. The overwritten word is
+read once in a repetition, and that read has already happened. Its own
+write-back, after its fourth RE in the same repetition, restores it before
+the next read of it, which comes in the next repetition. When that
+write-back is lost instead, because the occasion ends, the core is reset or
+the lane is retired, the SRAM is next read in the second repetition of a
+later occasion, after the first has written every word without reading. The
+mutant therefore changes no output for any input, with either SRAM model. A
+copy of the RTL with this change in every lane and antenna passes all
+twelve runs, in which 1,226 reads meet a write-back (in the cases
+``corners``, ``lane_reuse`` and ``reset_retired``).
