@@ -57,13 +57,18 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export CORE_UTILIZATION = 53
-export CORE_ASPECT      = 0.5
-export CORE_MARGIN      = 2.16
-export SRAM_CHANNEL_USE = 0.6
-export MIN_ROW_WIDTH    = 14
-export MACRO_HALO       = 2.16
-export TAP_DISTANCE     = 25
+# The outline was fixed at RTL freeze from 53% starting utilization. The
+# stage snaps it to the site and row grid and fails if the snapped die
+# exceeds the specification's die area goal.
+export DIE_WIDTH         = 341.8
+export DIE_HEIGHT        = 170.9
+export DIE_AREA_GOAL     = 58421
+export CORE_MARGIN       = 2.16
+export START_UTILIZATION = 53
+export SRAM_CHANNEL_USE  = 0.6
+export MIN_ROW_WIDTH     = 14
+export MACRO_HALO        = 2.16
+export TAP_DISTANCE      = 25
 
 # -----------------------------------------------------------------------------
 # Power grid

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl: die, core, rows and tracks from the synthesized area
+# floorplan.tcl: fixed die, core, rows and tracks
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -38,25 +38,22 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT)
-set margin      $::env(CORE_MARGIN)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set margin $::env(CORE_MARGIN)
 
-# The die is 2:1, so the core height h solves (h/a - 2m)(h - 2m) = A on the
-# die height h, with a the aspect ratio and m the core margin.
-set a [expr {1.0 / $aspect}]
-set b [expr {-2.0 * $margin * ($a + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set rows        [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+# The outline is fixed. Rows and sites are rounded to the nearest whole
+# count inside the margin, and the die follows the snapped core.
+set rows        [expr {round(($::env(DIE_HEIGHT) - 2.0 * $margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
-set die_width   [expr {$die_height / $aspect}]
-set sites       [expr {round(($die_width - 2.0 * $margin) / $site_width)}]
+set sites       [expr {round(($::env(DIE_WIDTH) - 2.0 * $margin) / $site_width)}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
+
+set die_area [expr {$die_width * $die_height}]
+if {$die_area > $::env(DIE_AREA_GOAL)} {
+  fail [format "die %.3f x %.3f um is %.1f um2, above the goal of %s um2" \
+          $die_width $die_height $die_area $::env(DIE_AREA_GOAL)]
+}
 
 initialize_floorplan \
   -site     $site_name \
@@ -69,13 +66,16 @@ source $::env(MAKE_TRACKS)
 # Report
 # -----------------------------------------------------------------------------
 
+# Synthesized cells and macros over the core
 set start [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set report [open $reports_dir/floorplan.txt w]
 puts $report [format "%-28s %12.1f" "cell area (um2)"          $cell_area]
 puts $report [format "%-28s %12.1f" "macro area (um2)"         $macro_area]
 puts $report [format "%-28s %12.3f x %.3f" "die (um)"          $die_width $die_height]
+puts $report [format "%-28s %12.1f" "die area (um2)"           $die_area]
 puts $report [format "%-28s %12.3f x %.3f" "core (um)"         $core_width $core_height]
 puts $report [format "%-28s %12.2f" "starting utilization (%)" $start]
+puts $report [format "%-28s %12s"   "target (%)"               $::env(START_UTILIZATION)]
 close $report
 puts [exec cat $reports_dir/floorplan.txt]
 

@@ -35,8 +35,17 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set start [expr {100.0 * $area / $core_area}]
-set target $::env(CORE_UTILIZATION)
+set target $::env(START_UTILIZATION)
 check utilization [expr {abs($start - $target) <= 1.0}] [format "%.2f%% against %s%% +/- 1" $start $target]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+check die_area [expr {$die_area <= $::env(DIE_AREA_GOAL)}] \
+  [format "%.3f x %.3f um, %.1f um2 against at most %s" \
+     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $die_area $::env(DIE_AREA_GOAL)]
 
 # -----------------------------------------------------------------------------
 # Macros: orientation and keep-outs

@@ -5,7 +5,7 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
-# One SRAM turned to R0 and moved, one clock gate's SE tied off
+# One SRAM turned to R0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
     $inst setPlacementStatus PLACED
@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One clock gate's SE tied off
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set tie [odb::dbNet_create $block bad_tie]
@@ -23,5 +24,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Die and core widened by 60 um, which leaves the starting utilization
+# near 45% and the die over its area goal
+set dbu   [$block getDbUnitsPerMicron]
+set extra [expr {60 * $dbu}]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+$block setDieArea  [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $extra}] [$die yMax]]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $extra}] [$core yMax]]
 
 write_db $::env(BAD_ODB)

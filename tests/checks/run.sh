@@ -43,6 +43,10 @@ expect_fail check_floorplan_orient "FAIL  macro_orient" $work/check_floorplan_or
   make --no-print-directory check-floorplan ODB=$work/bad.odb
 expect_fail check_floorplan_gate "FAIL  clock_gate_test" $work/check_floorplan_gate.log \
   make --no-print-directory check-floorplan ODB=$work/bad.odb
+expect_fail check_floorplan_utilization "FAIL  utilization" $work/check_floorplan_utilization.log \
+  make --no-print-directory check-floorplan ODB=$work/bad.odb
+expect_fail check_floorplan_die_area "FAIL  die_area" $work/check_floorplan_die_area.log \
+  make --no-print-directory check-floorplan ODB=$work/bad.odb
 
 echo "own checks on bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
