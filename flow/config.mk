@@ -90,6 +90,27 @@ export PDN_M9_PITCH = 8.0
 export PLACE_DENSITY = 0.62
 
 # -----------------------------------------------------------------------------
+# Clock model before the tree
+# -----------------------------------------------------------------------------
+
+# A clock gate's CLK pin leads the registers behind it by its leaf subtree.
+# The tree builder gives each gated net a root buffer and a leaf level.
+# Cell delays at SS with the late derate, from run 012's tree for a gate of
+# 32 registers (the median fanout of its 198 gates that drive registers):
+#
+#   ICGx1 CLK to GCLK, into the root buffer         30 to 36 ps
+#   root buffer BUFx24, into the leaf buffers       30 ps
+#   leaf buffer BUFx24 or BUFx12, 8 to 16 flops     26 to 34 ps
+#   leaf wire and spread across the leaf nets       about 10 ps
+#
+# The sum is about 100 ps. Run 012 measured 104 ps from a gate's CLK pin to
+# the mean arrival at its registers (median of 198 gates, 94 to 156 ps).
+export CLOCK_GATE_LEAD_PS = 100
+
+# The tree stage taps each SRAM this far ahead of its lane registers
+export SRAM_CLOCK_LEAD_PS = 60
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 

@@ -5,8 +5,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_reorder.tcl
 source $flow_dir/clock_balance.tcl
+source $flow_dir/clock_model.tcl
 
 load_design 4_1_scan.odb
+
+# The placement stages time clock gates and SRAMs with pin latencies. None
+# may reach the tree, whose clocks must propagate from the root to every sink.
+remove_clock_model
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -75,10 +80,10 @@ estimate_parasitics -placement
 # SRAM clock taps
 # -----------------------------------------------------------------------------
 
-# Each SRAM is tapped from the tree net of its lane whose arrival is about
-# 60 ps ahead of the lane's flops, so that hold at the SRAM inputs is met
+# Each SRAM is tapped from the tree net of its lane whose arrival leads the
+# lane's flops by SRAM_CLOCK_LEAD_PS, so that hold at the SRAM inputs is met
 # without delay buffers on each of its 160 inputs.
-set sram_lead_ps  60
+set sram_lead_ps  $::env(SRAM_CLOCK_LEAD_PS)
 set tap_buffer_ps 25
 set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 report_worst_slack -max
@@ -265,5 +270,7 @@ utl::redirectFileEnd
 
 puts [exec cat $reports_dir/cts.txt]
 
-write_stage 4_cts.odb cts.png
 write_sdc $build_dir/4_cts.sdc
+check_no_clock_latency $build_dir/4_cts.sdc
+
+write_stage 4_cts.odb cts.png

@@ -25,6 +25,9 @@ if {$setup_log ne ""} {
 # Placement
 # -----------------------------------------------------------------------------
 
+source $flow_dir/clock_model.tcl
+apply_clock_model
+
 # CI places without timing to stay within its time budget; the checks it
 # needs (constraints, macros, supplies) do not depend on timing.
 set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_design 3_1_global_place.odb
 
+source $flow_dir/clock_model.tcl
+apply_clock_model
+
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
@@ -56,6 +59,8 @@ utl::redirectFileBegin $reports_dir/place_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 utl::redirectFileEnd
+
+report_clock_model $reports_dir/place_clock_model.txt
 
 utl::teeStringBegin
 check_setup -verbose

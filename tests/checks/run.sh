@@ -48,5 +48,11 @@ expect_fail check_floorplan_utilization "FAIL  utilization" $work/check_floorpla
 expect_fail check_floorplan_die_area "FAIL  die_area" $work/check_floorplan_die_area.log \
   make --no-print-directory check-floorplan ODB=$work/bad.odb
 
+# ---- Clock model removed before the tree
+printf '%s\n' 'proc fail {message} {puts "ERROR: $message"; exit 1}' \
+  'source flow/clock_model.tcl' 'check_no_clock_latency [lindex $argv 0]' > $work/check_latency.tcl
+expect_fail clock_latency "holds a clock latency" $work/clock_latency.log \
+  tclsh $work/check_latency.tcl tests/cases/clock_latency.sdc
+
 echo "own checks on bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
