@@ -209,7 +209,7 @@ repetition) the lanes are ranked:
    the order of lane numbers is the rank order reported in status.
 
 Retirement takes effect at the same time as the step update. A retired lane's
-clock gate closes and its SRAMs are disabled until the next occasion start.
+clock gates close and its SRAMs are disabled until the next occasion start.
 The next leader takes over from the first RE of the next repetition, so each
 decode attempt comes from one lane. At the occasion start every lane is
 enabled and the leader is lane ``LANES / 2`` (rounded down).
@@ -413,8 +413,61 @@ mode, so in function mode it toggles with that flop and is unknown until the
 flop is first written. It has no function outside shift.
 
 Clock gates are written in the RTL as ``prd_clock_gate`` instances, each with
-its test enable on ``scan_en``: one lane gate per lane, and one gate per
-register bank with an enable. Synthesis inserts none.
+its test enable on ``scan_en``. Synthesis inserts none. Every gate takes the
+root clock of its own domain (``core_clk``, or ``apb_clk`` in ``prd_regs``)
+and never the output of another gate, and every enable is launched by
+registers on that clock. Every gated register and SRAM is thus exactly one
+gate below the root.
+
+A lane's enable is ``lane_run = lane_en || rst``, so that the lane's valid
+bits also clear in reset. It reaches the lane units as a signal, not as a
+clock. Each unit ANDs it into the enable of every gate of its own, and the
+unit's registers without an enable of their own sit behind one gate,
+``run_gate``, whose enable is ``lane_run``. A register thus keeps exactly the
+enables of its clock path. ``lane_en`` and the return register of
+``prd_lane`` are clocked by ``core_clk`` without a gate, so that a reset
+reaches them and a retired lane is enabled again at the next occasion.
+
+The gates of one lane are listed below, where ``a`` is the antenna.
+
+=================  ===========================  =====================================================
+unit               gate                         enable
+=================  ===========================  =====================================================
+``prd_lane``       ``lane_gate``                ``lane_run`` (lane entry register)
+``prd_nco``        ``run_gate``                 ``lane_run``
+\                  ``pending_gate``             ``lane_run && hold_step``
+\                  ``step_gate``                ``lane_run && ((step_load && !hold_step) || release_step)``
+\                  ``symbol_gate``              ``lane_run && symbol_start``
+``prd_derotate``   ``run_gate``                 ``lane_run``
+``prd_accum``      ``run_gate``                 ``lane_run`` (also both SRAMs)
+\                  ``slot_gate``, 4 per ``a``   ``lane_run && (read_returned || new_value)``
+\                  ``word_gate``, 1 per ``a``   ``lane_run && valid && ant == a && pos == 3``
+\                  ``pair_ant0_gate``           ``lane_run && acc_valid && !acc_ant``
+\                  ``pair_ant1_gate``           ``lane_run && acc_valid && acc_ant``
+\                  ``out_gate``                 ``lane_run && (pair_full || rst)``
+``prd_dmrs_corr``  ``run_gate``                 ``lane_run``
+\                  ``corr_gate``                ``lane_run && valid && dmrs``
+\                  ``product_gate``             ``lane_run && s8_sum``
+\                  ``h_gate``, 1 per ``a``      ``lane_run && ((s8_sum && (s8_sym_start || s8_ant == a)) || halve_now)``
+\                  ``c_gate``, 1 per ``a``      ``lane_run && s8_sum && (s8_sym_start || s8_ant == a)``
+\                  ``d_gate``, 1 per ``a``      ``lane_run && ((s8_sum && s8_ant == a) || s8_rep)``
+\                  ``p_gate``                   ``lane_run && s9_sum``
+\                  ``est_gate``                 ``lane_run && est_shift``
+\                  ``chat_gate``                ``lane_run && (chat_shift || flush)``
+\                  ``cordic_gate``              ``lane_run && (phase_norm || cordic_use != 0)``
+\                  ``square_in_gate``           ``lane_run && (s8_metric || square_turn[2:0] != 0)``
+\                  ``square_gate``              ``lane_run && square_turn[3:0] != 0``
+\                  ``metric_sum_gate``          ``lane_run && square_turn[4:1] != 0``
+\                  ``metric_gate``              ``lane_run && (square_turn[5] || square_turn[6])``
+=================  ===========================  =====================================================
+
+These clocks are the same, cycle for cycle, as those of a lane gate placed
+ahead of the unit gates. The gate cell latches ``ENA | SE`` while ``CLK`` is
+low. A gate clocked by a gated clock has its latch transparent whenever the
+root clock is low, because its own clock is then low too. The cascade thus
+gives ``clk & latch(en1 | se) & latch(en2 | se)``, which equals
+``clk & latch((en1 & en2) | se)``, the clock of one gate with the ANDed
+enable. With ``scan_en`` high both forms pass every edge.
 
 7 Floorplan
 ===========
@@ -449,7 +502,7 @@ module              function
                     the stream
 ``prd_lane``        one hypothesis: ``prd_nco``, ``prd_derotate``,
                     ``prd_accum`` (with its two ``prd_sram``) and
-                    ``prd_dmrs_corr``, behind its own ``prd_clock_gate``
+                    ``prd_dmrs_corr``, each gated by the lane enable
 ``prd_track``       start steps, loop filter, retirement, current leader;
                     instantiates ``prd_rank``
 ``prd_rank``        eight-input odd-even merge sort, pipelined
@@ -498,8 +551,9 @@ cycle in which that RE enters the port register.
 --------
 
 ``prd_lane`` has parameters ``LANE`` (its index) and ``LANES``. Its clock
-gate is open while its enable register is set. The enable register is on the
-free-running clock; it is set by ``occ_pre`` and cleared by ``retire``.
+gates can open only while its enable register is set or reset is asserted
+(section 6). The enable register is on the free-running clock; it is set by
+``occ_pre`` and cleared by ``retire``.
 
 The lane output register (``lane_out_t``, cycle 10) holds, when the antenna
 1 RE of a subcarrier is in it, the accumulated values of both antennas of

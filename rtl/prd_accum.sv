@@ -9,6 +9,7 @@ module prd_accum
   input  logic               rst,
   input  logic               flush,
   input  logic               scan_en,
+  input  logic               lane_run,
   input  logic               lane_en,
   input  logic               read_valid,
   input  logic               read_ant,
@@ -31,6 +32,7 @@ module prd_accum
   output lane_out_t          lane_out
 );
 
+  logic               run_clk;
   logic               acc_valid;
   logic               acc_ant;
   logic [1:0]         acc_pos;
@@ -76,15 +78,24 @@ module prd_accum
       return 16'(sum);
   endfunction
 
+  // ---- Lane run gate
+  // The SRAMs share this clock.
+  prd_clock_gate run_gate (
+    .clk       (clk),
+    .enable    (lane_run),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // ---- Read request, cycle 5
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       read_request <= 1'b0;
     else
       read_request <= read_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     read_request_ant  <= read_ant;
     read_request_word <= read_word;
   end
@@ -120,7 +131,7 @@ module prd_accum
     assign write_data[127:96] = write_pending ? pair_by_ant[a] : {acc_q, acc_i};
 
     prd_sram sram (
-      .clk   (clk),
+      .clk   (run_clk),
       .ce    (lane_en && (read_issue || write_go)),
       .we    (write_go),
       .addr  (read_issue ? read_request_word : write_word),
@@ -128,7 +139,7 @@ module prd_accum
       .rdata (read_data)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge run_clk) begin
       if (rst || flush) begin
         read_returned <= 1'b0;
         write_pending <= 1'b0;
@@ -152,7 +163,7 @@ module prd_accum
 
       prd_clock_gate slot_gate (
         .clk       (clk),
-        .enable    (read_returned || new_value),
+        .enable    (lane_run && (read_returned || new_value)),
         .scan_en   (scan_en),
         .gated_clk (slot_clk[slot])
       );
@@ -167,7 +178,7 @@ module prd_accum
 
     prd_clock_gate word_gate (
       .clk       (clk),
-      .enable    (valid && (ant == 1'(a)) && (pos == 2'd3)),
+      .enable    (lane_run && valid && (ant == 1'(a)) && (pos == 2'd3)),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
@@ -186,14 +197,14 @@ module prd_accum
   assign new_i    = accumulate(old_i, scaled_i, rep_first, scale_change);
   assign new_q    = accumulate(old_q, scaled_q, rep_first, scale_change);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       acc_valid <= 1'b0;
     else
       acc_valid <= valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     acc_ant <= ant;
     acc_pos <= pos;
     acc_i   <= new_i;
@@ -203,14 +214,14 @@ module prd_accum
   // ---- Antenna pair register
   prd_clock_gate pair_ant0_gate (
     .clk       (clk),
-    .enable    (acc_valid && !acc_ant),
+    .enable    (lane_run && acc_valid && !acc_ant),
     .scan_en   (scan_en),
     .gated_clk (pair_ant0_clk)
   );
 
   prd_clock_gate pair_ant1_gate (
     .clk       (clk),
-    .enable    (acc_valid && acc_ant),
+    .enable    (lane_run && acc_valid && acc_ant),
     .scan_en   (scan_en),
     .gated_clk (pair_ant1_clk)
   );
@@ -223,7 +234,7 @@ module prd_accum
     pair_ant1 <= {acc_q, acc_i};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       pair_full <= 1'b0;
     else
@@ -234,7 +245,7 @@ module prd_accum
   // The gate also opens in reset so that est_valid starts cleared.
   prd_clock_gate out_gate (
     .clk       (clk),
-    .enable    (pair_full || rst),
+    .enable    (lane_run && (pair_full || rst)),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );

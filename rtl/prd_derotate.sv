@@ -7,6 +7,8 @@ module prd_derotate #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  lane_run,
   input  logic                  flush,
   input  logic                  valid_in,
   input  logic signed [12:0]    re_i,
@@ -23,6 +25,7 @@ module prd_derotate #(
   output logic [SIDE_WIDTH-1:0] side_out
 );
 
+  logic                  run_clk;
   logic                  product_valid;
   logic [25:0]           reduced_i [2];
   logic [25:0]           reduced_q [2];
@@ -107,8 +110,16 @@ module prd_derotate #(
     return truncated + 13'(extended[shift]);
   endfunction
 
+  // ---- Lane run gate
+  prd_clock_gate run_gate (
+    .clk       (clk),
+    .enable    (lane_run),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // ---- Products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       product_valid <= 1'b0;
     else
@@ -122,7 +133,7 @@ module prd_derotate #(
   assign {reduced_q[1], reduced_q[0]} = reduce(product_rows(re_q, cos_in, 1'b0),
                                                product_rows(re_i, sin_in, 1'b1), 26'd1036);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     product_i[0][25:3] <= reduced_i[0][25:3];
     product_i[1][25:3] <= reduced_i[1][25:3];
     product_q[0][25:3] <= reduced_q[0][25:3];
@@ -140,14 +151,14 @@ module prd_derotate #(
   assign product_q[1][2:0] = 3'd0;
 
   // ---- Sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       sum_valid <= 1'b0;
     else
       sum_valid <= product_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     sum_i     <= product_i[0] + product_i[1];
     sum_q     <= product_q[0] + product_q[1];
     sum_scale <= product_scale;
@@ -158,14 +169,14 @@ module prd_derotate #(
   assign round_i = saturate(sum_i);
   assign round_q = saturate(sum_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       valid_out <= 1'b0;
     else
       valid_out <= sum_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     y_i      <= round_i;
     y_q      <= round_q;
     scaled_i <= round_shift(round_i, sum_scale);

@@ -9,6 +9,7 @@ module prd_dmrs_corr
   input  logic               rst,
   input  logic               flush,
   input  logic               scan_en,
+  input  logic               lane_run,
   input  logic               valid,
   input  logic               ant,
   input  logic               dmrs,
@@ -98,6 +99,7 @@ module prd_dmrs_corr
     return {rows[1], rows[0]};
   endfunction
 
+  logic               run_clk;
   logic               corr_clk;
   logic               product_clk;
   logic               chat_clk;
@@ -200,15 +202,23 @@ module prd_dmrs_corr
   logic               dtheta_valid;
   logic               metric_valid;
 
+  // ---- Lane run gate
+  prd_clock_gate run_gate (
+    .clk       (clk),
+    .enable    (lane_run),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // ---- Stage 8 controls
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       s8_valid <= 1'b0;
     else
       s8_valid <= valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     s8_ant       <= ant;
     s8_dmrs      <= dmrs;
     s8_sym_start <= sym_start;
@@ -240,7 +250,7 @@ module prd_dmrs_corr
 
   prd_clock_gate corr_gate (
     .clk       (clk),
-    .enable    (valid && dmrs),
+    .enable    (lane_run && valid && dmrs),
     .scan_en   (scan_en),
     .gated_clk (corr_clk)
   );
@@ -252,20 +262,20 @@ module prd_dmrs_corr
     s8_part_q <= reduced_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       s9_sum <= 1'b0;
     else
       s9_sum <= s8_sum;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     s9_sym_start <= s8_sym_start;
   end
 
   prd_clock_gate product_gate (
     .clk       (clk),
-    .enable    (s8_sum),
+    .enable    (lane_run && s8_sum),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
@@ -296,21 +306,21 @@ module prd_dmrs_corr
 
     prd_clock_gate h_gate (
       .clk       (clk),
-      .enable    ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || halve_now),
+      .enable    (lane_run && ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || halve_now)),
       .scan_en   (scan_en),
       .gated_clk (h_clk[a])
     );
 
     prd_clock_gate c_gate (
       .clk       (clk),
-      .enable    (s8_sum && (s8_sym_start || (s8_ant == 1'(a)))),
+      .enable    (lane_run && s8_sum && (s8_sym_start || (s8_ant == 1'(a)))),
       .scan_en   (scan_en),
       .gated_clk (c_clk[a])
     );
 
     prd_clock_gate d_gate (
       .clk       (clk),
-      .enable    ((s8_sum && (s8_ant == 1'(a))) || s8_rep),
+      .enable    (lane_run && ((s8_sum && (s8_ant == 1'(a))) || s8_rep)),
       .scan_en   (scan_en),
       .gated_clk (d_clk[a])
     );
@@ -355,7 +365,7 @@ module prd_dmrs_corr
   // ---- Phase product sum, cycle 10
   prd_clock_gate p_gate (
     .clk       (clk),
-    .enable    (s9_sum),
+    .enable    (lane_run && s9_sum),
     .scan_en   (scan_en),
     .gated_clk (p_clk)
   );
@@ -366,7 +376,7 @@ module prd_dmrs_corr
   end
 
   // ---- Sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush) begin
       done       <= 1'b0;
       halved     <= 1'b0;
@@ -386,7 +396,7 @@ module prd_dmrs_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     done_first <= s8_first;
   end
 
@@ -416,7 +426,7 @@ module prd_dmrs_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     norm_shift_held <= norm_shift;
   end
 
@@ -426,7 +436,7 @@ module prd_dmrs_corr
 
   prd_clock_gate est_gate (
     .clk       (clk),
-    .enable    (est_shift),
+    .enable    (lane_run && est_shift),
     .scan_en   (scan_en),
     .gated_clk (est_clk)
   );
@@ -438,7 +448,7 @@ module prd_dmrs_corr
     est_h1_q <= norm_out[3];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       est_valid <= 1'b0;
     else if (chat_load)
@@ -447,7 +457,7 @@ module prd_dmrs_corr
 
   prd_clock_gate chat_gate (
     .clk       (clk),
-    .enable    (chat_shift || flush),
+    .enable    (lane_run && (chat_shift || flush)),
     .scan_en   (scan_en),
     .gated_clk (chat_clk)
   );
@@ -475,7 +485,7 @@ module prd_dmrs_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     phat_i <= 16'(p_i >>> p_shift);
     phat_q <= 16'(p_q >>> p_shift);
   end
@@ -490,7 +500,7 @@ module prd_dmrs_corr
   // with their shifted copies for the next iteration, which moves the shift
   // select behind the adders. The sign of Y is also held in two copies of
   // the direction, to split its fanout.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       cordic_use <= 7'd0;
     else
@@ -519,7 +529,7 @@ module prd_dmrs_corr
 
   prd_clock_gate cordic_gate (
     .clk       (clk),
-    .enable    (phase_norm || (cordic_use != 7'd0)),
+    .enable    (lane_run && (phase_norm || (cordic_use != 7'd0))),
     .scan_en   (scan_en),
     .gated_clk (cordic_clk)
   );
@@ -565,7 +575,7 @@ module prd_dmrs_corr
   // folded on the magnitude and left in carry-save form, and the sum stays
   // in carry-save form until its halves are added in cycles 15 and 16.
   // For a negative input the ones' complement is squared and 2u + 1 added.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       square_turn <= 10'd0;
     else
@@ -585,7 +595,7 @@ module prd_dmrs_corr
 
   prd_clock_gate square_in_gate (
     .clk       (clk),
-    .enable    (s8_metric || (square_turn[2:0] != 3'd0)),
+    .enable    (lane_run && (s8_metric || (square_turn[2:0] != 3'd0))),
     .scan_en   (scan_en),
     .gated_clk (square_in_clk)
   );
@@ -634,7 +644,7 @@ module prd_dmrs_corr
 
   prd_clock_gate square_gate (
     .clk       (clk),
-    .enable    (square_turn[3:0] != 4'd0),
+    .enable    (lane_run && (square_turn[3:0] != 4'd0)),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
   );
@@ -658,7 +668,7 @@ module prd_dmrs_corr
 
   prd_clock_gate metric_sum_gate (
     .clk       (clk),
-    .enable    (square_turn[4:1] != 4'd0),
+    .enable    (lane_run && (square_turn[4:1] != 4'd0)),
     .scan_en   (scan_en),
     .gated_clk (metric_sum_clk)
   );
@@ -670,7 +680,7 @@ module prd_dmrs_corr
 
   prd_clock_gate metric_gate (
     .clk       (clk),
-    .enable    (square_turn[5] || square_turn[6]),
+    .enable    (lane_run && (square_turn[5] || square_turn[6])),
     .scan_en   (scan_en),
     .gated_clk (metric_clk)
   );
@@ -685,7 +695,7 @@ module prd_dmrs_corr
   // ---- Tracking register, cycle 19
   // The angle of the last CORDIC use and the metric hold still here until
   // the next DMRS symbol, so only the valid bits are registered.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush) begin
       dtheta_valid <= 1'b0;
       metric_valid <= 1'b0;

@@ -39,6 +39,7 @@ module prd_lane
     logic       rep_start;
   } stage_side_t;
 
+  logic               lane_run;
   logic               lane_clk;
   logic               flush;
   logic               symbol_start;
@@ -86,11 +87,15 @@ module prd_lane
       lane_en <= 1'b0;
   end
 
-  // ---- Lane clock gate
-  // The gate is also open in reset, so that the valid bits behind it clear.
+  // ---- Lane clock enable
+  // The enable also holds in reset, so that the valid bits behind it clear.
+  // Every gate of the lane takes the root clock and ANDs this enable into
+  // its own, so that no gate is clocked by another.
+  assign lane_run = lane_en || rst;
+
   prd_clock_gate lane_gate (
     .clk       (clk),
-    .enable    (lane_en || rst),
+    .enable    (lane_run),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );
@@ -128,9 +133,10 @@ module prd_lane
 
   // ---- Phase generator
   prd_nco nco (
-    .clk          (lane_clk),
+    .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .lane_run     (lane_run),
     .step_load    (track_return.step_load),
     .step_in      (track_return.step),
     .symbol_start (symbol_start),
@@ -144,8 +150,10 @@ module prd_lane
   prd_derotate #(
     .SIDE_WIDTH (SIDE_WIDTH)
   ) derotate (
-    .clk       (lane_clk),
+    .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
+    .lane_run  (lane_run),
     .flush     (flush),
     .valid_in  (entry_valid),
     .re_i      (entry_i),
@@ -164,10 +172,11 @@ module prd_lane
 
   // ---- Accumulation, cycles 8 to 10
   prd_accum accum (
-    .clk          (lane_clk),
+    .clk          (clk),
     .rst          (rst),
     .flush        (flush),
     .scan_en      (scan_en),
+    .lane_run     (lane_run),
     .lane_en      (lane_en),
     .read_valid   (entry_valid && (entry_side.pos == 2'd0) && !entry_side.rep_first),
     .read_ant     (entry_side.ant),
@@ -192,10 +201,11 @@ module prd_lane
 
   // ---- DMRS sums and tracking outputs, cycles 8 to 19
   prd_dmrs_corr dmrs_corr (
-    .clk          (lane_clk),
+    .clk          (clk),
     .rst          (rst),
     .flush        (flush),
     .scan_en      (scan_en),
+    .lane_run     (lane_run),
     .valid        (rotated_valid),
     .ant          (rotated_side.ant),
     .dmrs         (rotated_side.dmrs),

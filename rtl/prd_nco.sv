@@ -6,6 +6,7 @@ module prd_nco (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
+  input  logic               lane_run,
   input  logic               step_load,
   input  logic [15:0]        step_in,
   input  logic               symbol_start,
@@ -17,6 +18,7 @@ module prd_nco (
 
   import prd_tables_pkg::SIN_QUARTER;
 
+  logic        run_clk;
   logic        step_clk;
   logic        pending_clk;
   logic        symbol_clk;
@@ -39,6 +41,14 @@ module prd_nco (
   logic        cos_negative;
   logic        sin_negative;
 
+  // ---- Lane run gate
+  prd_clock_gate run_gate (
+    .clk       (clk),
+    .enable    (lane_run),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // ---- Step hold
   // A step formed after a DMRS symbol must not reach the symbol that follows
   // it. When that symbol has not started yet, the step waits in the pending
@@ -46,7 +56,7 @@ module prd_nco (
   assign hold_step    = step_load && awaiting && !symbol_start;
   assign release_step = pending && symbol_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || occ_start) begin
       awaiting <= 1'b0;
       pending  <= 1'b0;
@@ -64,7 +74,7 @@ module prd_nco (
 
   prd_clock_gate pending_gate (
     .clk       (clk),
-    .enable    (hold_step),
+    .enable    (lane_run && hold_step),
     .scan_en   (scan_en),
     .gated_clk (pending_clk)
   );
@@ -76,7 +86,7 @@ module prd_nco (
   // ---- Step register
   prd_clock_gate step_gate (
     .clk       (clk),
-    .enable    ((step_load && !hold_step) || release_step),
+    .enable    (lane_run && ((step_load && !hold_step) || release_step)),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
@@ -92,11 +102,11 @@ module prd_nco (
   // The next symbol's phase is formed every cycle. One quarter-wave table
   // serves sine and cosine on alternate cycles, so both magnitudes are
   // current four cycles after a step or phase change.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     next_phase <= phase + step;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst)
       lookup_cos <= 1'b0;
     else
@@ -106,14 +116,14 @@ module prd_nco (
   assign mirror   = next_phase[14] ^ lookup_cos;
   assign offset   = next_phase[13:6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     table_index <= mirror ? 9'd256 - 9'(offset) : 9'(offset);
     index_cos   <= lookup_cos;
   end
 
   assign magnitude = SIN_QUARTER[table_index];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (index_cos)
       cos_magnitude <= magnitude;
     else
@@ -126,7 +136,7 @@ module prd_nco (
   // ---- Symbol registers
   prd_clock_gate symbol_gate (
     .clk       (clk),
-    .enable    (symbol_start),
+    .enable    (lane_run && symbol_start),
     .scan_en   (scan_en),
     .gated_clk (symbol_clk)
   );
