@@ -142,10 +142,13 @@ V2     The four-state run of the placed netlist shows      Not a fault. Synthesi
                                                            keeps the unknown. It reaches the estimate  ``scripts/xprop.sh`` judges control
                                                            through ``norm_shift_held`` and the step    outputs only
                                                            through ``dtheta``
-V3     The clock tree balances ungated registers against   Open: fewer gating levels or a shared       run 008
-       three levels of lane clock gating with chains of    balanced trunk
-       delay buffers, 1.2 to 1.3 ns of insertion, and the
-       derates on the unshared branches cost hold buffers
+V3     The clock tree balances ungated registers against   Fixed in the RTL after the freeze: every    runs 008 and 012 (before); the tree
+       up to three levels of cascaded lane clock gates     gate takes the root clock and ANDs the      report of run 013 (after)
+       with chains of delay buffers, 626 to 838 ps of      enables of its former path (commit
+       insertion at the rising edge (run 012; the tree     24bfc03)
+       report's 1.2 to 1.3 ns was read at the falling
+       edge), and the derates on the unshared branches
+       cost about 8,300 hold buffers
 V4     The port registers of ``core_clk`` sit at the end   Fixed in the flow: after the tree, each     runs 010 and 011, ``clocks`` in their
        of those delay chains, 90 to 146 ps after the mean  group of port registers on a leaf is moved  sign-off runs; the undo of a bad tap
        arrival at the flops, so the port budgets, which    to a buffer tapped from an earlier net of   was tried on run 011's placed
@@ -166,3 +169,47 @@ V5     The register comparison with the RTL fails on 27    Fixed in the RTL: the
        them free
 =====  ==================================================  ==========================================  =======================================
 
+
+6 Review of the revision after the first full pass
+==================================================
+
+The revised plan (planned size, fixed outline, one-level clock gating and
+the clock model before the tree) was read against the requirements by one
+reviewer, by reading only. The table lists its findings, each checked
+against the plan and run 012.
+
+=====  ==================================================  ==========================================  =======================================
+id     failing case                                        outcome                                     covered by
+=====  ==================================================  ==========================================  =======================================
+C1     About 116,000 synthesized cells (124,000 by the     Not changed. The first estimate is kept     Section 1.1 of the specification
+       sign-off count) against the first estimate of       beside the measured count, with one lane    (synthesis of run 012); synthesis
+       about 50,000, with ``LANES`` already at its         by submodule; the planned size is           report of each later run
+       lowest value                                        corrected, nothing padded or cut; area
+                                                           recovery in the lane follows release 1.0
+C2     Gating every register of a retirable lane behind    Fixed in the RTL: each register keeps the   ``run:lane_reuse``,
+       the lane enable would stop ``lane_en`` and the      enables it had; ``lane_en`` and the         ``run:reset_retired``; the four-state
+       step registers themselves, so a retired lane        return register stay on the root clock      run of ``tests/checks/run_gate.sh``
+       never reloads, a reset cannot reach it, and every
+       lane gate starts with an unknown enable
+C3     ANDing only the lane enable and the bank enable     Fixed in the RTL: a gate's enable is the    every bench run;
+       would load a bank behind two cascaded gates with    AND of every enable on the register's       ``scripts/equiv_frozen.sh`` and
+       the middle enable low; the sign-off equivalence     former clock path. Old against new is       ``scripts/lockstep.sh`` (frozen RTL
+       check compares each RTL with its own netlist only   compared by the bench and by the project's  against the current RTL)
+                                                           own equivalence run
+C4     A latency on a gate's clock pin is copied to every  Fixed in the flow: the gate output pin is   ``reports/place_clock_model.txt`` of
+       register behind it, and a pin latency left after    set back to zero; the tree stage removes    each run; endpoint correlation by
+       the tree keeps the clock ideal                      every latency and fails if its SDC holds    ``scripts/targets.py``; the check on
+                                                           one                                         ``tests/cases/clock_latency.sdc`` in
+                                                                                                       ``tests/checks/run.sh``
+C5     The grid was sized for 25 to 35 mW of logic; the    Not changed: run 012's sign-off drop check  ``ir`` of each sign-off run
+       reviewer's scaled estimate of the drop at the       passes at about 92 mW in all, so the
+       corrected size is 3.7 to 4.0%                       estimate is contradicted by measurement
+C6     A lane of 19,400 cells above its 47 um slice        Not changed: run 012 placed and routed      run 012; density over the lane columns
+       starts near 67% local utilization                   with no global-route overflow and no        in the record of each sign-off run
+                                                           router violation
+C7     The 60 ps SRAM clock lead is stated at SS only,     Hold at the SRAM inputs is required at FF   ``slack`` of each sign-off run (hold
+       and at FF it shrinks while the SRAM's 50 ps hold    as well                                     at FF); SRAM lead in the tree report
+       does not
+C8     "Every gate takes ``core_clk``" would put the APB   Each gate takes the root clock of its own   ``run:regs``; ``crossings`` of each
+       staging banks on the wrong clock                    domain                                      sign-off run
+=====  ==================================================  ==========================================  =======================================
