@@ -2,7 +2,9 @@
 // prd_derotate.sv: complex derotation and repetition scaling
 // ===========================================================================
 
-module prd_derotate #(
+module prd_derotate
+  import prd_pkg::*;
+#(
   parameter int SIDE_WIDTH = 1
 ) (
   input  logic                  clk,
@@ -40,55 +42,6 @@ module prd_derotate #(
   logic [SIDE_WIDTH-1:0] sum_side;
   logic signed [12:0]    round_i;
   logic signed [12:0]    round_q;
-
-  // ---- Partial products
-  // Rows of z * c, or of -(z * c) with negate set. An inverted row stands
-  // for its negative less one, so the caller adds one per inverted row.
-  typedef logic [25:0] rows_t [12];
-
-  function automatic rows_t product_rows(input logic signed [12:0] z, input logic signed [11:0] c, input logic negate);
-    rows_t       rows;
-    logic [25:0] wide;
-    wide = 26'(z);
-    for (int j = 0; j < 12; j++) begin
-      rows[j] = c[j] ? (wide << j) : 26'd0;
-      if ((j == 11) != negate)
-        rows[j] = ~rows[j];
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [51:0] reduce(input rows_t first, input rows_t second, input logic [25:0] offset);
-    logic [25:0] rows [25];
-    int          count;
-    for (int j = 0; j < 12; j++) begin
-      rows[j]      = first[j];
-      rows[12 + j] = second[j];
-    end
-    rows[24] = offset;
-    count    = 25;
-    while (count > 2) begin
-      int next;
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        logic [25:0] a;
-        logic [25:0] b;
-        logic [25:0] c;
-        a = rows[r];
-        b = rows[r+1];
-        c = rows[r+2];
-        rows[next]   = a ^ b ^ c;
-        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
-        next += 2;
-      end
-      for (int r = count - (count % 3); r < count; r++) begin
-        rows[next] = rows[r];
-        next += 1;
-      end
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
 
   function automatic logic signed [12:0] saturate(input logic signed [25:0] value);
     logic signed [14:0] shifted;
@@ -128,10 +81,10 @@ module prd_derotate #(
 
   // The products of each sum are reduced to two rows here, together with
   // the rounding offset, and added in the next stage.
-  assign {reduced_i[1], reduced_i[0]} = reduce(product_rows(re_i, cos_in, 1'b0),
-                                               product_rows(re_q, sin_in, 1'b0), 26'd1026);
-  assign {reduced_q[1], reduced_q[0]} = reduce(product_rows(re_q, cos_in, 1'b0),
-                                               product_rows(re_i, sin_in, 1'b1), 26'd1036);
+  assign {reduced_i[1], reduced_i[0]} = product_reduce(product_rows(re_i, cos_in, 1'b0),
+                                                       product_rows(re_q, sin_in, 1'b0), 26'd1026);
+  assign {reduced_q[1], reduced_q[0]} = product_reduce(product_rows(re_q, cos_in, 1'b0),
+                                                       product_rows(re_i, sin_in, 1'b1), 26'd1036);
 
   always_ff @(posedge run_clk) begin
     product_i[0][25:3] <= reduced_i[0][25:3];

@@ -50,55 +50,6 @@ module prd_dmrs_corr
       return top;
   endfunction
 
-  // ---- Partial products
-  // Rows of y * c, or of -(y * c) with negate set. An inverted row stands
-  // for its negative less one, so the caller adds one per inverted row.
-  typedef logic [25:0] rows_t [12];
-
-  function automatic rows_t product_rows(input logic signed [12:0] y, input logic signed [11:0] c, input logic negate);
-    rows_t       rows;
-    logic [25:0] wide;
-    wide = 26'(y);
-    for (int j = 0; j < 12; j++) begin
-      rows[j] = c[j] ? (wide << j) : 26'd0;
-      if ((j == 11) != negate)
-        rows[j] = ~rows[j];
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [51:0] reduce(input rows_t first, input rows_t second, input logic [25:0] offset);
-    logic [25:0] rows [25];
-    int          count;
-    for (int j = 0; j < 12; j++) begin
-      rows[j]      = first[j];
-      rows[12 + j] = second[j];
-    end
-    rows[24] = offset;
-    count    = 25;
-    while (count > 2) begin
-      int next;
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        logic [25:0] a;
-        logic [25:0] b;
-        logic [25:0] c;
-        a = rows[r];
-        b = rows[r+1];
-        c = rows[r+2];
-        rows[next]   = a ^ b ^ c;
-        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
-        next += 2;
-      end
-      for (int r = count - (count % 3); r < count; r++) begin
-        rows[next] = rows[r];
-        next += 1;
-      end
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
-
   logic               run_clk;
   logic               corr_clk;
   logic               product_clk;
@@ -243,10 +194,10 @@ module prd_dmrs_corr
   assign chat_sel_i = chat_i[ant];
   assign chat_sel_q = chat_q[ant];
 
-  assign {reduced_i[1], reduced_i[0]} = reduce(product_rows(y_i, chat_sel_i, 1'b0),
-                                               product_rows(y_q, chat_sel_q, 1'b0), 26'd2);
-  assign {reduced_q[1], reduced_q[0]} = reduce(product_rows(y_q, chat_sel_i, 1'b0),
-                                               product_rows(y_i, chat_sel_q, 1'b1), 26'd12);
+  assign {reduced_i[1], reduced_i[0]} = product_reduce(product_rows(y_i, chat_sel_i, 1'b0),
+                                                       product_rows(y_q, chat_sel_q, 1'b0), 26'd2);
+  assign {reduced_q[1], reduced_q[0]} = product_reduce(product_rows(y_q, chat_sel_i, 1'b0),
+                                                       product_rows(y_i, chat_sel_q, 1'b1), 26'd12);
 
   prd_clock_gate corr_gate (
     .clk       (clk),
@@ -614,32 +565,12 @@ module prd_dmrs_corr
   end
 
   always_comb begin
-    logic [31:0] rows [16];
-    int          count;
-    rows  = square_row;
-    count = 16;
-    while (count > 2) begin
-      int next;
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        logic [31:0] a;
-        logic [31:0] b;
-        logic [31:0] c;
-        a = rows[r];
-        b = rows[r+1];
-        c = rows[r+2];
-        rows[next]   = a ^ b ^ c;
-        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
-        next += 2;
-      end
-      for (int r = count - (count % 3); r < count; r++) begin
-        rows[next] = rows[r];
-        next += 1;
-      end
-      count = next;
+    csa_rows_t rows;
+    rows = '{default: '0};
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = square_row[i];
     end
-    square_sum_row   = rows[0];
-    square_carry_row = rows[1];
+    {square_carry_row, square_sum_row} = csa_reduce(rows, 16);
   end
 
   prd_clock_gate square_gate (

@@ -93,35 +93,9 @@ module prd_egress
     return {value[17], {15{~value[17]}}};
   endfunction
 
-  // Full adder on whole rows, returned as {carry, sum}.
-  function automatic logic [59:0] compress(logic [29:0] a, logic [29:0] b, logic [29:0] c);
-    logic [28:0] carry;
-    carry = (a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0]);
-    return {carry, 1'b0, a ^ b ^ c};
-  endfunction
-
-  // Radix-4 Booth digits of an estimate as {negative, two, one}, six each.
-  function automatic logic [17:0] recode(logic [11:0] value);
-    logic [12:0] bits;
-    logic [2:0]  digit;
-    logic [5:0]  negative;
-    logic [5:0]  two;
-    logic [5:0]  one;
-
-    bits = {value, 1'b0};
-    for (int k = 0; k < 6; k++) begin
-      digit       = bits[2*k +: 3];
-      one[k]      = digit[1] ^ digit[0];
-      two[k]      = (digit == 3'b011) | (digit == 3'b100);
-      negative[k] = digit[2] & (one[k] | two[k]);
-    end
-    return {negative, two, one};
-  endfunction
-
   // Carry-save form of h0 * a0 + h1 * a1, or h0 * a0 - h1 * a1 with negate,
   // plus a carry-save addend and 2,048 with round, from the Booth digits of
-  // h0 and h1. The increment of a negated row sits in the free low bits of
-  // the next row, and that of both last rows in a row of its own.
+  // h0 and h1.
   function automatic logic [59:0] complex_rows(
     logic [17:0]        digits0,
     logic signed [15:0] a0,
@@ -131,56 +105,15 @@ module prd_egress
     logic               round,
     logic [59:0]        addend
   );
-    logic [29:0] rows [15];
-    logic [29:0] next [15];
-    logic [17:0] digits;
-    logic [29:0] multiple;
-    logic [1:0]  last_flip;
-    logic        flip;
-    logic        pending;
-    int          count;
-    int          kept;
-
-    for (int product = 0; product < 2; product++) begin
-      digits  = (product == 0) ? digits0 : digits1;
-      pending = 1'b0;
-      for (int k = 0; k < 6; k++) begin
-        multiple = (product == 0) ? 30'(a0) : 30'(a1);
-        if (digits[6 + k]) begin
-          multiple = multiple << 1;
-        end else if (!digits[k]) begin
-          multiple = '0;
-        end
-        flip = digits[12 + k] ^ ((product == 1) & negate & (digits[6 + k] | digits[k]));
-        rows[6 * product + k] = (flip ? ~multiple : multiple) << (2 * k);
-        if (k > 0) begin
-          rows[6 * product + k][2 * k - 2] = pending;
-        end
-        pending = flip;
-      end
-      last_flip[product] = pending;
-    end
-    rows[12]        = '0;
-    rows[12][12:10] = 3'(last_flip[0]) + 3'(last_flip[1]) + {round, 1'b0};
-    rows[13]        = addend[29:0];
-    rows[14]        = addend[59:30];
-
-    // Wallace reduction, three rows to two per level
-    count = 15;
-    while (count > 2) begin
-      kept = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        {next[kept + 1], next[kept]} = compress(rows[i], rows[i + 1], rows[i + 2]);
-        kept += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        next[kept] = rows[i];
-        kept += 1;
-      end
-      rows  = next;
-      count = kept;
-    end
-    return {rows[1], rows[0]};
+    csa_rows_t   rows;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [63:0] reduced;
+    // verilator lint_on UNUSEDSIGNAL
+    rows     = booth_rows(digits0, a0, digits1, a1, negate, {round, 1'b0});
+    rows[13] = 32'(addend[29:0]);
+    rows[14] = 32'(addend[59:30]);
+    reduced  = csa_reduce(rows, 15);
+    return {reduced[61:32], reduced[29:0]};
   endfunction
 
   // ===========================================================================
@@ -341,8 +274,8 @@ module prd_egress
   );
 
   always_ff @(posedge operand_clk) begin
-    digits_i      <= recode(second ? entry.h1_i : entry.h0_i);
-    digits_q      <= recode(second ? entry.h1_q : entry.h0_q);
+    digits_i      <= booth_recode(second ? entry.h1_i : entry.h0_i);
+    digits_q      <= booth_recode(second ? entry.h1_q : entry.h0_q);
     acc_i         <= second ? entry.acc1_i : entry.acc0_i;
     acc_q         <= second ? entry.acc1_q : entry.acc0_q;
     operand_index <= entry_index;

@@ -476,36 +476,9 @@ module prd_ingress
   // Cycle 2: products and RE fields
   // ===========================================================================
 
-  // Booth digits of a sequence value as {negative, two, one}, six each.
-  function automatic logic [17:0] recode(logic [11:0] value);
-    logic [12:0] bits;
-    logic [2:0]  digit;
-    logic [5:0]  negative;
-    logic [5:0]  two;
-    logic [5:0]  one;
-
-    bits = {value, 1'b0};
-    for (int k = 0; k < 6; k++) begin
-      digit       = bits[2*k +: 3];
-      one[k]      = digit[1] ^ digit[0];
-      two[k]      = (digit == 3'b011) | (digit == 3'b100);
-      negative[k] = digit[2] & (one[k] | two[k]);
-    end
-    return {negative, two, one};
-  endfunction
-
-  // Full adder on whole rows, returned as {carry, sum}.
-  function automatic logic [47:0] compress(logic [23:0] a, logic [23:0] b, logic [23:0] c);
-    logic [22:0] carry;
-    carry = (a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]);
-    return {carry, 1'b0, a ^ b ^ c};
-  endfunction
-
   // Carry-save form of r0 * x0 + r1 * x1, or r0 * x0 - r1 * x1 with negate,
-  // plus the rounding offset 1,024, from the Booth digits of r0 and r1. The
-  // increment of a negated row sits in the free low bits of the next row,
-  // and that of both last rows in a row of its own with the offset, so that
-  // 13 rows reduce to two in five levels.
+  // plus the rounding offset 1,024, from the Booth digits of r0 and r1.
+  // The 13 rows reduce to two in five levels.
   function automatic logic [47:0] strip_rows(
     logic [17:0]        digits0,
     logic signed [11:0] x0,
@@ -513,54 +486,13 @@ module prd_ingress
     logic signed [11:0] x1,
     logic               negate
   );
-    logic [23:0] rows [13];
-    logic [23:0] next [13];
-    logic [17:0] digits;
-    logic [23:0] multiple;
-    logic [1:0]  last_flip;
-    logic        flip;
-    logic        carried;
-    int          count;
-    int          kept;
-
-    for (int product = 0; product < 2; product++) begin
-      digits  = (product == 0) ? digits0 : digits1;
-      carried = 1'b0;
-      for (int k = 0; k < 6; k++) begin
-        multiple = (product == 0) ? 24'(x0) : 24'(x1);
-        if (digits[6 + k]) begin
-          multiple = multiple << 1;
-        end else if (!digits[k]) begin
-          multiple = '0;
-        end
-        flip = digits[12 + k] ^ ((product == 1) & negate & (digits[6 + k] | digits[k]));
-        rows[6 * product + k] = (flip ? ~multiple : multiple) << (2 * k);
-        if (k > 0) begin
-          rows[6 * product + k][2 * k - 2] = carried;
-        end
-        carried = flip;
-      end
-      last_flip[product] = carried;
-    end
-    rows[12]        = '0;
-    rows[12][12:10] = 3'(last_flip[0]) + 3'(last_flip[1]) + 3'd1;
-
-    // Wallace reduction, three rows to two per level
-    count = 13;
-    while (count > 2) begin
-      kept = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        {next[kept + 1], next[kept]} = compress(rows[i], rows[i + 1], rows[i + 2]);
-        kept += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        next[kept] = rows[i];
-        kept += 1;
-      end
-      rows  = next;
-      count = kept;
-    end
-    return {rows[1], rows[0]};
+    csa_rows_t   rows;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [63:0] reduced;
+    // verilator lint_on UNUSEDSIGNAL
+    rows    = booth_rows(digits0, 16'(x0), digits1, 16'(x1), negate, 2'd1);
+    reduced = csa_reduce(rows, 13);
+    return {reduced[55:32], reduced[23:0]};
   endfunction
 
   // The conjugate product is left in carry-save form here and added in
@@ -574,8 +506,8 @@ module prd_ingress
   logic [47:0] strip_q_rows;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign seq_i_digits = recode(seq_i);
-  assign seq_q_digits = recode(seq_q);
+  assign seq_i_digits = booth_recode(seq_i);
+  assign seq_q_digits = booth_recode(seq_q);
   assign strip_i_rows = strip_rows(seq_i_digits, $signed(port_i), seq_q_digits, $signed(port_q), 1'b0);
   assign strip_q_rows = strip_rows(seq_i_digits, $signed(port_q), seq_q_digits, $signed(port_i), 1'b1);
 
