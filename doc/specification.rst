@@ -474,6 +474,10 @@ unit's registers without an enable of their own sit behind one gate,
 enables of its clock path. ``lane_en`` and the return register of
 ``prd_lane`` are clocked by ``core_clk`` without a gate, so that a reset
 reaches them and a retired lane is enabled again at the next occasion.
+The lane's own occasion-start loads (the NCO step and restart, the clearing
+of the estimates and sums) stay behind ``lane_run``, as before the change.
+They load on the occasion's first RE, which reaches the lane one cycle after
+``occ_pre`` has set ``lane_en``, so their gates are open by then.
 
 The gates of one lane are listed below, where ``a`` is the antenna.
 
