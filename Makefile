@@ -119,7 +119,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan.md5 | $(BUI
 # Placement
 # -----------------------------------------------------------------------------
 
-HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/clock_model.tcl flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/hash/place.md5
 	$(STAGE) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
@@ -134,7 +134,7 @@ place: $(BUILD)/3_place.odb
 # -----------------------------------------------------------------------------
 
 HASH_scan = flow/common.tcl flow/scan_chains.tcl
-HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
+HASH_cts  = flow/common.tcl flow/cts.tcl flow/clock_model.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
 VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
