@@ -374,7 +374,9 @@ that the run has reached, not from a random one: the core resets of
 ``reset_core`` and ``reset_retired``, the APB resets of ``reset_apb``, the
 boot that precedes the second case of a run, and the directed core reset
 at the end of every case. The gate-level check needs the synthesized and
-final netlists, so it runs with ``make signoff`` and not in CI.
+final netlists, so it runs with ``make signoff`` and not in CI. Run with the
+bench of commit ``fcbdadc`` on the two netlists of run 012 (frozen RTL), it
+passes all twelve runs on both from every start.
 
 7 Mutants
 =========
