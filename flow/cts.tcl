@@ -17,13 +17,26 @@ set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Arrivals of the rising clock edge, which every register and SRAM uses
 proc arrival {pin_name min_max} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex $min_max]
+  rise_arrival [get_pins $pin_name] $min_max
+}
+
+proc rise_arrival {pin min_max} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
   if {$path eq "NULL"} {
-    fail "no arrival at $pin_name"
+    fail "no arrival at [get_full_name $pin]"
   }
   return [expr {[$path arrival] * 1e12}]
+}
+
+proc value_range {values} {
+  format "%10.1f %10.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc hold_state {} {
+  list [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::endpoint_violation_count min]
 }
 
 # -----------------------------------------------------------------------------
@@ -53,6 +66,7 @@ if {[llength $srams] == 0} {
 # Dummy loads would put plain inverters on the clock nets, which hold only
 # buffers, clock inverters and clock gates.
 repair_clock_inverters
+utl::teeStringBegin
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf BUFx24_ASAP7_75t_L \
@@ -62,6 +76,41 @@ clock_tree_synthesis \
   -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -dont_use_dummy_load \
   -repair_clock_nets
+set tree_log [utl::teeStringEnd]
+
+# The tree builder balances latency with chains of buffers named delaybuf_
+set tool_delay_buffers "none reported"
+regexp {Total number of delay buffers: (\d+)} $tree_log -> tool_delay_buffers
+set delay_buffers 0
+set delay_chains  0
+set longest_chain 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  incr delay_buffers
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  incr delay_chains
+  set length 1
+  set current $inst
+  while {1} {
+    set loads {}
+    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set current [lindex $loads 0]
+    incr length
+  }
+  set longest_chain [expr {max($longest_chain, $length)}]
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -122,10 +171,12 @@ foreach entry $srams {
   # Lane flops behind the root, directly or through the tree
   set nets  [tree_nets $root]
   set sinks {}
+  set flop_pins {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks [arrival [$iterm getName] max]
+        lappend flop_pins [$iterm getName]
       }
     }
   }
@@ -164,14 +215,14 @@ foreach entry $srams {
     fail "no tree net for [$sram getName]"
   }
   puts [format "tap %s: flops at %.1f ps, net %s" [$sram getName] $median [$best getName]]
-  lappend taps [list $sram $median $best]
+  lappend taps [list $sram $median $best $flop_pins]
 }
 
 # A buffer beside each SRAM clock pin keeps the pin's slew within the
 # SRAM's limit.
 set index 0
 foreach entry $taps {
-  lassign $entry sram median net
+  lassign $entry sram median net flop_pins
   set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$index]
   set clock_net [odb::dbNet_create $block sram_clock_$index]
   $clock_net setSigType CLOCK
@@ -229,7 +280,21 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -sequence "unbuffer,sizeup,swap,buffer"
+
+# Clock power and hold ahead of hold repair
+utl::teeStringBegin
+report_power -corner slow
+set power_log [utl::teeStringEnd]
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log -> clock_internal clock_switching clock_leakage clock_power]} {
+  fail "no Clock group in report_power"
+}
+set hold_before [hold_state]
+set cells_before [llength [$block getInsts]]
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set hold_after [hold_state]
 
 detailed_placement
 optimize_mirroring
@@ -252,15 +317,48 @@ lassign $port_balance port_count port_low port_high port_mean port_taps port_del
 puts [format "\nport registers of core_clk (slow corner): %d, %.1f to %.1f ps against a mean of %.1f ps at the flops; %d taps, %d delay buffers" \
         $port_count $port_low $port_high $port_mean $port_taps $port_delays]
 puts "clock leaf nets split for slew: [expr {$split / 2}]"
-puts "\nSRAM clock taps (ps, slow corner)"
+
+puts "\nSRAM clock taps (ps, slow corner, rising edge)"
 puts [format "%-48s %8s %8s %8s %8s" sram arrival flops lead slew]
+set sram_arrivals {}
+set sram_leads    {}
+set sram_slews    {}
 foreach entry $taps {
-  lassign $entry sram median net
+  lassign $entry sram median net flop_pins
   set pin  [$sram getName]/clk
   set time [arrival $pin max]
-  set slew [get_property [get_pins $pin] slew_max]
+  set flops {}
+  foreach flop_pin $flop_pins {
+    lappend flops [arrival $flop_pin max]
+  }
+  set flops [lsort -real $flops]
+  set median [lindex $flops [expr {[llength $flops] / 2}]]
+  set slew [expr {[get_property [get_pins $pin] slew_max] * 1.0}]
+  lappend sram_arrivals $time
+  lappend sram_leads    [expr {$median - $time}]
+  lappend sram_slews    $slew
   puts [format "%-48s %8.1f %8.1f %8.1f %8.1f" [$sram getName] $time $median [expr {$median - $time}] $slew]
 }
+
+set register_arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  lappend register_arrivals [rise_arrival $pin max]
+}
+
+lassign $hold_before hold_slack_before hold_count_before
+lassign $hold_after  hold_slack_after  hold_count_after
+puts "\nClock tree (slow corner, ps unless stated)"
+puts [format "%-42s %10s %10s   %s" figure min max target]
+puts [format "%-42s %s   at most 500" "insertion, core_clk registers ([llength $register_arrivals])" [value_range $register_arrivals]]
+puts [format "%-42s %s   at most 500" "insertion, SRAMs ([llength $sram_arrivals])" [value_range $sram_arrivals]]
+puts [format "%-42s %s   40 to 90"    "SRAM lead over lane flops" [value_range $sram_leads]]
+puts [format "%-42s %s   at most 60 at typical" "SRAM clock-pin slew" [value_range $sram_slews]]
+puts [format "%-42s %10d %10s   none" "delay-buffer chains, longest" $delay_chains $longest_chain]
+puts [format "%-42s %10d %10s" "delay buffers, tree builder's own count" $delay_buffers $tool_delay_buffers]
+puts [format "%-42s %10.1f %10.1f" "hold slack, before and after repair" $hold_slack_before $hold_slack_after]
+puts [format "%-42s %10d %10d" "hold violations, before and after repair" $hold_count_before $hold_count_after]
+puts [format "%-42s %10d" "hold buffers inserted" $hold_buffers]
+puts [format "%-42s %10.3f" "clock power before hold repair (mW)" [expr {$clock_power * 1e3}]]
 utl::redirectFileEnd
 
 utl::redirectFileBegin $reports_dir/cts_paths.txt
