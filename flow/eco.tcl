@@ -79,7 +79,10 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
   }
   puts "ECO: [llength $changed] new or resized cells"
 
+  # The mark tells the ECO route which cells changed, so that it can free
+  # the wires around them
   foreach inst $changed {
+    odb::dbBoolProperty_create $inst eco_changed 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
