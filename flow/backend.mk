@@ -42,10 +42,10 @@ export ANTENNA_ITERATIONS = 5
 # -----------------------------------------------------------------------------
 
 # Setup and hold are repaired on extracted parasitics to these margins. The
-# block is routed again after the repair (flow/eco_route.tcl), which moves
-# wires that the repair did not touch: hold is repaired to the margin of the
-# earlier stages. Run 011 repaired hold to 5 ps and missed it at sign-off by
-# 9.2 ps on one endpoint.
+# route after the repair (flow/eco_route.tcl) also moves the wires of cells
+# beside the changed ones, so hold is repaired to the margin of the earlier
+# stages. Run 011 repaired hold to 5 ps and missed it at sign-off by 9.2 ps
+# on one endpoint.
 CORES_eco = $(CORES_route)
 
 export ECO_SETUP_MARGIN_PS = 5
@@ -54,3 +54,12 @@ export ECO_HOLD_MARGIN_PS  = 10
 # Slew and capacitance are repaired to this share below their limits; run
 # 011 repaired to 5% and missed the slew limit on two pins at sign-off
 export ECO_SLEW_MARGIN_PCT = 10
+
+# The nets of every cell within this many sites of a changed cell, in its
+# own row and the rows above and below, are routed again with the ECO's own
+# nets
+export ECO_NEIGHBOUR_SITES = 4
+
+# Routing rounds in new sessions. A round that stops with DRT-1231 frees the
+# nets of the cells named for the next.
+export ECO_ROUTE_ROUNDS = 3
