@@ -150,7 +150,7 @@ cts: $(BUILD)/4_cts.odb
 # -----------------------------------------------------------------------------
 
 HASH_grt   = flow/common.tcl flow/global_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
-VARS_grt   = HOLD_MARGIN_PS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UP ANTENNA_ITERATIONS
+VARS_grt   = HOLD_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UP ANTENNA_ITERATIONS
 HASH_route = flow/common.tcl flow/detail_route.tcl flow/routing.tcl flow/config.mk
 VARS_route = DRT_ITERATIONS ANTENNA_ITERATIONS
 

@@ -27,6 +27,11 @@ export GRT_ADJUST_M2 = 0.5
 export GRT_ADJUST_M3 = 0.4
 export GRT_ADJUST_UP = 0.2
 
+# Slew and capacitance are repaired on global-route parasitics to this share
+# below their limits. In run 012 a lane output read 318 ps here and 323.5 ps
+# at sign-off, against the limit of 320.
+export GRT_SLEW_MARGIN_PCT = 10
+
 # -----------------------------------------------------------------------------
 # Detailed routing
 # -----------------------------------------------------------------------------

@@ -44,7 +44,7 @@ route_or_stop grt_congestion.rpt
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -cap_margin $::env(GRT_SLEW_MARGIN_PCT)
 
 global_route -start_incremental
 detailed_placement
