@@ -106,6 +106,13 @@ proc endpoint_slacks {output} {
     set ::clock_tree_built 1
   }
   load_design $::env(TARGETS_DATABASE)
+
+  # Placement is judged with the clock model that its stage timed with
+  if {$stage eq "place"} {
+    source $::flow_dir/clock_model.tcl
+    apply_clock_model
+  }
+
   if {$stage eq "grt"} {
     estimate_parasitics -global_routing
   } else {
