@@ -135,7 +135,7 @@ place: $(BUILD)/3_place.odb
 
 HASH_scan = flow/common.tcl flow/scan_chains.tcl
 HASH_cts  = flow/common.tcl flow/cts.tcl flow/clock_model.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
-VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS
+VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS SRAM_CLOCK_LEAD_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
 	$(STAGE) flow/scan_chains.tcl 2>&1 | tee $(LOGS)/4_1_scan.log
