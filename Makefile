@@ -196,6 +196,64 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+.PHONY: views views-check
+
+VIEWS        ?= $(BUILD)/views
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss tt ff
+
+VIEW_FILES := $(addprefix $(VIEWS)/prd,.gds .lef .v _pg.v .spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/prd_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/prd_func_$(corner).lib)
+VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_ports_$(corner).txt)
+
+HASH_views = flow/common.tcl $(wildcard flow/views*.tcl) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
+
+# The view sessions are mostly single-threaded
+CORES_views = 2
+
+VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS))
+OPENROAD  = openroad -exit -no_init -threads $(CORES_views)
+
+views: $(VIEWS)/checked $(VIEW_PORTS)
+
+# The views are written before the sign-off command runs
+signoff: views
+
+# The kit set-up has no metal fill rules, so the GDS is the final one as is
+$(VIEWS)/prd.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/prd.spef: $(BUILD)/6_final.odb $(BUILD)/hash/views.md5
+	@mkdir -p $(@D) $(LOGS)
+	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views.log
+
+$(VIEWS)/prd.lef $(VIEWS)/prd.v $(VIEWS)/prd_pg.v: $(VIEWS)/prd.spef
+
+$(VIEWS)/prd_%.sdc: $(VIEWS)/prd.spef
+	$(VIEWS_ENV) VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/7_views_sdc_$*.log
+
+$(VIEWS)/prd_func_%.lib: $(VIEWS)/prd_func.sdc
+	$(VIEWS_ENV) VIEWS_CORNER=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(LOGS)/7_views_timing_$*.log
+
+$(REPORTS)/views_ports_%.txt: $(VIEWS)/prd_func_%.lib
+	$(VIEWS_ENV) VIEWS_CORNER=$* $(OPENROAD) flow/views_ports.tcl 2>&1 | tee $(LOGS)/7_views_ports_$*.log
+
+$(VIEWS)/checked: $(VIEW_FILES)
+	$(MAKE) --no-print-directory views-check
+	touch $@
+
+# Each view read back by the tool that uses it; any warning fails
+views-check:
+	@mkdir -p $(LOGS)
+	$(VIEWS_ENV) $(OPENROAD) flow/views_check_lef.tcl 2>&1 | tee $(LOGS)/7_views_check_lef.log
+	$(VIEWS_ENV) sta -no_init -no_splash -exit -threads $(CORES_views) flow/views_check.tcl 2>&1 | tee $(LOGS)/7_views_check.log
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
