@@ -84,8 +84,11 @@ foreach line [split $report \n] {
 if {![info exists count] || $count != [llength $unread] + [llength $unannotated]} {
   check "parasitics annotated" 0 "annotation report not understood"
 } else {
-  check "parasitics annotated" [expr {[llength $unannotated] == 0}] \
-    "[llength $unannotated] drivers unannotated [lrange $unannotated 0 9], [llength $unread] input ports without load left out"
+  set detail "[llength $unread] input ports without load left out"
+  if {[llength $unannotated] > 0} {
+    set detail "[llength $unannotated] drivers unannotated: [lrange $unannotated 0 9]"
+  }
+  check "parasitics annotated" [expr {[llength $unannotated] == 0}] $detail
 }
 
 # -----------------------------------------------------------------------------

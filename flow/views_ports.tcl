@@ -219,6 +219,14 @@ foreach line $drivers {
 }
 dict set figures signoff [block_figures $inputs $outputs]
 
+# Under the model's conditions the routed block must agree with the model.
+# The model's output tables are read at the SDC load by interpolation and
+# hold the driver's own slew, which leaves a few ps on clock-to-output, so
+# the tolerance is 5 ps. The model has no earliest clock-to-output, and
+# that row is only reported.
+set tolerance 5e-12
+set misses {}
+
 set report $reports_dir/views_ports_[string tolower $corner].txt
 set channel [open $report w]
 puts $channel "$library against the routed block, ps"
@@ -236,7 +244,15 @@ foreach group [dict keys $groups] {
       fail "$group, $label: missing in the [lindex {model {plain block} {derated block} {block at sign-off}} [lsearch $values ""]]"
     }
     puts $channel [format "%-6s %-28s %9s %9s %9s %9s" $group $label {*}[lmap value $values {ps $value}]]
+    lassign $values model plain
+    if {$key ne "output_min" && abs($plain - $model) > $tolerance} {
+      lappend misses "$group, $label: model [ps $model], routed [ps $plain]"
+    }
   }
 }
 close $channel
 puts [exec cat $report]
+
+if {[llength $misses] > 0} {
+  fail "$library differs from the routed block under its own conditions: [join $misses {; }]"
+}
