@@ -119,7 +119,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan.md5 | $(BUI
 # Placement
 # -----------------------------------------------------------------------------
 
-HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/clock_model.tcl flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/hash/place.md5
 	$(STAGE) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
@@ -134,7 +134,7 @@ place: $(BUILD)/3_place.odb
 # -----------------------------------------------------------------------------
 
 HASH_scan = flow/common.tcl flow/scan_chains.tcl
-HASH_cts  = flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
+HASH_cts  = flow/common.tcl flow/cts.tcl flow/clock_model.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
 VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
@@ -150,8 +150,8 @@ cts: $(BUILD)/4_cts.odb
 # -----------------------------------------------------------------------------
 
 HASH_grt   = flow/common.tcl flow/global_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
-VARS_grt   = HOLD_MARGIN_PS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UP ANTENNA_ITERATIONS
-HASH_route = flow/common.tcl flow/detail_route.tcl flow/config.mk
+VARS_grt   = HOLD_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UP ANTENNA_ITERATIONS
+HASH_route = flow/common.tcl flow/detail_route.tcl flow/routing.tcl flow/config.mk
 VARS_route = DRT_ITERATIONS ANTENNA_ITERATIONS
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
@@ -160,8 +160,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
-VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT DRT_ITERATIONS ANTENNA_ITERATIONS
+HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/routing.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
+VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_NEIGHBOUR_SITES ECO_ROUTE_ROUNDS DRT_ITERATIONS ANTENNA_ITERATIONS
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/hash/eco.md5
 	$(STAGE) flow/extract.tcl 2>&1 | tee $(LOGS)/5_extract.log

@@ -57,13 +57,18 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export CORE_UTILIZATION = 53
-export CORE_ASPECT      = 0.5
-export CORE_MARGIN      = 2.16
-export SRAM_CHANNEL_USE = 0.6
-export MIN_ROW_WIDTH    = 14
-export MACRO_HALO       = 2.16
-export TAP_DISTANCE     = 25
+# The outline was fixed at RTL freeze from 53% starting utilization. The
+# stage snaps it to the site and row grid and fails if the snapped die
+# exceeds the specification's die area goal.
+export DIE_WIDTH         = 341.8
+export DIE_HEIGHT        = 170.9
+export DIE_AREA_GOAL     = 58421
+export CORE_MARGIN       = 2.16
+export START_UTILIZATION = 53
+export SRAM_CHANNEL_USE  = 0.6
+export MIN_ROW_WIDTH     = 14
+export MACRO_HALO        = 2.16
+export TAP_DISTANCE      = 25
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -83,6 +88,27 @@ export PDN_M9_PITCH = 8.0
 # The placement setup margin (PLACE_SETUP_MARGIN_PS) comes from the
 # technology set-up in build/tech/tech.mk.
 export PLACE_DENSITY = 0.62
+
+# -----------------------------------------------------------------------------
+# Clock model before the tree
+# -----------------------------------------------------------------------------
+
+# A clock gate's CLK pin leads the registers behind it by its leaf subtree.
+# The tree builder gives each gated net a root buffer and a leaf level.
+# Cell delays at SS with the late derate, from run 012's tree for a gate of
+# 32 registers (the median fanout of its 198 gates that drive registers):
+#
+#   ICGx1 CLK to GCLK, into the root buffer         30 to 36 ps
+#   root buffer BUFx24, into the leaf buffers       30 ps
+#   leaf buffer BUFx24 or BUFx12, 8 to 16 flops     26 to 34 ps
+#   leaf wire and spread across the leaf nets       about 10 ps
+#
+# The sum is about 100 ps. Run 012 measured 104 ps from a gate's CLK pin to
+# the mean arrival at its registers (median of 198 gates, 94 to 156 ps).
+export CLOCK_GATE_LEAD_PS = 100
+
+# The tree stage taps each SRAM this far ahead of its lane registers
+export SRAM_CLOCK_LEAD_PS = 60
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -9,6 +9,7 @@ module prd_dmrs_corr
   input  logic               rst,
   input  logic               flush,
   input  logic               scan_en,
+  input  logic               lane_run,
   input  logic               valid,
   input  logic               ant,
   input  logic               dmrs,
@@ -49,55 +50,7 @@ module prd_dmrs_corr
       return top;
   endfunction
 
-  // ---- Partial products
-  // Rows of y * c, or of -(y * c) with negate set. An inverted row stands
-  // for its negative less one, so the caller adds one per inverted row.
-  typedef logic [25:0] rows_t [12];
-
-  function automatic rows_t product_rows(input logic signed [12:0] y, input logic signed [11:0] c, input logic negate);
-    rows_t       rows;
-    logic [25:0] wide;
-    wide = 26'(y);
-    for (int j = 0; j < 12; j++) begin
-      rows[j] = c[j] ? (wide << j) : 26'd0;
-      if ((j == 11) != negate)
-        rows[j] = ~rows[j];
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [51:0] reduce(input rows_t first, input rows_t second, input logic [25:0] offset);
-    logic [25:0] rows [25];
-    int          count;
-    for (int j = 0; j < 12; j++) begin
-      rows[j]      = first[j];
-      rows[12 + j] = second[j];
-    end
-    rows[24] = offset;
-    count    = 25;
-    while (count > 2) begin
-      int next;
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        logic [25:0] a;
-        logic [25:0] b;
-        logic [25:0] c;
-        a = rows[r];
-        b = rows[r+1];
-        c = rows[r+2];
-        rows[next]   = a ^ b ^ c;
-        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
-        next += 2;
-      end
-      for (int r = count - (count % 3); r < count; r++) begin
-        rows[next] = rows[r];
-        next += 1;
-      end
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
-
+  logic               run_clk;
   logic               corr_clk;
   logic               product_clk;
   logic               chat_clk;
@@ -200,15 +153,23 @@ module prd_dmrs_corr
   logic               dtheta_valid;
   logic               metric_valid;
 
+  // ---- Lane run gate
+  prd_clock_gate run_gate (
+    .clk       (clk),
+    .enable    (lane_run),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // ---- Stage 8 controls
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       s8_valid <= 1'b0;
     else
       s8_valid <= valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     s8_ant       <= ant;
     s8_dmrs      <= dmrs;
     s8_sym_start <= sym_start;
@@ -233,14 +194,14 @@ module prd_dmrs_corr
   assign chat_sel_i = chat_i[ant];
   assign chat_sel_q = chat_q[ant];
 
-  assign {reduced_i[1], reduced_i[0]} = reduce(product_rows(y_i, chat_sel_i, 1'b0),
-                                               product_rows(y_q, chat_sel_q, 1'b0), 26'd2);
-  assign {reduced_q[1], reduced_q[0]} = reduce(product_rows(y_q, chat_sel_i, 1'b0),
-                                               product_rows(y_i, chat_sel_q, 1'b1), 26'd12);
+  assign {reduced_i[1], reduced_i[0]} = product_reduce(product_rows(y_i, chat_sel_i, 1'b0),
+                                                       product_rows(y_q, chat_sel_q, 1'b0), 26'd2);
+  assign {reduced_q[1], reduced_q[0]} = product_reduce(product_rows(y_q, chat_sel_i, 1'b0),
+                                                       product_rows(y_i, chat_sel_q, 1'b1), 26'd12);
 
   prd_clock_gate corr_gate (
     .clk       (clk),
-    .enable    (valid && dmrs),
+    .enable    (lane_run && valid && dmrs),
     .scan_en   (scan_en),
     .gated_clk (corr_clk)
   );
@@ -252,20 +213,20 @@ module prd_dmrs_corr
     s8_part_q <= reduced_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       s9_sum <= 1'b0;
     else
       s9_sum <= s8_sum;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     s9_sym_start <= s8_sym_start;
   end
 
   prd_clock_gate product_gate (
     .clk       (clk),
-    .enable    (s8_sum),
+    .enable    (lane_run && s8_sum),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
@@ -296,21 +257,21 @@ module prd_dmrs_corr
 
     prd_clock_gate h_gate (
       .clk       (clk),
-      .enable    ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || halve_now),
+      .enable    (lane_run && ((s8_sum && (s8_sym_start || (s8_ant == 1'(a)))) || halve_now)),
       .scan_en   (scan_en),
       .gated_clk (h_clk[a])
     );
 
     prd_clock_gate c_gate (
       .clk       (clk),
-      .enable    (s8_sum && (s8_sym_start || (s8_ant == 1'(a)))),
+      .enable    (lane_run && s8_sum && (s8_sym_start || (s8_ant == 1'(a)))),
       .scan_en   (scan_en),
       .gated_clk (c_clk[a])
     );
 
     prd_clock_gate d_gate (
       .clk       (clk),
-      .enable    ((s8_sum && (s8_ant == 1'(a))) || s8_rep),
+      .enable    (lane_run && ((s8_sum && (s8_ant == 1'(a))) || s8_rep)),
       .scan_en   (scan_en),
       .gated_clk (d_clk[a])
     );
@@ -355,7 +316,7 @@ module prd_dmrs_corr
   // ---- Phase product sum, cycle 10
   prd_clock_gate p_gate (
     .clk       (clk),
-    .enable    (s9_sum),
+    .enable    (lane_run && s9_sum),
     .scan_en   (scan_en),
     .gated_clk (p_clk)
   );
@@ -366,7 +327,7 @@ module prd_dmrs_corr
   end
 
   // ---- Sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush) begin
       done       <= 1'b0;
       halved     <= 1'b0;
@@ -386,7 +347,7 @@ module prd_dmrs_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     done_first <= s8_first;
   end
 
@@ -416,7 +377,7 @@ module prd_dmrs_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     norm_shift_held <= norm_shift;
   end
 
@@ -426,7 +387,7 @@ module prd_dmrs_corr
 
   prd_clock_gate est_gate (
     .clk       (clk),
-    .enable    (est_shift),
+    .enable    (lane_run && est_shift),
     .scan_en   (scan_en),
     .gated_clk (est_clk)
   );
@@ -438,7 +399,7 @@ module prd_dmrs_corr
     est_h1_q <= norm_out[3];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       est_valid <= 1'b0;
     else if (chat_load)
@@ -447,7 +408,7 @@ module prd_dmrs_corr
 
   prd_clock_gate chat_gate (
     .clk       (clk),
-    .enable    (chat_shift || flush),
+    .enable    (lane_run && (chat_shift || flush)),
     .scan_en   (scan_en),
     .gated_clk (chat_clk)
   );
@@ -475,7 +436,7 @@ module prd_dmrs_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     phat_i <= 16'(p_i >>> p_shift);
     phat_q <= 16'(p_q >>> p_shift);
   end
@@ -490,7 +451,7 @@ module prd_dmrs_corr
   // with their shifted copies for the next iteration, which moves the shift
   // select behind the adders. The sign of Y is also held in two copies of
   // the direction, to split its fanout.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       cordic_use <= 7'd0;
     else
@@ -519,7 +480,7 @@ module prd_dmrs_corr
 
   prd_clock_gate cordic_gate (
     .clk       (clk),
-    .enable    (phase_norm || (cordic_use != 7'd0)),
+    .enable    (lane_run && (phase_norm || (cordic_use != 7'd0))),
     .scan_en   (scan_en),
     .gated_clk (cordic_clk)
   );
@@ -565,7 +526,7 @@ module prd_dmrs_corr
   // folded on the magnitude and left in carry-save form, and the sum stays
   // in carry-save form until its halves are added in cycles 15 and 16.
   // For a negative input the ones' complement is squared and 2u + 1 added.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush)
       square_turn <= 10'd0;
     else
@@ -585,7 +546,7 @@ module prd_dmrs_corr
 
   prd_clock_gate square_in_gate (
     .clk       (clk),
-    .enable    (s8_metric || (square_turn[2:0] != 3'd0)),
+    .enable    (lane_run && (s8_metric || (square_turn[2:0] != 3'd0))),
     .scan_en   (scan_en),
     .gated_clk (square_in_clk)
   );
@@ -604,37 +565,17 @@ module prd_dmrs_corr
   end
 
   always_comb begin
-    logic [31:0] rows [16];
-    int          count;
-    rows  = square_row;
-    count = 16;
-    while (count > 2) begin
-      int next;
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        logic [31:0] a;
-        logic [31:0] b;
-        logic [31:0] c;
-        a = rows[r];
-        b = rows[r+1];
-        c = rows[r+2];
-        rows[next]   = a ^ b ^ c;
-        rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
-        next += 2;
-      end
-      for (int r = count - (count % 3); r < count; r++) begin
-        rows[next] = rows[r];
-        next += 1;
-      end
-      count = next;
+    csa_rows_t rows;
+    rows = '{default: '0};
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = square_row[i];
     end
-    square_sum_row   = rows[0];
-    square_carry_row = rows[1];
+    {square_carry_row, square_sum_row} = csa_reduce(rows, 16);
   end
 
   prd_clock_gate square_gate (
     .clk       (clk),
-    .enable    (square_turn[3:0] != 4'd0),
+    .enable    (lane_run && (square_turn[3:0] != 4'd0)),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
   );
@@ -658,7 +599,7 @@ module prd_dmrs_corr
 
   prd_clock_gate metric_sum_gate (
     .clk       (clk),
-    .enable    (square_turn[4:1] != 4'd0),
+    .enable    (lane_run && (square_turn[4:1] != 4'd0)),
     .scan_en   (scan_en),
     .gated_clk (metric_sum_clk)
   );
@@ -670,7 +611,7 @@ module prd_dmrs_corr
 
   prd_clock_gate metric_gate (
     .clk       (clk),
-    .enable    (square_turn[5] || square_turn[6]),
+    .enable    (lane_run && (square_turn[5] || square_turn[6])),
     .scan_en   (scan_en),
     .gated_clk (metric_clk)
   );
@@ -685,7 +626,7 @@ module prd_dmrs_corr
   // ---- Tracking register, cycle 19
   // The angle of the last CORDIC use and the metric hold still here until
   // the next DMRS symbol, so only the valid bits are registered.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || flush) begin
       dtheta_valid <= 1'b0;
       metric_valid <= 1'b0;
