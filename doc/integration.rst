@@ -423,7 +423,220 @@ figure that rests on that view is an estimate:
 10 Hand-off views
 =================
 
-The hand-off views are written by ``make views``.
+``make views`` writes the hand-off views from the final database into
+``build/prd/views``, and ``make signoff`` writes them before the sign-off
+command runs. Each view is read back by the tool that uses it, and the
+target fails on any error or warning of that read. The figures of this
+section are a draft from run 012 (commit ``f8e4de8``), written from its
+final database with the scripts of this section, and will be replaced by
+those of the release run.
+
+The following table lists the views and the read that checks each one.
+
+=============================  ==============================================  ===============================================
+file                           content                                         read back
+=============================  ==============================================  ===============================================
+``prd.gds``                    final layout, without metal fill (10.1)         by ``flow/gds.py`` when the GDS is written
+``prd.lef``                    abstract (10.2)                                 OpenROAD, with the kit's LEFs
+``prd.v``                      netlist without physical-only cells and         OpenSTA, linked with the kit's SS Liberty
+                               supply pins
+``prd_pg.v``                   netlist with physical-only cells and supply     OpenROAD, linked against the kit's LEFs and
+                               pins                                            compared with the abstract's pins
+``prd.spef``                   parasitics of the kit's one extraction          OpenSTA, against ``prd.v``
+                               corner (10.3)
+``prd_func.sdc``               functional constraints (10.4)                   OpenSTA, against ``prd.v``
+``prd_shift.sdc``              scan shift constraints (10.4)                   OpenSTA, against ``prd.v``
+``prd_func_ss.lib``,           timing models of the functional mode at SS,     OpenSTA, ports compared with ``prd.v``
+``prd_func_tt.lib``,           TT and FF (10.5)
+``prd_func_ff.lib``
+=============================  ==============================================  ===============================================
+
+The reads are ``flow/views_check_lef.tcl`` (OpenROAD) and
+``flow/views_check.tcl`` (OpenSTA), both run by ``make views-check``, which
+takes another folder as ``VIEWS=``. On run 012 every read passed. With one
+pin (``re_valid``) removed from a copy of the abstract, the check failed as
+follows, and it also failed on an SDC that sources a file and names a
+missing port, and on a model with a renamed pin.
+
+.. code-block:: text
+
+   FAIL  pin count                222 pins in the abstract, 223 ports in the netlist
+   FAIL  ports with a pin         no pin for 1: re_valid
+
+10.1 Metal fill
+---------------
+
+The GDS is delivered without metal fill. The kit's set-up has no fill
+rules: the ASAP7 platform of the flow gives no ``FILL_CONFIG`` and sets
+``USE_FILL`` to 0, and OpenROAD's ``density_fill`` stops without one.
+
+.. code-block:: text
+
+   [ERROR FIN-0007] The -rules argument must be specified.
+
+Sign-off's DRC on ASAP7 runs the flow's KLayout deck, which holds no
+density rule. No filled GDS was made, so none was checked by sign-off's
+DRC.
+
+10.2 Abstract
+-------------
+
+The abstract is written by OpenROAD's ``write_abstract_lef`` with
+``-bloat_occupied_layers``. It is a ``BLOCK`` of 341.820 by 170.910 um
+whose every occupied layer (M1 to M9 and the threshold-voltage implants) is
+one obstruction over the whole outline, so the SoC routes no wire over the
+block and reaches each pin from outside. It holds 223 pins, every port of
+``prd_pg.v``. The following table gives the signal pins as the check read
+them from the abstract. Section 2 gives their positions.
+
+======  =====  =====  ====================================================
+edge    layer  pins   ports
+======  =====  =====  ====================================================
+west    M4     55     ``re_*``, ``term_*``
+east    M4     62     ``crc_*``, ``sym_*``
+north   M5     84     ``apb_*``, ``irq``
+south   M5     20     ``core_clk``, ``core_rst_n``, ``scan_*``
+======  =====  =====  ====================================================
+
+``VDD`` and ``VSS`` are pins on their M9 straps (section 7.1), which lie
+inside the M9 obstruction.
+
+10.3 Parasitics
+---------------
+
+The extraction rules of the kit hold one corner, so one SPEF serves SS, TT
+and FF, and ``flow/views.tcl`` stops if the rules ever hold more. The via
+resistances come from the technology set-up, which stores them in the
+database, since the kit's LEF gives none. Run 012's SPEF holds 133,395
+nets. Read against ``prd.v`` it annotates every driver except the 12 input
+ports, which the block does not read (``apb_paddr[1:0]``,
+``apb_pwdata[31:22]``).
+
+10.4 Constraints
+----------------
+
+Each mode's SDC is read as sign-off reads it, after the tree and with the
+scan controls held by case analysis, and written back by the timer as plain
+SDC, which sources no file and calls no procedure. Each port budget then
+counts from a named register clock pin (``-reference_pin``), the register
+nearest the mean clock arrival at SS, TT and FF on the routed parasitics.
+The written SDC keeps the driving cells, loads, derates and uncertainty of
+the mode.
+
+10.5 Timing models
+------------------
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session of
+its own with one corner loaded, the SPEF of 10.3, and the functional SDC of
+10.4 without its driving cells, because the writer would add a driver's
+delay to every arc of its port. The timer sets port delays, loads and
+derates aside while it builds the model, and the clock uncertainty does not
+enter it. ``VDD`` and ``VSS`` are written as ``pg_pin`` groups and the cell
+area as the outline (58,420 um2).
+
+The following table gives what each model holds, from the check of run
+012, the same at every corner.
+
+===================================  ======================================================
+item                                 content
+===================================  ======================================================
+pins                                 117 inputs, 104 outputs, 2 supply pins
+setup and hold arcs                  93 and 91, one scalar value for each edge of the data
+clock-to-output arcs                 104, one table over the output load for each edge
+input-to-output arcs                 442, from ``apb_psel``, ``apb_penable``,
+                                     ``apb_pwrite`` and ``apb_paddr`` to the APB outputs
+clock pins                           insertion delay as minimum and maximum clock tree path
+===================================  ======================================================
+
+The models cover the functional mode only, and they rest on the SRAM's
+typical view, so they are estimates (section 9). Each clock-to-output arc
+is the latest path to its output. The earliest, which hold at the SoC
+needs, is not in the model (10.6).
+
+10.6 Port timing of the models
+------------------------------
+
+``flow/views_ports.tcl`` times the routed block at each corner with the
+SPEF of 10.3 and compares it with the model. Every figure counts from the
+clock edge at the block's own clock pin. For an input, setup is how long
+before the capturing edge the port must be stable and hold how long after
+it the port must stay, and for an output the arrival after the launching
+edge. Each figure is the worst of its group. The block is timed three
+times. Under the model's own conditions (no derate, no uncertainty, no
+driving cell) it gave the models' setup and hold exactly, and every latest
+clock-to-output and input-to-output within 3.5 ps (the script fails beyond
+5 ps). With the SDC's derates and uncertainty applied again, and then its
+driving cells, it is timed as sign-off times it. An earlier session of the
+same kind, with ``constraints/func.sdc`` read as sign-off reads it, gave
+the ``crc_pass`` port register the setup and hold slack of run 012's
+sign-off at SS (+154.7 and +143.0 ps).
+
+The following table compares the models with the routed block under
+sign-off's conditions, in ps, from ``build/prd/reports/views_ports_*.txt``
+of run 012.
+
+=========  ===========================  =======  ========  =======  ========  =======  ========
+group      figure                       SS       SS        TT       TT        FF       FF
+                                        model    sign-off  model    sign-off  model    sign-off
+=========  ===========================  =======  ========  =======  ========  =======  ========
+``re``     setup before the edge        -207.3   -187.8    -207.4   -178.1    -200.3   -163.2
+``re``     hold after the edge          378.1    487.8     298.6    366.9     255.9    304.1
+``crc``    setup before the edge        -242.7   -234.0    -224.3   -198.2    -211.3   -177.5
+``crc``    hold after the edge          354.4    462.7     284.6    354.4     250.4    301.1
+``apb``    setup before the edge        379.3    400.5     274.3    301.9     220.3    251.7
+``apb``    hold after the edge          100.4    163.3     77.6     120.7     69.1     101.5
+``apb``    input to output              496.6    528.4     358.7    381.8     289.9    308.2
+``apb``    clock to output, latest      613.9    694.1     443.5    496.7     347.1    385.3
+``apb``    clock to output, earliest    454.2    313.1     329.3    225.6     256.4    175.0
+``term``   clock to output, latest      858.7    987.2     633.7    711.7     503.4    556.0
+``term``   clock to output, earliest    720.0    741.2     546.0    546.2     443.4    435.1
+``sym``    clock to output, latest      665.4    783.4     505.1    575.9     414.3    461.7
+``sym``    clock to output, earliest    593.9    615.5     458.6    461.2     382.8    377.0
+``irq``    clock to output, latest      318.3    383.4     229.8    272.1     179.7    209.3
+``irq``    clock to output, earliest    315.9    332.8     229.3    238.2     179.5    183.8
+=========  ===========================  =======  ========  =======  ========  =======  ========
+
+A negative setup means that the port may change after the clock edge at
+the block's pin, because the port registers are clocked about 590 ps (SS)
+after it. The difference between the two columns has two parts, which the
+script's report gives separately. The derates and the uncertainty add, at
+SS for example, 41 ps to the hold of ``re_*`` and 73 ps to its setup. The
+``BUFx2_ASAP7_75t_R`` that the SDC places on every input, the clock pins
+included, delays the clock at the registers, which adds another 69 ps to
+the hold and takes 53 ps off the setup. In the SoC its own clock network
+drives the clock pins, so that part comes from the SoC's timing. The
+derate of the block's own paths does not. The model holds none, so the SoC
+must keep that margin at the block's ports. A derate set on the model's
+cell in the SoC's timing was not tried.
+
+The earliest clock-to-output is not in the model, which stands for it with
+the latest path. For ``apb_prdata`` the earliest path is 165 ps earlier
+than the model at SS and 89 ps at FF, and for ``term_*`` and ``sym_*`` up
+to 15 ps. Hold at the SoC on these outputs must be checked with the
+earliest figures above, or flat with ``prd.v`` and ``prd.spef``.
+
+10.7 Run time
+-------------
+
+The following table gives the run time and peak memory of each step of
+``make views`` on run 012's final database, on 2 threads
+(``CORES_views``), with the steps run one at a time while a full flow run
+on 8 threads shared the machine. The whole target took 892 s.
+
+===============================  ===================================  ==========  =========
+step                             writes                               time (s)    peak (GB)
+===============================  ===================================  ==========  =========
+``flow/views.tcl``               abstract, both netlists, SPEF        61          1.3
+``flow/views_sdc.tcl``, func     ``prd_func.sdc``                     105         4.1
+``flow/views_sdc.tcl``, shift    ``prd_shift.sdc``                    78          2.6
+``flow/views_timing.tcl``        one model, each of SS, TT and FF     58 to 59    2.1
+``views-check``                  both read-back checks                51          1.4
+``flow/views_ports.tcl``         one comparison, each corner          135 to 150  2.5
+copy of the GDS                  ``prd.gds``                          2           0.1
+===============================  ===================================  ==========  =========
+
+The steps of different modes or corners are independent once the SPEF and
+the functional SDC are written, and can run in parallel under ``make -j``.
 
 11 Open items
 =============
