@@ -220,9 +220,6 @@ OPENROAD  = openroad -exit -no_init -threads $(CORES_views)
 
 views: $(VIEWS)/checked $(VIEW_PORTS)
 
-# The views are written before the sign-off command runs
-signoff: views
-
 # The kit set-up has no metal fill rules, so the GDS is the final one as is
 $(VIEWS)/prd.gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -257,13 +254,15 @@ views-check:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The sign-off command judges the routed design in both modes and records its
-# figures; the project's own checks follow on the final netlist. Every step
-# runs, and the target fails if any of them failed.
+# The hand-off views are written first. The sign-off command then judges the
+# routed design in both modes and records its figures, and the project's own
+# checks follow on the final netlist. Every step runs, and the target fails if
+# any of them failed.
 TARGETS = $(PYTHON_EXE) scripts/targets.py --jobs $(NUM_CORES)
 
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/prd.toml -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	bash tests/checks/run_gate.sh $(BUILD)/6_final.v 2>&1 | tee $(LOGS)/gate.log || status=1; \
 	$(TARGETS) 2>&1 | tee $(LOGS)/targets.log || status=1; \
