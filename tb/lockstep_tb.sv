@@ -112,7 +112,7 @@ module lockstep_tb;
         if (!mismatch)
           $display("LOCKSTEP MISMATCH at %0.3f ns, %s cycle %0d, case %s line %0d", $realtime, clock, cycle,
                    bench.case_name, bench.case_line > 0 ? bench.file_lines[bench.case_line - 1] : 0);
-        $display("  %-12s frozen 0x%08h  changed 0x%08h", port_names[port], frozen_ports[port], new_ports[port]);
+        $display("  %-12s frozen 0x%0h  changed 0x%0h", port_names[port], frozen_ports[port], new_ports[port]);
         mismatch = 1'b1;
       end
     end

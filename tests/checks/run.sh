@@ -44,5 +44,22 @@ expect_fail check_floorplan_orient "FAIL  macro_orient" $work/check_floorplan_or
 expect_fail check_floorplan_gate "FAIL  clock_gate_test" $work/check_floorplan_gate.log \
   make --no-print-directory check-floorplan ODB=$work/bad.odb
 
+# ---- Frozen RTL against changed RTL
+for fault in drop_step_enable drop_lane_enable; do
+  rm -rf $work/rtl_$fault
+  cp -r rtl $work/rtl_$fault
+  sed -i -f tests/checks/$fault.sed $work/rtl_$fault/*.sv
+  if diff -rq rtl $work/rtl_$fault > /dev/null; then
+    echo "FAIL  $fault: the fault changes nothing in rtl/"
+    failed=$((failed + 1))
+  fi
+done
+expect_fail equiv_step_enable "prd_lane .*not equivalent .*nco\.step" $work/equiv_step_enable.log \
+  env EQUIV_MODULES=prd_lane bash scripts/equiv_frozen.sh $work/rtl_drop_step_enable $work/equiv_step_enable
+expect_fail lockstep_step_enable "frozen 0x.*changed 0x" $work/lockstep_step_enable.log \
+  bash scripts/lockstep.sh $work/rtl_drop_step_enable $work/lockstep_step_enable
+expect_fail equiv_lane_enable "prd_lane .*not equivalent .*nco\." $work/equiv_lane_enable.log \
+  env EQUIV_MODULES=prd_lane bash scripts/equiv_frozen.sh $work/rtl_drop_lane_enable $work/equiv_lane_enable
+
 echo "own checks on bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
