@@ -225,5 +225,15 @@ check-floorplan:
 		openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
 		| tee $(LOGS)/check_floorplan.log
 
+# Changed RTL against the frozen RTL, by proof and in lockstep
+CHANGED_RTL ?= rtl
+
+.PHONY: check-frozen
+check-frozen:
+	status=0; \
+	bash scripts/equiv_frozen.sh $(CHANGED_RTL) build/equiv || status=1; \
+	bash scripts/lockstep.sh $(CHANGED_RTL) build/lockstep || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
