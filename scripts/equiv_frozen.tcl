@@ -20,24 +20,26 @@ proc verdict {result detail} {
 # Read both versions
 # -----------------------------------------------------------------------------
 
-# The SRAM is a black box, so both versions share one macro per instance
-# name and every macro pin is compared.
+# The clock gate keeps the latch of its cell model. The SRAM is a black
+# box, so both versions share one macro per instance name and every macro
+# pin is compared.
 yosys read_verilog -sv -lib tb/models/fakeram_256x128.sv
-yosys read_slang --threads 1 scripts/equiv_cells.sv {*}[lsort [glob $frozen/*.sv]] {*}[lsort [glob $new/*.sv]] \
+yosys read_slang --threads 1 tb/models/ICGx1_ASAP7_75t_R.sv {*}[lsort [glob $frozen/*.sv]] {*}[lsort [glob $new/*.sv]] \
   --top frozen_$module --top $module
 yosys proc
 yosys memory -nomap
 yosys memory_map
 yosys opt_clean
 
-# Registers correspond by name. Every other net is hidden, because a net
-# such as a unit's clock input legitimately changes its meaning.
+# Registers correspond by name, and every other net is hidden. A net such
+# as a unit's clock input, or the latch of a gate that now ANDs the lane
+# enable into its own, legitimately changes its meaning.
 yosys select -set registers {t:$*ff*} {%x:+[Q]} w:* %i
 yosys rename -hide w:* @registers %d x:* %d
 
-# Gated clocks become logic, so that a register loads only on an edge of
-# its own gated clock. The equiv passes treat every flop as clocked on
-# every step otherwise, and would miss a changed enable.
+# Clocks become logic sampled on a global step, so that a register loads
+# only on an edge of its own gated clock. Without this the equiv passes
+# take every flop as clocked on every step and miss a changed enable.
 yosys clk2fflogic
 yosys opt_clean
 yosys design -save prepared
@@ -64,7 +66,7 @@ if {![regexp {Of those cells (\d+) are proven and (\d+) are unproven} $status al
   return
 }
 if {$open == 0 && $proven > 0} {
-  verdict proved "$proven matched register and output bits"
+  verdict proved "$proven matched bits of registers, outputs and macro pins"
   return
 }
 set unproven [regexp -all -inline {Unproven \$equiv [^\n]*} $status]
@@ -78,9 +80,10 @@ set unproven [regexp -all -inline {Unproven \$equiv [^\n]*} $status]
 # differs, so the module is not equivalent. Without one the proof stays
 # undecided.
 yosys design -load prepared
+yosys setundef -zero -init
 yosys equiv_make -make_assert frozen_$module $module check
 yosys hierarchy -top check
-yosys opt_clean
+yosys opt -fast
 file delete $work/divergence.vcd
 if {[catch {yosys tee -q -o $work/search.txt sat -tempinduct-baseonly -maxsteps $steps -prove-asserts -set-init-zero \
   -ignore-unknown-cells -show-public -timeout 600 -dump_vcd $work/divergence.vcd}]} {

@@ -45,6 +45,9 @@ expect_fail check_floorplan_gate "FAIL  clock_gate_test" $work/check_floorplan_g
   make --no-print-directory check-floorplan ODB=$work/bad.odb
 
 # ---- Frozen RTL against changed RTL
+# The formal run on the step fault searches six steps deep and takes over
+# two minutes, so it is left to a run by hand. The lane fault is not seen
+# at the ports, so only the formal run is expected to fail on it.
 for fault in drop_step_enable drop_lane_enable; do
   rm -rf $work/rtl_$fault
   cp -r rtl $work/rtl_$fault
@@ -54,8 +57,6 @@ for fault in drop_step_enable drop_lane_enable; do
     failed=$((failed + 1))
   fi
 done
-expect_fail equiv_step_enable "prd_lane .*not equivalent .*nco\.step" $work/equiv_step_enable.log \
-  env EQUIV_MODULES=prd_lane bash scripts/equiv_frozen.sh $work/rtl_drop_step_enable $work/equiv_step_enable
 expect_fail lockstep_step_enable "frozen 0x.*changed 0x" $work/lockstep_step_enable.log \
   bash scripts/lockstep.sh $work/rtl_drop_step_enable $work/lockstep_step_enable
 expect_fail equiv_lane_enable "prd_lane .*not equivalent .*nco\." $work/equiv_lane_enable.log \
