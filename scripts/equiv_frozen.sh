@@ -48,6 +48,9 @@ for module in $modules; do
   if [ $status -eq 124 ]; then
     result=undecided
     detail="time-out after $seconds s"
+  elif [ -z "$line" ] && grep -q 'uncaught exception' $run/yosys.log; then
+    result=undecided
+    detail="yosys stopped with an exception, most likely at the $memory_gb GB limit, see $run/yosys.log"
   elif [ -z "$line" ]; then
     result=undecided
     detail="no verdict, yosys exit $status, see $run/yosys.log"

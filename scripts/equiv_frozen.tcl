@@ -87,7 +87,7 @@ yosys opt -fast
 file delete $work/divergence.vcd
 if {[catch {yosys tee -q -o $work/search.txt sat -tempinduct-baseonly -maxsteps $steps -prove-asserts -set-init-zero \
   -ignore-unknown-cells -show-public -timeout 600 -dump_vcd $work/divergence.vcd}]} {
-  verdict undecided "[llength $unproven] bits unproven, the search for a divergence failed (memory or solver)"
+  verdict undecided "[llength $unproven] bits unproven, the search for a divergence failed"
   return
 }
 set file [open $work/search.txt]
