@@ -282,3 +282,211 @@ matching outputs show that the block sustained the measured spacing and
 applied each step update within the measured tracking budget. A step update
 of zero cannot be told from a late one at the ports, so ``track_cycles``
 rests on the case containing non-zero updates.
+
+6 Comparison with the frozen RTL
+================================
+
+The RTL is frozen at commit b32d792. A later change that must leave the
+block equal cycle for cycle, such as the move of every clock gate to the
+root clock, is compared with the frozen RTL by a sequential equivalence run
+of each module and by a lockstep run of both versions on the bench cases.
+The sign-off equivalence check compares each RTL with its own netlist only,
+so it cannot show this.
+
+6.1 Clock gates at one level
+----------------------------
+
+An ASAP7 clock gate latches ``ENA | SE`` while ``CLK`` is low and drives
+``CLK`` AND the latch. A gate clocked by another gate's output has its latch
+transparent whenever that output is low, which includes every low phase of
+the root clock. At a rising edge both latches therefore hold their enables
+as they stood at the end of the low phase, and the cascade gives
+``root & latch(e1 | se) & latch(e2 | se) = root & latch((e1 & e2) | se)``.
+That is the clock of one gate on the root clock whose enable is the AND of
+both, and with ``scan_en`` high both forms pass every edge. The equivalence
+run of section 6.2 reads the cell model ``tb/models/ICGx1_ASAP7_75t_R.sv``
+with its latch, so this step is part of the proof.
+
+6.2 Equivalence run
+-------------------
+
+``scripts/equiv_frozen.sh RTL_FOLDER`` takes ``rtl/`` at b32d792 from git
+and puts the prefix ``frozen_`` on every module and package
+(``scripts/frozen_rtl.sh``), so that both versions elaborate together. Each
+module of the list is then compared with its frozen version in yosys
+(``scripts/equiv_frozen.tcl``):
+
+1. Both versions are read with ``read_slang``, the clock gate cell with
+   its latch. The SRAM is a black box shared by both versions, so every
+   macro pin is compared and the read data is the same free value in both.
+2. Registers correspond by name. Every other net is hidden, because nets
+   such as a unit's clock input change their meaning in a correct change.
+3. ``clk2fflogic`` turns every clock into logic sampled on a global step,
+   so that a register loads only on a rising edge of its own gated clock.
+4. ``equiv_make``, ``opt -fast``, ``equiv_simple -seq 2`` and
+   ``equiv_induct -seq 2`` prove the matched bits.
+5. When bits are left unproven, a bounded search (``sat
+   -tempinduct-baseonly``) starts both versions from the same all-zero
+   state with free inputs and looks for a step at which a matched register,
+   output or macro pin differs.
+
+Step 3 is needed because the ``equiv_*`` passes take every flop as loading
+on every step, whatever its clock. Without ``clk2fflogic`` a register on
+``clk`` proves equal to one on ``clk & enable`` in a two-register test, and
+the script with that line removed proves ``prd_lane`` equivalent with the
+lane enable taken from the NCO symbol gate (1,985 bits, commit 24bfc03 with
+``tests/checks/drop_lane_enable.sed``).
+
+Each module gets one line with one of the verdicts below, and the script
+exits non-zero unless every module is proved.
+
+==================  =========================================================
+verdict             meaning
+==================  =========================================================
+``proved``          every matched bit is proven
+``not equivalent``  the search found a divergence. The line names the first
+                    register or output that differs, or a macro pin, and
+                    the solver step, and the trace is left in
+                    ``divergence.vcd``.
+``undecided``       bits are unproven and the search found no divergence,
+                    or the run hit its time or memory limit, or gave no
+                    verdict
+==================  =========================================================
+
+The run is set by the environment variables below.
+
+===================  ======================================  ==============
+variable             effect                                  default
+===================  ======================================  ==============
+``EQUIV_MODULES``    modules compared                        ``prd_ingress
+                                                             prd_lane
+                                                             prd_egress
+                                                             prd_track
+                                                             prd_rank
+                                                             prd_dmrs_gen
+                                                             prd_regs
+                                                             prd_cdc prd``
+``EQUIV_SECONDS``    time limit of one module                1,200
+``EQUIV_MEMORY_GB``  address-space limit of one module       6
+``EQUIV_STEPS``      depth of the search in solver steps     24
+``EQUIV_COMMIT``     frozen commit                           ``b32d792``
+===================  ======================================  ==============
+
+The lane units (``prd_nco``, ``prd_derotate``, ``prd_accum``,
+``prd_dmrs_corr``) gain an input in the change, so they are compared inside
+``prd_lane``. The run has these limits:
+
+* ``equiv_induct`` shows that the versions never part once their matched
+  registers have agreed for two steps. It does not show a common start
+  state. The lockstep bench starts both versions from random states and
+  compares them after reset.
+* A register that is renamed or retimed has no partner. The proof then
+  rests on the registers around it, and it often ends undecided even when
+  the ports agree.
+* A root clock cycle takes at least two solver steps, so the search covers
+  at most 12 cycles. A divergence that needs a longer sequence is reported
+  as undecided.
+* The search on the whole block (``prd``) exceeds 6 GB from its second
+  step, so a fault at the top is at best undecided there. It is found in
+  the module that contains it.
+
+6.3 Lockstep bench
+------------------
+
+``tb/lockstep_tb.sv`` instantiates the bench ``prd_tb``, with its own
+``prd``, and a ``frozen_prd`` on the bench's inputs. It compares all 13
+output ports at every falling edge of ``core_clk`` and of ``apb_clk``,
+because the bench changes inputs just after a rising edge. At the first
+mismatch it prints the time, the clock and cycle, the case line and every
+differing port with both values, prints ``LOCKSTEP FAIL`` and ends the run.
+
+``scripts/lockstep.sh RTL_FOLDER`` builds both versions with Verilator and
+the cell and SRAM models of ``tb/models`` and runs every bench run of
+``design.json`` twice: from the all-zero state that the bench uses,
+compared from time zero, and from a random state
+(``+verilator+rand+reset+2`` seeded by the run's ``+seed``), in which each
+port is compared once the first reset of its domain has acted. A run passes
+with ``LOCKSTEP PASS`` and ``BENCH PASS``.
+
+The bench sees only the ports. A lane that drives the ports is never
+retired, and a retired lane is flushed at the next occasion start, so a
+lane enable missing from a unit inside the lane does not reach the ports.
+Only the equivalence run sees that fault.
+
+6.4 Checks on faults
+--------------------
+
+Each fault below is a ``sed`` script in ``tests/checks`` that applies to the
+frozen and to the changed form of ``rtl/prd_nco.sv`` or
+``rtl/prd_lane.sv``. ``tests/checks/run.sh`` applies it to a copy of
+``rtl/`` and runs the checks marked, each under two minutes.
+
+========================  ====================================  ============================
+fault                     change                                checks in ``run.sh``
+========================  ====================================  ============================
+``drop_step_enable.sed``  NCO step gate keeps only the lane     lockstep bench
+                          enable (open, behind the lane gate)
+``drop_lane_enable.sed``  NCO symbol registers lose the lane    equivalence run of
+                          enable                                ``prd_lane``
+========================  ====================================  ============================
+
+The equivalence run on the step fault searches six steps deep and takes
+over two minutes (section 6.5), so it is run by hand:
+
+``EQUIV_MODULES=prd_lane bash scripts/equiv_frozen.sh FOLDER``
+
+6.5 Results
+-----------
+
+The runs below used the scripts of commit 76faebc, whose checks are those
+of b250ae8, with Yosys 0.69, ``read_slang`` and Verilator 5.046, one thread
+for the equivalence run and two for the lockstep run. Times are wall
+clock on the shared machine. Commit 24bfc03 moves every lane gate to the
+root clock, and e9bd270 adds the shared arithmetic functions of
+``prd_pkg``. Both were taken from git as committed.
+
+Every module was proved on all three RTL versions. The table gives the
+matched bits and the time of each module in seconds.
+
+================  ============  ===============  =======  =======
+module            matched bits  ``rtl/``         24bfc03  e9bd270
+                                (b32d792)
+================  ============  ===============  =======  =======
+``prd_ingress``   788           3                3        11
+``prd_lane``      2,012         8                8        23
+``prd_egress``    591           2                2        10
+``prd_track``     615           0                0        1
+``prd_rank``      96            1                0        0
+``prd_dmrs_gen``  242           1                2        1
+``prd_regs``      431           0                0        0
+``prd_cdc``       273           1                0        1
+``prd``           12,764        65               74       187
+================  ============  ===============  =======  =======
+
+The lockstep bench passed 24 of 24 runs on each version. ``make
+check-frozen``, which runs both scripts, took 120 s on ``rtl/``, 130 s on
+24bfc03 and 276 s on e9bd270.
+
+The faults of section 6.4 gave the results below. Each equivalence run
+compared ``prd_lane``, and a step is a solver step of section 6.2.
+
+====================  ==========  ====================================  ==================================
+fault                 RTL         equivalence run                       lockstep bench
+====================  ==========  ====================================  ==================================
+``drop_step_enable``  ``rtl/``    not equivalent, ``nco.step`` at step  24 of 24 runs fail (``cells``
+                                  6, 119 s                              from the zero state at cycle
+                                                                        2,012, ``sym_i`` and ``sym_q``),
+                                                                        27 s
+``drop_step_enable``  e9bd270     not equivalent, ``nco.step`` at step  24 of 24 runs fail
+                                  6, 155 s
+``drop_lane_enable``  ``rtl/``    not equivalent, ``nco.lookup_cos``    24 of 24 runs pass
+                                  at step 2, 25 s
+``drop_lane_enable``  e9bd270     not equivalent, ``nco.cos_out`` at    24 of 24 runs pass
+                                  step 2, 40 s
+====================  ==========  ====================================  ==================================
+
+The equivalence run of the whole block (``prd``) on e9bd270 with the lane
+fault left 200 bits unproven, and its search stopped in its second step
+(15.4 million clauses) at the 6 GB limit after 453 s, so it reported
+undecided. The bench under sign-off, coverage and mutants were not run on
+24bfc03 or e9bd270 as part of this comparison.
