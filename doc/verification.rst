@@ -344,9 +344,9 @@ exits non-zero unless every module is proved.
 verdict             meaning
 ==================  =========================================================
 ``proved``          every matched bit is proven
-``not equivalent``  the search found a divergence. The line names the first
-                    register or output that differs, or a macro pin, and
-                    the solver step, and the trace is left in
+``not equivalent``  the search found a divergence. The line gives the
+                    solver step and a register or output that differs at
+                    it (or a macro pin), and the trace is left in
                     ``divergence.vcd``.
 ``undecided``       bits are unproven and the search found no divergence,
                     or the run hit its time or memory limit, or gave no

@@ -76,8 +76,8 @@ set unproven [regexp -all -inline {Unproven \$equiv [^\n]*} $status]
 # -----------------------------------------------------------------------------
 
 # Both versions start from the same all-zero state with free inputs. A
-# counterexample is a sequence after which a matched register or output
-# differs, so the module is not equivalent. Without one the proof stays
+# counterexample is a sequence after which a matched register, output or
+# macro pin differs, so the module is not equivalent. Without one the proof stays
 # undecided.
 yosys design -load prepared
 yosys setundef -zero -init
