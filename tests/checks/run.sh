@@ -54,5 +54,23 @@ printf '%s\n' 'proc fail {message} {puts "ERROR: $message"; exit 1}' \
 expect_fail clock_latency "holds a clock latency" $work/clock_latency.log \
   tclsh $work/check_latency.tcl tests/cases/clock_latency.sdc
 
+# ---- Frozen RTL against changed RTL
+# The formal run on the step fault searches six steps deep and takes over
+# two minutes, so it is left to a run by hand. The lane fault is not seen
+# at the ports, so only the formal run is expected to fail on it.
+for fault in drop_step_enable drop_lane_enable; do
+  rm -rf $work/rtl_$fault
+  cp -r rtl $work/rtl_$fault
+  sed -i -f tests/checks/$fault.sed $work/rtl_$fault/*.sv
+  if diff -rq rtl $work/rtl_$fault > /dev/null; then
+    echo "FAIL  $fault: the fault changes nothing in rtl/"
+    failed=$((failed + 1))
+  fi
+done
+expect_fail lockstep_step_enable "frozen 0x.*changed 0x" $work/lockstep_step_enable.log \
+  bash scripts/lockstep.sh $work/rtl_drop_step_enable $work/lockstep_step_enable
+expect_fail equiv_lane_enable "prd_lane .*not equivalent .*nco\." $work/equiv_lane_enable.log \
+  env EQUIV_MODULES=prd_lane bash scripts/equiv_frozen.sh $work/rtl_drop_lane_enable $work/equiv_lane_enable
+
 echo "own checks on bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
