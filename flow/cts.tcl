@@ -64,7 +64,10 @@ if {[llength $srams] == 0} {
 # -----------------------------------------------------------------------------
 
 # Dummy loads would put plain inverters on the clock nets, which hold only
-# buffers, clock inverters and clock gates.
+# buffers, clock inverters and clock gates. The tree builder puts the clock
+# gates on a tree of their own, clustered like macros (4 sinks over 177 um by
+# default); clustered like the registers, they arrived 20 to 40 ps earlier
+# and closer together on run 013's placement.
 repair_clock_inverters
 utl::teeStringBegin
 clock_tree_synthesis \
@@ -73,6 +76,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 20 \
+  -macro_clustering_max_diameter 50 \
   -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -dont_use_dummy_load \
   -repair_clock_nets
@@ -187,8 +192,9 @@ foreach entry $srams {
   set median [lindex $sinks [expr {[llength $sinks] / 2}]]
   set target [expr {$median - $sram_lead_ps - $tap_buffer_ps}]
 
-  # Candidate nets are driven by a tree buffer. The cost weighs the arrival
-  # error in ps against the distance to the SRAM clock pin in um.
+  # Candidate nets are driven by a tree buffer or by the SRAM's own clock
+  # gate, whose output is the earliest point behind the gate. The cost weighs
+  # the arrival error in ps against the distance to the SRAM clock pin in um.
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   set best ""
   set best_cost 1e30
@@ -199,7 +205,7 @@ foreach entry $srams {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|ICG)} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found x y
