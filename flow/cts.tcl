@@ -295,11 +295,15 @@ if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log -> clock_
   fail "no Clock group in report_power"
 }
 set hold_before [hold_state]
-set cells_before [llength [$block getInsts]]
 
+# The instance count moves with more than the hold buffers (run 013 gained
+# 6,955 instances for 937 buffers), so the repair's own count is read.
+utl::teeStringBegin
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set hold_log [utl::teeStringEnd]
+set hold_buffers 0
+regexp {Inserted (\d+) hold buffers} $hold_log -> hold_buffers
 
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 set hold_after [hold_state]
 
 detailed_placement
