@@ -302,7 +302,9 @@ utl::teeStringBegin
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set hold_log [utl::teeStringEnd]
 set hold_buffers 0
-regexp {Inserted (\d+) hold buffers} $hold_log -> hold_buffers
+if {![regexp {Inserted (\d+) hold buffers} $hold_log -> hold_buffers] && [lindex $hold_before 1] > 0} {
+  fail "hold repair reported no buffer count"
+}
 
 set hold_after [hold_state]
 
