@@ -9,25 +9,28 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed prd, cells coloured by unit (run 007)](doc/images/prd_layout.png)
+![Routed prd of run 012: SRAMs, cells by unit and the clock tree](doc/images/prd_routed.png)
 
-The routed layout of run 012 (after its ECO) is in [doc/images/prd_routed.png](doc/images/prd_routed.png).
+The picture is the final layout of run 012 (frozen RTL): the ten SRAMs along
+the south edge, standard cells coloured by unit, and the clock nets and
+tree cells in black.
 
-**Status: not signed off.** The design passes its testbench, mutants and
-coverage. The latest full pass, run 012, is `make signoff` on a clean
-checkout of the frozen RTL (commit f8e4de8), from synthesis to GDS, judged
-by the sign-off command in both modes: SIGNOFF FAIL with 25 checks passed.
-Port skew passes since the tree's bad taps are undone. Hold misses at FF by
-26.9 ps on four endpoints and at TT by 13.4 ps on two. The worst two come
-from the routed ECO, which timed a net that it had changed with that net's
-old extraction (fixed in commit e82ce75, not yet routed). Slew at SS misses
-on three pins by up to 5.6 ps. See runs/012_eco_full_route.rst, and
-runs/README.rst for the earlier passes (runs 009 to 011).
+**Status: not signed off, no release.** The latest sign-off run, run 012,
+is `make signoff` on a clean checkout of the frozen RTL (commit f8e4de8):
+SIGNOFF FAIL with 25 checks passed. Hold misses at FF by 26.9 ps on four
+endpoints and at TT by 13.4 ps on two, and slew at SS by up to 5.6 ps on
+three pins. Its clock tree had lane registers behind cascaded gates.
 
-The RTL is frozen at commit b32d792 (see below). Run 010's layout is built
-from the RTL of commit 0f760c6; the only RTL change since removes 41 bits
-that synthesis had already removed. Runs 011 and 012 are built from the
-frozen RTL.
+The RTL has since changed (commit 24bfc03): every clock gate takes the root
+clock, with the AND of the enables of its former path, and the frozen and
+new RTL are proved equivalent module by module (`make check-frozen`). Run
+013 (commit cc16349, runs/013_one_level_gating.rst) is the first pass with
+it. Its tree has 434 to 608 ps of insertion (run 012: 626 to 838 ps, rising
+edge), 937 hold buffers and 47 delay buffers, but misses the 500 ps target,
+clocks the SRAMs 11 to 14 ps after their flops instead of 40 to 90 ps
+ahead, and leaves global routing at -49.2 ps of setup. Fixes for the SRAM
+taps and the clustering of the gates are in commit 8a99e3e and have not
+run in a stage. Release 1.0 waits for a `make signoff` that passes.
 
 ## Targets and results
 
@@ -39,15 +42,19 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only lock,design,bench`, commit deedcbe |
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
-| tracking loop, cycles | at most 24 | 24 (spacing exercised at the ports) | same run |
+| tracking loop, cycles | at most 24 | 24 at every step load and retirement, measured at the lanes' registers | `tests/checks/run_track.sh`, commit 154fda0 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 760cea7 |
 | line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
-| standard cells | about 50,000 | 116,313 with five lanes after synthesis of the frozen RTL | runs/011_clean_checkout.rst |
-| starting utilization | 53% | 53.02% | `scripts/targets.py` on run 012 |
-| setup after placement | WNS within 50 ps | +57.6 (estimated wires, ideal clocks) | run 012 |
-| setup and hold after the clock tree | met | +4.2 and +2.5 | runs/012_eco_full_route.rst |
-| SRAM clock-pin slew | at most 60 ps | 44.8 ps | run 012 |
-| global-route overflow | none | 0 (setup -9.4, hold +6.7) | run 012 |
+| standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
+| starting utilization | 53% | 52.87% on the fixed outline | run 013 floorplan report |
+| die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 013 floorplan report |
+| setup after placement | WNS within 50 ps | +64.4 (estimated wires, ideal clocks with the gate and SRAM clock model) | run 013 |
+| setup and hold after the clock tree | met | -5.3 and -49.7 (217 endpoints left by hold repair) | run 013 |
+| clock insertion at SS, rising edge | at most 500 ps | 433.7 to 607.8 ps to the registers (run 012: 626 to 838) | run 013 tree report |
+| SRAM clock lead over the lane flops | 40 to 90 ps | -14.4 to -11.1 ps (miss; tap fix in 8a99e3e not run) | run 013 tree report |
+| delay-buffer chains and hold buffers after the tree | none; well below 8,333 | 47 delay buffers, longest chain 6; 937 hold buffers (run 012: 165 and 8,333) | run 013 tree log |
+| SRAM clock-pin slew | at most 60 ps | 44.3 ps | run 013 |
+| global-route overflow | none | 0 (setup -49.2, hold +9.6) | run 013 |
 | router violations | none | 0 after six iterations; the ECO's route 0 after seven | run 012 |
 | setup and hold, routed and extracted | met | +6.4 and -7.1 before the ECO; +11.2 and +10.0 after its repair, with changed nets wrongly kept at their old extraction | run 012, `flow/eco.tcl` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
@@ -65,65 +72,77 @@ that produced it. Setup is at SS and hold at FF, in ps.
 
 ## RTL freeze
 
-The RTL is frozen at commit b32d792, after the full pass of runs 007 to 009
+The RTL was frozen at commit b32d792, after the full pass of runs 007 to 009
 and the changes that its reports called for: the egress reset fix (design
 review V1) and the removal of constant register bits (V5). After the
 freeze, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. CI runs the bench, mutants and coverage
-on every commit.
+test, named in its commit message. One such change followed: one-level
+clock gating (24bfc03, design review V3) with the repeated product and
+Booth rows moved into package functions (e9bd270). `make check-frozen`
+compares the frozen RTL with the current one by a sequential equivalence
+run of each changed module and a lockstep run of both on every bench case
+(verification plan, section 8). CI runs the bench, mutants and coverage on
+every commit.
 
 ## What is closed
 
 - Specification, interface, model, full RTL, testbench and constraints; the
-  bench passes with its four figures, and mutants and coverage pass.
-- Floorplan, scan swap, SRAM slices, pins, grid and placement of the full
-  design (run 007).
-- Scan chains stitched by location with buffered scan inputs and reordered
-  by clock leaf, clock tree with SRAM taps, split slow leaves and port
-  registers tapped to the mean arrival, global and detailed routing to zero
-  violations, routed ECO, final views and GDS (runs 008 to 012); runs 011
-  and 012 are `make signoff` on a clean checkout of the frozen RTL.
-- Port-register skew of `core_clk` at sign-off (run 012).
-- The register comparison with the RTL and the gate-level bench pass on run
-  012's layout, as do DRC, LVS, IR drop and setup.
+  bench passes with its four figures, and mutants and coverage pass. The
+  planned size is corrected to the trial synthesis (five lanes, about
+  116,000 cells), with one lane by submodule (specification section 1.1).
+- One-level clock gating, proved equal to the frozen RTL in nine modules,
+  with 24 of 24 bench runs equal in lockstep, and bench cases for a lane
+  retired in one occasion and reused in the next and for a core reset
+  while a lane is retired (`lane_reuse`, `reset_retired`).
+- The tracking loop measured at the lanes' step and enable registers: 24
+  cycles at every load and retirement, the specification's limit.
+- Floorplan on the fixed outline, scan swap, SRAM slices, pins, grid and
+  placement with the clock model of gates and SRAMs (run 013).
+- Scan chains stitched by location, clock tree with SRAM taps, global and
+  detailed routing to zero violations, routed ECO, final views and GDS
+  (runs 008 to 012); runs 011 and 012 are `make signoff` on a clean
+  checkout of the frozen RTL.
+- Hand-off views (`make views`): abstract LEF, netlists with and without
+  supplies, SPEF, plain SDC of both modes and Liberty models at SS, TT and
+  FF, each read back; built and checked on run 012's final database.
+- Port-register skew of `core_clk` at sign-off, register comparison with
+  the RTL, gate-level bench, DRC, LVS, IR drop and setup (run 012).
 - The project's own checks: scan chain trace and shift, four-state run,
-  flow targets, each shown failing on a bad input.
-- The unknown soft symbols of the four-state run (576 or 577 of 864) are
-  simulation pessimism, traced to six cells where synthesis merged the
-  restart select of the correlator sums into their adders (design review
-  V2). The four-state run judges control outputs only.
+  flow targets, tracking loop, frozen-RTL comparison and view read-back,
+  each shown failing on a bad input.
+- Design review V2 (four-state pessimism) and the review of the revised
+  plan, C1 to C8, each with its test or run (doc/design_review.rst).
 
 ## What is open
 
-- Every miss of run 012's sign-off run stands in `signoff/pending` with its
-  figure and cause: hold at FF (-26.9 ps, four endpoints) and TT (-13.4 ps,
-  two), and slew at SS (three pins in the output stage). The hold miss
-  comes from the ECO's timing of the nets that it changed, fixed in commit
-  e82ce75 and tried on run 012's routed database only. Two of the hold
-  endpoints and the slew pins were not traced.
-- The routed ECO routes the whole block again (91 minutes in run 012),
-  since its incremental route stopped with DRT-1231 on untouched pins.
-- Placement is too optimistic against sign-off for 37.0% of the 1,000
-  worst endpoints (run 012; 26.7% in run 010, where 227 of 267 were
-  correlator registers seen about 12 ps too good with the 70 ps margin).
-  The largest gaps are clock-gate enables (up to 494 ps), whose gate the
-  tree clocks early, and port registers, whose budgets follow the tree.
-  Run 012's breakdown by unit was not made. Layer capacitance missed on M7
-  (-12.2%); the value is corrected in the technology set-up and not rerun.
-- The cell count is far above the planned 50,000: one lane is about 19,400
-  cells against the 7,500 planned, so `LANES` is 5 (ten SRAMs), the lowest
-  count allowed.
-- The clock tree has 1.2 to 1.3 ns of insertion, from three levels of lane
-  clock gating balanced with delay-buffer chains (design review V3).
-- Two control mutants survive. One inverts `scale_k[0]` on the hold path
-  that is taken only after 2,048 repetitions of one occasion, about 4.1
-  million cycles, beyond the bench's time budget. The other holds
-  `read_issue` of one accumulator SRAM low. It writes a stale word to the
-  address being read in the same cycle, and no later read sees it before
-  that word's own write-back, as long as the SRAM model returns the old
-  content on a read that meets a write.
-- The bench starts from zero state only; the egress fault was found by runs
-  with random initial state outside the bench.
+- Sign-off: the misses of run 012 stand in `signoff/pending` with their
+  figures: hold at FF (-26.9 ps) and TT (-13.4 ps), slew at SS (three pins
+  in the output stage, traced to coupling that the full reroute of the ECO
+  added), and the flow targets. No sign-off run has been made on the
+  current RTL.
+- The clock tree of run 013 misses its insertion target (607.8 ps against
+  500), its SRAM lead (-14.4 to -11.1 ps against 40 to 90) and leaves 217
+  hold endpoints unrepaired; global routing is at -49.2 ps. The SRAM tap
+  and gate clustering fixes (8a99e3e) have not run in a stage, and the
+  late arrival of the gates' clock pins (median 390 to 412 ps) is not
+  traced.
+- The incremental ECO route (`flow/eco_route.tcl`) has not completed on
+  the full block. Its cause analysis found no pin whose access an ECO cell
+  changed in run 012's database, so run 011's DRT-1231 stays untraced; the
+  stage retries in new sessions with the named cells' nets freed.
+- Endpoint correlation at placement was 37.0% in run 012 against 5%; of
+  the 370 optimistic endpoints only 8 were gate enables, and 329 were lane
+  registers with 92 to 280 ps of clock skew between cascaded branches
+  (runs/correlation.rst). It has not been measured on run 013. Layer
+  capacitance on M7 was corrected after run 012 and not rerun.
+- The ASAP7 set-up has no metal fill rules, so the GDS view carries no fill.
+- Two control mutants survive (verification plan, section 7): one needs
+  more than 2,048 repetitions of one occasion, about 4.1 million cycles,
+  beyond the bench's time; the other changes no output for any input with
+  an SRAM model that returns the old word on a read that meets a write.
+- The RTL bench starts from zeros; the sign-off command's gate-level runs
+  repeat every bench run from three random start states and from all ones
+  at boot (verification plan, section 6).
 
 ## Tools
 
@@ -139,7 +158,10 @@ ASAP7 platform of the flow.
 | `bash .ci/run` | the test command: bench, mutants and coverage, model tests, flow through global placement, `signoff --early`, floorplan and scan checks, own checks on bad inputs |
 | `make synth floorplan place` | the implementation stages into `build/prd` |
 | `make cts grt route eco final gds` | scan chains, clock tree, routing, routed ECO, final views and GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run` in both modes with `--record runs/signoff.csv`, the gate-level checks and the own targets |
+| `make signoff` | the whole flow to GDS, the hand-off views, then `signoff run` in both modes with `--record runs/signoff.csv`, the gate-level checks and the own targets |
+| `make views` | hand-off views of the final database into `build/prd/views`, each read back |
+| `make check-frozen` | the frozen RTL against the current one: equivalence run per module and lockstep bench |
+| `bash tests/checks/run_track.sh` | the tracking loop measured at the lanes' registers, and on a planted late stage |
 | `bash tests/checks/run_gate.sh NETLIST` | scan shift and four-state runs on a netlist, and on planted faults |
 | `python3 scripts/targets.py` | the flow targets that the sign-off command does not measure |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` |
