@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile: implementation flow of the prd block
+# Makefile: implementation flow of one block
 # =============================================================================
 
 SHELL       := /bin/bash
@@ -7,10 +7,11 @@ SHELL       := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-BUILD     ?= build/prd
+BLOCK     ?= prd
+BUILD     ?= build/$(BLOCK)
 TECH      ?= build/tech
 
-export NUM_CORES
+export NUM_CORES BLOCK
 
 # CI sets 0: global placement without timing
 GPL_TIMING_DRIVEN ?= 1
@@ -21,6 +22,7 @@ CONFIG   := $(ROOT)/flow/config.mk
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
 TECH_MK  := $(TECH)/tech.mk
+BLOCK_MK := flow/blocks/$(BLOCK).mk
 
 .PHONY: all tech synth floorplan place cts grt route eco final gds signoff ci-place check-floorplan clean FORCE
 
@@ -30,13 +32,15 @@ all: place
 # Technology set-up
 # -----------------------------------------------------------------------------
 
+# The block gives the clock period and the stage margins
 ifneq ($(wildcard flow/tech/gen_tech.tcl),)
-$(TECH_MK): flow/tech/gen_tech.tcl
-	tclsh flow/tech/gen_tech.tcl $(TECH)
+$(TECH_MK): flow/tech/gen_tech.tcl $(BLOCK_MK)
+	tclsh flow/tech/gen_tech.tcl $(TECH) $(BLOCK_MK)
 endif
 
 tech: $(TECH_MK)
 
+include $(BLOCK_MK)
 -include $(TECH_MK)
 include flow/backend.mk
 
@@ -61,7 +65,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)") \
 	SDC_FILE=$(abspath $(SDC_FILE))
 
-SDC_FILE ?= constraints/func.sdc
+SDC_FILE ?= $(BLOCK_SDC)
 
 # Content hashes, so that a stage reruns only when an input really changed.
 # A back-end stage hashes the values of its own settings (VARS_stage) rather
@@ -83,8 +87,8 @@ STAGE = $(STAGE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 # Synthesis
 # -----------------------------------------------------------------------------
 
-DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-HASH_synth = $(or $(VERILOG_FILES),$(DESIGN_FILES)) flow/config.mk $(wildcard $(TECH_MK))
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+HASH_synth = $(or $(VERILOG_FILES),$(DESIGN_FILES)) flow/config.mk $(BLOCK_MK) $(wildcard $(TECH_MK))
 
 synth: $(BUILD)/1_synth.v
 
@@ -92,10 +96,10 @@ $(BUILD)/1_synth.v: $(BUILD)/hash/synth.md5
 	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
 	$(ORFS) synth
 	cp $(BUILD)/1_2_yosys.v $@
-	tclsh flow/cell_count.tcl $@ | tee $(REPORTS)/synth_cells.txt
+	tclsh flow/cell_count.tcl $@ $(DESIGN_NAME) $(MACRO_MASTER) | tee $(REPORTS)/synth_cells.txt
 
 # ORFS settings as Tcl, for the project's own stages
-$(BUILD)/objects/vars.tcl: flow/config.mk $(wildcard $(TECH_MK))
+$(BUILD)/objects/vars.tcl: flow/config.mk $(BLOCK_MK) $(wildcard $(TECH_MK))
 	$(ORFS) vars
 
 # -----------------------------------------------------------------------------
@@ -103,11 +107,12 @@ $(BUILD)/objects/vars.tcl: flow/config.mk $(wildcard $(TECH_MK))
 # -----------------------------------------------------------------------------
 
 FLOORPLAN_STEPS = floorplan scan_swap macros pins tapcell pdn
-HASH_floorplan  = flow/common.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STEPS))) flow/config.mk $(TECH_MK) $(SDC_FILE)
+HASH_floorplan  = flow/common.tcl flow/netlist.tcl $(addprefix flow/,$(addsuffix .tcl,$(FLOORPLAN_STEPS))) flow/config.mk $(BLOCK_MK) $(TECH_MK) $(SDC_FILE)
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-# vars.tcl is order-only: its inputs, config.mk and tech.mk, are in the hash.
+# vars.tcl is order-only: its inputs, config.mk, the block settings and
+# tech.mk, are in the hash.
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan.md5 | $(BUILD)/objects/vars.tcl
 	@mkdir -p $(LOGS) $(REPORTS)
 	for step in $(FLOORPLAN_STEPS); do \
@@ -119,7 +124,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan.md5 | $(BUI
 # Placement
 # -----------------------------------------------------------------------------
 
-HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/clock_model.tcl flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/clock_model.tcl flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/hash/place.md5
 	$(STAGE) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
@@ -133,8 +138,8 @@ place: $(BUILD)/3_place.odb
 # Scan chains and clock tree
 # -----------------------------------------------------------------------------
 
-HASH_scan = flow/common.tcl flow/scan_chains.tcl
-HASH_cts  = flow/common.tcl flow/cts.tcl flow/clock_model.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(SDC_FILE) $(TECH_MK)
+HASH_scan = flow/common.tcl flow/scan_chains.tcl $(BLOCK_MK)
+HASH_cts  = flow/common.tcl flow/cts.tcl flow/clock_model.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(BLOCK_MK) $(SDC_FILE) $(TECH_MK)
 VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS SRAM_CLOCK_LEAD_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
@@ -149,9 +154,9 @@ cts: $(BUILD)/4_cts.odb
 # Routing
 # -----------------------------------------------------------------------------
 
-HASH_grt   = flow/common.tcl flow/global_route.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
+HASH_grt   = flow/common.tcl flow/global_route.tcl flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(TECH_MK)
 VARS_grt   = HOLD_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UP ANTENNA_ITERATIONS
-HASH_route = flow/common.tcl flow/detail_route.tcl flow/routing.tcl flow/config.mk
+HASH_route = flow/common.tcl flow/detail_route.tcl flow/routing.tcl flow/config.mk $(BLOCK_MK)
 VARS_route = DRT_ITERATIONS ANTENNA_ITERATIONS
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
@@ -160,7 +165,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/hash/grt.md5
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/routing.tcl flow/config.mk $(SDC_FILE) $(TECH_MK)
+HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/routing.tcl flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(TECH_MK)
 VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_NEIGHBOUR_SITES ECO_ROUTE_ROUNDS DRT_ITERATIONS ANTENNA_ITERATIONS
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/hash/eco.md5
@@ -178,8 +183,8 @@ eco: $(BUILD)/5_eco.odb
 
 PYTHON_EXE ?= python3
 
-HASH_final = flow/common.tcl flow/final.tcl flow/picture.py flow/config.mk $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
-HASH_gds   = flow/gds.py flow/config.mk
+HASH_final = flow/common.tcl flow/final.tcl flow/picture.py flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+HASH_gds   = flow/gds.py flow/config.mk $(BLOCK_MK)
 
 # The stage writes its database first, so a failure later on removes it to
 # have the stage run again.
@@ -263,7 +268,7 @@ TARGETS = $(PYTHON_EXE) scripts/targets.py --jobs $(NUM_CORES)
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/prd.toml -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	bash tests/checks/run_gate.sh $(BUILD)/6_final.v 2>&1 | tee $(LOGS)/gate.log || status=1; \
 	$(TARGETS) 2>&1 | tee $(LOGS)/targets.log || status=1; \
 	exit $$status

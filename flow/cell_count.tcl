@@ -4,9 +4,12 @@
 
 source [file join [file dirname [info script]] netlist.tcl]
 
-set netlist [lindex $argv 0]
+lassign $argv netlist top macro_master
+if {$macro_master eq ""} {
+  puts stderr "usage: tclsh flow/cell_count.tcl NETLIST TOP MACRO_MASTER"
+  exit 1
+}
 set modules [read_netlist $netlist]
-set top prd
 
 # Buffers and ties are left out, as in the cell ceiling of the limits.
 proc count_cells {modules module} {
@@ -17,7 +20,7 @@ proc count_cells {modules module} {
       lassign [count_cells $modules $type] sub_count sub_macros
       incr count $sub_count
       incr macros $sub_macros
-    } elseif {[string match fakeram* $type]} {
+    } elseif {$type eq $::macro_master} {
       incr macros
     } elseif {![regexp {^(BUF|TIE)} $type]} {
       incr count

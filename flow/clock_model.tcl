@@ -16,7 +16,7 @@ proc clock_model_instances {} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       lappend gates $inst
-    } elseif {$master eq "fakeram_256x128"} {
+    } elseif {$master eq $::env(MACRO_MASTER)} {
       lappend srams $inst
     }
   }
@@ -63,13 +63,15 @@ proc check_no_clock_latency {sdc} {
 # Report
 # -----------------------------------------------------------------------------
 
-# The worst gate enable path of each clock, a register behind the worst
-# core_clk gate and the worst path into an SRAM, each with its clock arrival
+# The worst gate enable path of each clock, a register behind the worst gate
+# of the main clock and the worst path into an SRAM, each with its clock
+# arrival
 proc report_clock_model {file} {
   lassign [clock_model_instances] gates srams
   set enables [instance_pins $gates ENA]
+  set main_clock [lindex $::env(CLOCKS) 0]
 
-  set worst [lindex [find_timing_paths -to $enables -path_group core_clk -path_delay max -sort_by_slack] 0]
+  set worst [lindex [find_timing_paths -to $enables -path_group $main_clock -path_delay max -sort_by_slack] 0]
   set gate [sta::sta_to_db_inst [[$worst pin] instance]]
   set register ""
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -95,10 +97,10 @@ proc report_clock_model {file} {
   utl::redirectFileBegin $file
   puts [format "clock gates %d, lead %s ps; SRAMs %d, lead %s ps" \
           [llength $gates] $::env(CLOCK_GATE_LEAD_PS) [llength $srams] $::env(SRAM_CLOCK_LEAD_PS)]
-  foreach clock {core_clk apb_clk} {
+  foreach clock $::env(CLOCKS) {
     report_checks -to $enables -path_group $clock -path_delay max -corner slow -format full_clock_expanded -digits 1
   }
-  report_checks -to [get_pins [$register getName]/D] -path_group core_clk -path_delay max -corner slow -format full_clock_expanded -digits 1
-  report_checks -to $sram_inputs -path_group core_clk -path_delay max -corner slow -format full_clock_expanded -digits 1
+  report_checks -to [get_pins [$register getName]/D] -path_group $main_clock -path_delay max -corner slow -format full_clock_expanded -digits 1
+  report_checks -to $sram_inputs -path_group $main_clock -path_delay max -corner slow -format full_clock_expanded -digits 1
   utl::redirectFileEnd
 }

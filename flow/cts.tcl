@@ -119,7 +119,8 @@ estimate_parasitics -placement
 # Scan chains by clock leaf
 # -----------------------------------------------------------------------------
 
-for {set chain 0} {$chain < 8} {incr chain} {
+set chain_count [tcl::mathop::+ {*}$::env(SCAN_CHAINS)]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [reorder_chain $block $chain] count leaves
   puts "chain $chain: $count flops on $leaves leaf nets"
 }
@@ -249,19 +250,29 @@ estimate_parasitics -placement
 set split [split_slow_clock_nets $block $::env(CLOCK_LEAF_SLEW_PS) BUFx12_ASAP7_75t_L]
 puts "clock slew: $split buffers on split leaf nets"
 
-# Registers on core_clk port paths must lie within 5% of the period of the
-# mean arrival at the flops, which the port budgets count from. Late ones
-# are tapped from earlier in their branch, early ones delayed. The scan
-# ports of the seven core_clk chains count too: the chain tails drive
-# scan_out in both modes, and the heads take scan_in in shift.
+# Registers on the main clock's port paths must lie within 5% of the period
+# of the mean arrival at the flops, which the port budgets count from. Late
+# ones are tapped from earlier in their branch, early ones delayed. The scan
+# ports of the main clock's chains (the first in SCAN_CHAINS) count too: the
+# chain tails drive scan_out in both modes, and the heads take scan_in in
+# shift.
+set main_clock [lindex $::env(CLOCKS) 0]
+set scan_ports {}
+for {set chain 0} {$chain < [lindex $::env(SCAN_CHAINS) 0]} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set core_ports {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^(re_|crc_|term_|sym_)} [$bterm getName]] ||
-      [regexp {^scan_(in|out)\[[0-6]\]$} [$bterm getName]]} {
+  set name [$bterm getName]
+  set matched [expr {$name in $scan_ports}]
+  foreach pattern $::env(PORT_REGISTER_PORTS) {
+    set matched [expr {$matched || [string match $pattern $name]}]
+  }
+  if {$matched} {
     lappend core_ports $bterm
   }
 }
-set port_balance [balance_port_clocks $block core_clk $core_ports $::env(PORT_CLOCK_BAND_PS) BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L]
+set port_balance [balance_port_clocks $block $main_clock $core_ports $::env(PORT_CLOCK_BAND_PS) BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L]
 
 # -----------------------------------------------------------------------------
 # Constraints after the tree
@@ -314,7 +325,7 @@ report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 report_design_area
 lassign $port_balance port_count port_low port_high port_mean port_taps port_delays port_over
-puts [format "\nport registers of core_clk (slow corner): %d, %.1f to %.1f ps against a mean of %.1f ps at the flops; %d taps, %d delay buffers" \
+puts [format "\nport registers of $main_clock (slow corner): %d, %.1f to %.1f ps against a mean of %.1f ps at the flops; %d taps, %d delay buffers" \
         $port_count $port_low $port_high $port_mean $port_taps $port_delays]
 puts "clock leaf nets split for slew: [expr {$split / 2}]"
 
@@ -341,7 +352,7 @@ foreach entry $taps {
 }
 
 set register_arrivals {}
-foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [get_clocks $main_clock] -edge_triggered -clock_pins] {
   lappend register_arrivals [rise_arrival $pin max]
 }
 
@@ -349,7 +360,7 @@ lassign $hold_before hold_slack_before hold_count_before
 lassign $hold_after  hold_slack_after  hold_count_after
 puts "\nClock tree (slow corner, ps unless stated)"
 puts [format "%-42s %10s %10s   %s" figure min max target]
-puts [format "%-42s %s   at most 500" "insertion, core_clk registers ([llength $register_arrivals])" [value_range $register_arrivals]]
+puts [format "%-42s %s   at most 500" "insertion, $main_clock registers ([llength $register_arrivals])" [value_range $register_arrivals]]
 puts [format "%-42s %s   at most 500" "insertion, SRAMs ([llength $sram_arrivals])" [value_range $sram_arrivals]]
 puts [format "%-42s %s   40 to 90"    "SRAM lead over lane flops" [value_range $sram_leads]]
 puts [format "%-42s %s   at most 60 at typical" "SRAM clock-pin slew" [value_range $sram_slews]]

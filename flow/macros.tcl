@@ -33,6 +33,10 @@ proc snap_up {value} {
 # SRAMs by lane and antenna
 # -----------------------------------------------------------------------------
 
+# The number after each key in the instance path
+set lane_pattern    [string cat $::env(MACRO_SLICE_KEY) {[a-z]*[^0-9a-z/]*([0-9]+)}]
+set antenna_pattern [string cat $::env(MACRO_PAIR_KEY) {[a-z]*[^0-9a-z/]*([0-9]+)}]
+
 set slices [dict create]
 set sram_master ""
 foreach inst [$block getInsts] {
@@ -41,11 +45,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
-  if {[$master getName] ne "fakeram_256x128"} {
+  if {[$master getName] ne $::env(MACRO_MASTER)} {
     fail "unexpected macro $name ([$master getName])"
   }
-  if {![regexp {lane[a-z]*[^0-9a-z/]*([0-9]+)} $name -> lane]
-      || ![regexp {ant[a-z]*[^0-9a-z/]*([0-9]+)} $name -> antenna]} {
+  if {![regexp $lane_pattern $name -> lane] || ![regexp $antenna_pattern $name -> antenna]} {
     fail "no lane and antenna in the SRAM name $name"
   }
   if {[dict exists $slices $lane $antenna]} {

@@ -22,11 +22,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# M8 and M9 pitch. The logic band draws up to 1.9 W/mm2, 2.7 mA per 1,000 um2
-# at 0.7 V, so a feed point every 50 um of each rail carries 6.8 mA. Under a
-# 16 um pad an 8 um pitch puts two straps of each rail, 1.7 mA each, which
-# drop 1.7 mA x 0.25 ohm/um x 17 um / 2 = 3.6 mV (0.5%) on 1.6 um of M9 at
-# 0.4 ohm a square. That leaves 2.5% of the 3% for M8 down to the rails.
+# The rails and the M5 and M6 straps follow the kit's rows and tracks. The
+# M7 to M9 straps are sized for the block's power density in its settings.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -56,7 +53,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps across the SRAM's horizontal M4 supply pins, joined to the M6
 # straps of the core grid above
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_MASTER) \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -30,23 +30,21 @@ set band_uy [um [$core yMax]]
 set die_ux  [um [$die xMax]]
 set middle  [expr {$die_ux / 2.0}]
 
-# APB and irq spread over the middle half of the north edge, clock, reset and
-# scan over 60 um at the centre of the south edge.
+# North ports spread over a centred share of the edge, south ports over a
+# centred width in um.
+set north_half [expr {$die_ux * $::env(PINS_NORTH_SHARE) / 2.0}]
+set south_half [expr {$::env(PINS_SOUTH_WIDTH) / 2.0}]
 set regions [dict create \
   west  [format "left:%.3f-%.3f"   $band_ly $band_uy] \
   east  [format "right:%.3f-%.3f"  $band_ly $band_uy] \
-  north [format "top:%.3f-%.3f"    [expr {$middle - $die_ux / 4.0}] [expr {$middle + $die_ux / 4.0}]] \
-  south [format "bottom:%.3f-%.3f" [expr {$middle - 30.0}] [expr {$middle + 30.0}]]]
+  north [format "top:%.3f-%.3f"    [expr {$middle - $north_half}] [expr {$middle + $north_half}]] \
+  south [format "bottom:%.3f-%.3f" [expr {$middle - $south_half}] [expr {$middle + $south_half}]]]
 
-set edge_of_prefix {
-  re_        west
-  term_      west
-  sym_       east
-  crc_       east
-  apb_       north
-  irq        north
-  core_      south
-  scan_      south
+set edge_of_prefix {}
+foreach edge {west east north south} {
+  foreach prefix $::env(PINS_[string toupper $edge]) {
+    lappend edge_of_prefix $prefix $edge
+  }
 }
 
 # -----------------------------------------------------------------------------

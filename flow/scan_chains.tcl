@@ -10,8 +10,6 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
-set core_chains 7
-set apb_chain   7
 set band_height [expr {4.32 * $micron}]
 
 # -----------------------------------------------------------------------------
@@ -49,7 +47,10 @@ proc clock_root {net} {
   return ""
 }
 
-set flops [dict create core_clk {} apb_clk {}]
+set flops [dict create]
+foreach clock $::env(CLOCKS) {
+  dict set flops $clock {}
+}
 set off_chain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -105,15 +106,28 @@ proc u_order {entries band_height} {
   return [concat $up $down]
 }
 
-set chains [dict create]
-set core   [lsort -integer -index 1 [dict get $flops core_clk]]
-set count  [llength $core]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last  [expr {($chain + 1) * $count / $core_chains - 1}]
-  dict set chains $chain [u_order [lrange $core $first $last] $band_height]
+# The flops of each clock are cut into vertical stripes, one per chain,
+# and the chains are numbered clock by clock in the order of CLOCKS.
+set chains       [dict create]
+set chain_clocks [dict create]
+set chain        0
+foreach clock $::env(CLOCKS) clock_chains $::env(SCAN_CHAINS) {
+  if {$clock eq "" || $clock_chains eq ""} {
+    fail "CLOCKS and SCAN_CHAINS differ in length"
+  }
+  set sorted [lsort -integer -index 1 [dict get $flops $clock]]
+  set count  [llength $sorted]
+  if {$clock_chains < 1 && $count > 0} {
+    fail "$count scan flops on $clock, which has no chain"
+  }
+  for {set index 0} {$index < $clock_chains} {incr index} {
+    set first [expr {$index * $count / $clock_chains}]
+    set last  [expr {($index + 1) * $count / $clock_chains - 1}]
+    dict set chains $chain [u_order [lrange $sorted $first $last] $band_height]
+    dict set chain_clocks $chain $clock
+    incr chain
+  }
 }
-dict set chains $apb_chain [u_order [dict get $flops apb_clk] $band_height]
 
 # -----------------------------------------------------------------------------
 # Stitching
@@ -186,7 +200,7 @@ set report [open $reports_dir/scan_chains.txt w]
 dict for {chain order} $chains {
   set first [[lindex $order 0 0] getName]
   set last  [[lindex $order end 0] getName]
-  set clock [expr {$chain == $apb_chain ? "apb_clk" : "core_clk"}]
+  set clock [dict get $chain_clocks $chain]
   puts $report [format "chain %d  %-8s %5d flops  first %s  last %s" $chain $clock [llength $order] $first $last]
 }
 puts $report "off the chains:"

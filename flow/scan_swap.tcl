@@ -14,11 +14,12 @@ set block [ord::get_db_block]
 # Synchronizer first stages
 # -----------------------------------------------------------------------------
 
-# The first stage of every prd_sync is the flop whose D comes straight from
-# the module's input. It samples a foreign clock and stays out of the chains.
+# The first stage of every synchronizer (SYNC_MODULE) is the flop whose D
+# comes straight from the module's input. It samples a foreign clock and
+# stays out of the chains.
 set modules [read_netlist $build_dir/1_synth.v]
 set excluded [dict create]
-foreach found [find_instances $modules prd prd_sync] {
+foreach found [find_instances $modules $::env(DESIGN_NAME) $::env(SYNC_MODULE)] {
   lassign $found path type
   set inputs [dict get $modules $type inputs]
   foreach {flop net} [dict get $modules $type data] {
@@ -28,7 +29,7 @@ foreach found [find_instances $modules prd prd_sync] {
   }
 }
 if {[dict size $excluded] == 0} {
-  fail "no prd_sync first stage found in 1_synth.v"
+  fail "no $::env(SYNC_MODULE) first stage found in 1_synth.v"
 }
 
 # -----------------------------------------------------------------------------

@@ -67,12 +67,14 @@ proc covered {x1 y1 x2 y2} {
   return 0
 }
 
+set lane_pattern    [string cat $::env(MACRO_SLICE_KEY) {[a-z]*[^0-9a-z/]*([0-9]+)}]
+set antenna_pattern [string cat $::env(MACRO_PAIR_KEY) {[a-z]*[^0-9a-z/]*([0-9]+)}]
+
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {lane[a-z]*[^0-9a-z/]*([0-9]+)} $name -> lane]
-        && [regexp {ant[a-z]*[^0-9a-z/]*([0-9]+)} $name -> antenna]} {
+    if {[regexp $lane_pattern $name -> lane] && [regexp $antenna_pattern $name -> antenna]} {
       dict set srams $lane $antenna $inst
     } else {
       check macro_name 0 $name
@@ -119,7 +121,12 @@ check channel_keepout [expr {$open_channel eq ""}] [expr {$open_channel eq "" ? 
 # Pins by edge
 # -----------------------------------------------------------------------------
 
-set edge_of_prefix {re_ west term_ west sym_ east crc_ east apb_ north irq north core_ south scan_ south}
+set edge_of_prefix {}
+foreach edge {west east north south} {
+  foreach prefix $::env(PINS_[string toupper $edge]) {
+    lappend edge_of_prefix $prefix $edge
+  }
+}
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -187,10 +194,11 @@ check supply_layers [expr {$signal_above eq "" && [dict size $supply_layers] == 
 # -----------------------------------------------------------------------------
 
 # Only the asynchronously cleared reset synchronizer stages and the first
-# stage of each prd_sync may stay plain.
+# stage of each synchronizer may stay plain.
+set top     $::env(DESIGN_NAME)
 set modules [read_netlist $build_dir/1_synth.v]
 set allowed [dict create]
-foreach found [find_instances $modules prd prd_sync] {
+foreach found [find_instances $modules $top $::env(SYNC_MODULE)] {
   lassign $found path type
   foreach {flop net} [dict get $modules $type data] {
     if {$net in [dict get $modules $type inputs]} {
@@ -198,7 +206,7 @@ foreach found [find_instances $modules prd prd_sync] {
     }
   }
 }
-set reset_syncs [llength [find_instances $modules prd prd_reset_sync]]
+set reset_syncs [llength [find_instances $modules $top $::env(RESET_SYNC_MODULE)]]
 
 set scan  0
 set async 0

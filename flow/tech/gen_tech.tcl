@@ -1,9 +1,9 @@
 # =============================================================================
-# gen_tech.tcl: technology set-up of prd from the installed platform
+# gen_tech.tcl: technology set-up from the installed platform
 # =============================================================================
 
-if {$argc != 1} {
-    puts stderr "usage: tclsh flow/tech/gen_tech.tcl OUTPUT_DIR"
+if {$argc != 2} {
+    puts stderr "usage: tclsh flow/tech/gen_tech.tcl OUTPUT_DIR BLOCK_SETTINGS"
     exit 1
 }
 if {![info exists ::env(FLOW_HOME)]} {
@@ -19,32 +19,45 @@ set lib_dir  [file join $platform lib NLDM]
 # Settings
 # -----------------------------------------------------------------------------
 
-set period_ps    1000
 set vt_list      {LVT RVT SLVT}
 set slvt_max_pct 35
 set hold_buffer  BUFx2_ASAP7_75t_R
 
-# Setup margins of the pre-route stages, each at most 8% of the period.
-# Placement times ideal clocks, so its margin holds what the tree brings
-# later: leaf skew (30 ps), the 5% derate on the unshared part of about
-# 300 ps of insertion (15 ps), detours on the 280 um lane crossings (10 ps)
-# and the cells that legalization and hold repair add (15 ps).
-# After the tree only the wire estimate and the hold buffers are left, at
-# about 20 ps each.
-# Setup on this kit comes out 20 to 45 ps better after detailed routing than
-# at global route, so that margin covers single nets that detour.
-set margins {
-    PLACE_SETUP_MARGIN_PS  70
-    CTS_SETUP_MARGIN_PS    40
-    GRT_SETUP_MARGIN_PS    20
+# The clock period and the setup margins of the pre-route stages come from
+# the block's settings, one export line each.
+set block_file [lindex $argv 1]
+set block_settings [dict create]
+set channel [open $block_file]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set block_settings $name $value
+    }
+}
+close $channel
+
+proc block_setting {name} {
+    if {![dict exists $::block_settings $name] || ![string is double -strict [dict get $::block_settings $name]]} {
+        puts stderr "gen_tech: $::block_file gives no number for $name"
+        exit 1
+    }
+    return [dict get $::block_settings $name]
+}
+
+set period_ps [block_setting CLOCK_PERIOD_PS]
+set margins {}
+foreach name {PLACE_SETUP_MARGIN_PS CTS_SETUP_MARGIN_PS GRT_SETUP_MARGIN_PS} {
+    lappend margins $name [block_setting $name]
 }
 
 # Per-layer R (kohm/um) and C (fF/um) for placement and global routing.
 # M2 to M7 start from the kit's own correlation (setRC.tcl), and M8 and M9
 # from the RCX rules at minimum width and spacing, because the kit gives them
 # none. M2 to M6 keep the kit's values, which lay within 10% of sign-off
-# extraction of this block in run 012. M7's capacitance is the fit of run
+# extraction of the prd block in run 012. M7's capacitance is the fit of run
 # 012's final views (0.1675 fF/um), against which the kit's value was 12% low.
+# The table stays here, not in the block settings, because it describes the
+# kit's layer stack. Each block checks it again with the layer capacitance
+# target of scripts/targets.py.
 set layer_table {
     M2  4.62311e-02  1.84542e-01  signal
     M3  3.63251e-02  1.53955e-01  signal
@@ -303,7 +316,7 @@ puts $channel "\n# Clock tree"
 puts $channel [format "export %-22s = %s" CTS_BUF_LIST [make_list $tree_buffers]]
 puts $channel [format "export %-22s = %s" CTS_INV_LIST [make_list $tree_inverters]]
 puts $channel [format "export %-22s = %s" CLOCK_GATE_CELLS [make_list $clock_gates]]
-puts $channel "\n# Stage margins, derived in flow/tech/gen_tech.tcl"
+puts $channel "\n# Stage margins, derived in the block settings ([file tail $block_file])"
 puts $channel [format "export %-22s = %s" CLOCK_PERIOD_PS $period_ps]
 foreach {name value} $margins {
     puts $channel [format "export %-22s = %s" $name $value]
