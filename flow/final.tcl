@@ -86,6 +86,7 @@ write_sdc -no_timestamp $build_dir/6_final.sdc
 
 # Units, macros and the clock tree, with a legend
 set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
-if {[catch {exec $::env(PYTHON_EXE) $flow_dir/picture.py $build_dir/6_final.def $reports_dir/prd_routed.png units {*}$lefs} message]} {
-  fail "picture prd_routed.png: $message"
+set picture $::env(DESIGN_NAME)_routed.png
+if {[catch {exec $::env(PYTHON_EXE) $flow_dir/picture.py $build_dir/6_final.def $reports_dir/$picture units {*}$lefs} message]} {
+  fail "picture $picture: $message"
 }

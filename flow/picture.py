@@ -2,6 +2,7 @@
 # picture.py: layout picture of a stage from its DEF
 # =============================================================================
 
+import os
 import re
 import sys
 import tempfile
@@ -164,7 +165,8 @@ def unit_picture():
     # Picture layout, one layer for each legend entry
     picture = db.Layout()
     picture.dbu = source.dbu
-    top = picture.create_cell("prd")
+    design_name = os.environ["DESIGN_NAME"]
+    top = picture.create_cell(design_name)
     layers = {key: picture.layer(number + 1, 0, key) for number, (key, _, _) in enumerate(LEGEND)}
     outline = picture.layer(100, 0, "die")
     legend = picture.layer(101, 0, "legend")
@@ -215,7 +217,7 @@ def unit_picture():
     view.set_config("text-color", "#000000")
     view.create_layout(True)
     view.active_cellview().layout().assign(picture)
-    view.active_cellview().cell_name = "prd"
+    view.active_cellview().cell_name = design_name
 
     # Later layers are drawn on top: the swatches cover the text origins,
     # and the clock comes after the units.
