@@ -1,0 +1,412 @@
+=====================
+Implementation flow
+=====================
+
+The flow takes a block from SystemVerilog to GDS on ASAP7. ORFS runs
+synthesis, and the project's own OpenROAD stages in ``flow/`` run everything
+after it. The stages and the technology set-up are generic. Everything that
+belongs to one block stands in its settings file, ``flow/blocks/BLOCK.mk``,
+which the Makefile selects with ``BLOCK`` (default ``prd``). The build goes
+to ``build/BLOCK`` and the technology set-up to ``build/tech``.
+
+1 Stages
+========
+
+Each stage reads the database of the one before it from the build folder
+and writes its own. A stage reruns when a content hash of its scripts,
+settings files and constraints changes (``HASH_stage`` and ``VARS_stage`` in
+the Makefile). The block settings file is in the hash of every stage that
+reads it, which is every stage from synthesis to GDS.
+
+The table below lists the stages with their main settings. Run times are
+those of run 013 (``make signoff NUM_CORES=8`` on commit 8a2d2b0, eight
+threads, detailed route and ECO route on ``CORES_route`` = 8), taken from the
+times at which its logs were last written. Run 013 was in progress when this
+table was written, so the later stages have no time yet. Its tree stage was
+restarted once, and its time is counted from the restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 30 16
+
+   * - stage
+     - inputs
+     - output
+     - main settings
+     - run time, run 013
+   * - synthesis (``make synth``)
+     - RTL of ``design.json``, ``constraints/func.sdc``, ``tech.mk``
+     - ``1_synth.v``, ``1_synth.odb``
+     - ``SYNTH_HIERARCHICAL``, ``SYNTH_ARGS``, ``ADDER_MAP_FILE``,
+       ``SYNTH_MEMORY_MAX_BITS``, ``DONT_USE_CELLS``
+     - 6.1 min
+   * - floorplan: die and rows (``floorplan.tcl``)
+     - ``1_synth.odb``
+     - ``2_1_floorplan.odb``, ``reports/floorplan.txt``
+     - ``DIE_WIDTH``, ``DIE_HEIGHT``, ``DIE_AREA_GOAL``, ``CORE_MARGIN``
+     - 12 s
+   * - floorplan: scan flops (``scan_swap.tcl``)
+     - ``2_1_floorplan.odb``, ``1_synth.v``
+     - ``2_2_scan.odb``
+     - ``SYNC_MODULE``
+     - 12 s
+   * - floorplan: SRAM slices (``macros.tcl``)
+     - ``2_2_scan.odb``
+     - ``2_3_macros.odb``
+     - ``MACRO_MASTER``, ``MACRO_SLICE_KEY``, ``MACRO_PAIR_KEY``,
+       ``MACRO_HALO``, ``SRAM_CHANNEL_USE``, ``MIN_ROW_WIDTH``
+     - 1 s
+   * - floorplan: pins (``pins.tcl``)
+     - ``2_3_macros.odb``
+     - ``2_4_pins.odb``
+     - ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH``,
+       ``PINS_NORTH_SHARE``, ``PINS_SOUTH_WIDTH``
+     - 3 s
+   * - floorplan: taps (``tapcell.tcl``)
+     - ``2_4_pins.odb``
+     - ``2_5_tapcell.odb``
+     - ``TAP_DISTANCE``
+     - 4 s
+   * - floorplan: power grid (``pdn.tcl``)
+     - ``2_5_tapcell.odb``
+     - ``2_floorplan.odb``
+     - ``PDN_M7_WIDTH`` to ``PDN_M9_PITCH``
+     - 1.6 min
+   * - global placement (``global_place.tcl``)
+     - ``2_floorplan.odb``
+     - ``3_1_global_place.odb``
+     - ``PLACE_DENSITY``, ``CLOCK_GATE_LEAD_PS``, ``SRAM_CLOCK_LEAD_PS``,
+       ``GPL_TIMING_DRIVEN``
+     - 26.4 min
+   * - placement (``place.tcl``)
+     - ``3_1_global_place.odb``
+     - ``3_place.odb``
+     - ``PLACE_SETUP_MARGIN_PS``
+     - 8.3 min
+   * - scan (``scan_chains.tcl``)
+     - ``3_place.odb``
+     - ``4_1_scan.odb``, ``4_1_scan.v``
+     - ``CLOCKS``, ``SCAN_CHAINS``
+     - 18 s
+   * - clock tree (``cts.tcl``)
+     - ``4_1_scan.odb``
+     - ``4_cts.odb``, ``4_cts.sdc``
+     - ``CTS_SETUP_MARGIN_PS``, ``HOLD_MARGIN_PS``, ``CLOCK_LEAF_SLEW_PS``,
+       ``PORT_CLOCK_BAND_PS``, ``PORT_REGISTER_PORTS``,
+       ``SRAM_CLOCK_LEAD_PS``
+     - 26 min
+   * - global route (``global_route.tcl``)
+     - ``4_cts.odb``
+     - ``5_1_grt.odb``
+     - ``GRT_SETUP_MARGIN_PS``, ``GRT_ADJUST_M2``, ``GRT_ADJUST_M3``,
+       ``GRT_ADJUST_UP``, ``GRT_SLEW_MARGIN_PCT``
+     - 45.1 min
+   * - detailed route (``detail_route.tcl``)
+     - ``5_1_grt.odb``
+     - ``5_route.odb``
+     - ``DRT_ITERATIONS``, ``ANTENNA_ITERATIONS``, ``CORES_route``
+     - run 013 in progress (over 62 min, 42 GB)
+   * - extraction (``extract.tcl``)
+     - ``5_route.odb``
+     - ``objects/5_route.spef``
+     - kit RCX rules
+     - run 013 in progress
+   * - ECO (``eco.tcl``)
+     - ``5_route.odb``, ``5_route.spef``
+     - ``5_eco_grt.odb``
+     - ``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``,
+       ``ECO_SLEW_MARGIN_PCT``
+     - run 013 in progress
+   * - ECO route (``eco_route.tcl``)
+     - ``5_eco_grt.odb``
+     - ``5_eco.odb``
+     - ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``, ``CORES_eco``
+     - run 013 in progress
+   * - final (``final.tcl``)
+     - ``5_eco.odb``
+     - ``6_final.odb``, ``.v``, ``.def``, ``.sdc``, routed picture
+     - filler cells of the kit
+     - run 013 in progress
+   * - GDS (``gds.py``)
+     - ``6_final.def``
+     - ``6_final.gds``
+     - kit GDS and LEF
+     - run 013 in progress
+   * - views (``make views``)
+     - ``6_final.odb``, ``6_final.gds``
+     - abstract, netlists, SPEF, mode SDC, Liberty at SS, TT and FF
+     - ``CORES_views``
+     - run 013 in progress
+   * - sign-off (``make signoff``)
+     - final views and GDS
+     - ``signoff/BLOCK.toml`` run, ``runs/signoff.csv``, gate-level checks,
+       ``scripts/targets.py``
+     - ``NUM_CORES``
+     - run 013 in progress
+
+CI runs the flow through global placement only (``make ci-place
+GPL_TIMING_DRIVEN=0``), followed by ``scripts/check_floorplan.tcl`` on the
+placed database.
+
+2 Technology set-up
+===================
+
+``make tech`` runs ``flow/tech/gen_tech.tcl``, which reads the installed
+ASAP7 platform and the block settings and writes ``build/tech``. Nothing of
+the kit is copied into the repository. ``scripts/check_tech.tcl`` checks the
+result against the rules of this section, and CI runs it on every commit.
+
+2.1 Production cell list
+------------------------
+
+The cell list is taken from the slow-corner Liberty of the LVT, RVT and SLVT
+flavours (606 cells). The following cells are barred and written to
+``DONT_USE_CELLS`` and ``dont_use.txt`` (255 in all):
+
+* every cell of the platform's own ``DONT_USE_CELLS``,
+* every fractional drive, whose drive strength holds a ``p`` (``xp33``,
+  ``x1p5``), and
+* ``DFFHQx4``, which has no scan twin.
+
+Clock nets carry only buffers (``BUFx*``), clock inverters (``CKINVDCx*``)
+and clock gates (``ICGx*``) of integer drive, listed in ``clock_cells.txt``
+(78 cells). The tree builder uses the LVT buffers of drive 4 and above and
+the LVT clock inverters. The hold buffer is ``BUFx2_ASAP7_75t_R``.
+
+2.2 SLVT limit
+--------------
+
+SLVT cells may be at most 35% of the standard cells, fill and taps aside
+(``SLVT_MAX_PERCENT``). The limit is not enforced by the cell list. It is
+checked on the final database by ``scripts/targets.py`` (30.51% in run 012).
+
+2.3 Layer R and C
+-----------------
+
+The per-layer values below are used for estimated wires at placement and
+for global-route parasitics, written to ``layer_rc.tcl``. Estimated signal
+wires take the mean of M2 to M5, clock wires that of M4 and M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - R (kohm/um)
+     - C (fF/um)
+     - source
+   * - M2
+     - 4.62311e-02
+     - 0.184542
+     - kit
+   * - M3
+     - 3.63251e-02
+     - 0.153955
+     - kit
+   * - M4
+     - 2.03083e-02
+     - 0.189434
+     - kit
+   * - M5
+     - 1.93005e-02
+     - 0.171593
+     - kit
+   * - M6
+     - 1.18619e-02
+     - 0.176146
+     - kit
+   * - M7
+     - 1.25311e-02
+     - 0.1675
+     - R from the kit, C fitted to run 012
+   * - M8
+     - 8.44656e-03
+     - 0.2352
+     - RCX rules, grid only
+   * - M9
+     - 8.89465e-03
+     - 0.2358
+     - RCX rules, grid only
+
+M2 to M6 keep the kit's values, which lay within 10% of sign-off extraction
+of this block in run 012. The M7 capacitance is the least-squares fit of run
+012's extracted nets over 20 um (0.1675 fF/um), against which the kit's
+0.1470 fF/um was 12.2% low. The kit gives M8 and M9 no values, so they come
+from the first row of the RCX rules at minimum width and spacing. The fit and
+its method are in ``runs/correlation.rst``. The table is part of the
+technology set-up, not of the block settings, because it describes the
+kit's layer stack. A next block checks it with the layer capacitance target
+of ``scripts/targets.py`` and refits a layer that misses.
+
+2.4 Stage margins
+-----------------
+
+Each pre-route stage repairs setup to a margin that covers what the later
+stages lose. The margins are block settings, because they follow the
+block's period, clock tree and wire lengths. The generator fails when one
+lies outside 0 to 8% of the period, and writes them to ``tech.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+     - margin (ps)
+     - share of 1,000 ps
+   * - placement
+     - ``PLACE_SETUP_MARGIN_PS``
+     - 70
+     - 7%
+   * - clock tree
+     - ``CTS_SETUP_MARGIN_PS``
+     - 40
+     - 4%
+   * - global route
+     - ``GRT_SETUP_MARGIN_PS``
+     - 20
+     - 2%
+
+For this block, placement times ideal clocks, so its margin holds what the
+tree brings later: leaf skew (30 ps), the 5% derate on the unshared part of
+about 300 ps of insertion (15 ps), detours on the 280 um lane crossings
+(10 ps), and the cells that legalization and hold repair add (15 ps). After
+the tree only the wire estimate and the hold buffers are left, at about
+20 ps each. On this kit, setup after detailed routing comes out 20 to 45 ps
+better than at global route, so the global-route margin covers single nets
+that detour. Run 012 measured how many of the 1,000 worst sign-off
+endpoints each stage saw as more optimistic than sign-off: 37.0% at
+placement, 1.8% after the tree and 0.1% at global route. The placement miss
+is traced in ``runs/correlation.rst`` to clock-gate enables and port
+registers, which the clock model before the tree addresses.
+
+3 Block settings
+================
+
+A next block copies ``flow/blocks/prd.mk`` to its own name and sets every
+value in it. Every value is plain text without make references or brackets,
+because the stages read the file through the ORFS variable file, the
+technology generator and make alike. The table lists the settings with their
+values for ``prd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - setting
+     - prd
+     - meaning
+   * - ``DESIGN_NAME``, ``DESIGN_NICKNAME``
+     - ``prd``
+     - top module and build name
+   * - ``DESIGN_JSON``
+     - ``design.json``
+     - RTL file list (key ``files``)
+   * - ``BLOCK_SDC``
+     - ``constraints/func.sdc``
+     - functional constraints of every stage
+   * - ``CLOCKS``
+     - ``core_clk apb_clk``
+     - clock ports, each with the SDC clock of the same name; the first is
+       the main clock
+   * - ``SYNC_MODULE``, ``RESET_SYNC_MODULE``
+     - ``prd_sync``, ``prd_reset_sync``
+     - synchronizer wrappers, whose first stage stays off the chains
+   * - ``ABC_CLOCK_PERIOD_IN_PS``
+     - 1000
+     - synthesis clock period
+   * - ``SYNTH_MEMORY_MAX_BITS``, ``ADDER_MAP_FILE``, ``SYNTH_ARGS``
+     - 8192, empty, ``-noabc``
+     - synthesis options chosen for this block's tables and multipliers
+   * - ``CLOCK_PERIOD_PS``
+     - 1000
+     - period against which the stage margins are checked
+   * - ``PLACE_SETUP_MARGIN_PS``, ``CTS_SETUP_MARGIN_PS``,
+       ``GRT_SETUP_MARGIN_PS``
+     - 70, 40, 20
+     - stage margins (section 2.4)
+   * - ``MACRO_MASTER``
+     - ``fakeram_256x128``
+     - SRAM master, LEF and Liberty from the platform
+   * - ``MACRO_SLICE_KEY``, ``MACRO_PAIR_KEY``
+     - ``lane``, ``ant``
+     - the slice and the side of a macro are the numbers after these keys in
+       its instance path
+   * - ``MACRO_HALO``
+     - 2.16
+     - macro halo (um)
+   * - ``SRAM_CHANNEL_USE``
+     - 0.6
+     - usable share of the vertical tracks in a slice channel
+   * - ``DIE_WIDTH``, ``DIE_HEIGHT``
+     - 341.8, 170.9
+     - outline (um), snapped to the row and site grid
+   * - ``DIE_AREA_GOAL``
+     - 58421
+     - the floorplan stage fails above this die area (um2)
+   * - ``CORE_MARGIN``
+     - 2.16
+     - core to die (um)
+   * - ``START_UTILIZATION``
+     - 53
+     - target of the floorplan report and check (percent, within 1)
+   * - ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH``
+     - ``re_ term_``, ``sym_ crc_``, ``apb_ irq``, ``core_ scan_``
+     - port name prefixes of each edge; a port that matches none stops the
+       stage
+   * - ``PINS_NORTH_SHARE``, ``PINS_SOUTH_WIDTH``
+     - 0.5, 60
+     - centred share of the north edge, centred width of the south pins (um)
+   * - ``PDN_M7_WIDTH`` to ``PDN_M9_PITCH``
+     - 0.544 / 10.8, 1.6 / 8.0, 1.6 / 8.0
+     - upper power straps (um), sized for the block's power density
+   * - ``PLACE_DENSITY``
+     - 0.62
+     - global placement density
+   * - ``CLOCK_GATE_LEAD_PS``, ``SRAM_CLOCK_LEAD_PS``
+     - 100, 60
+     - clock model before the tree: lead of each clock gate and SRAM
+   * - ``SCAN_CHAINS``
+     - ``7 1``
+     - chains for each clock of ``CLOCKS``, numbered in that order
+   * - ``PORT_REGISTER_PORTS``
+     - ``re_* crc_* term_* sym_*``
+     - ports whose registers the tree holds near the main clock's mean
+       arrival
+   * - ``UNITS``, ``UNIT_LABELS``
+     - see the file
+     - top-level instances by unit and their labels
+
+The following settings stay in ``flow/config.mk`` and ``flow/backend.mk``
+because they follow the kit or the specification's technology set-up rather
+than the block: the corners, the routing layers (signals on M2 to M7, M8 and
+M9 for the grid), ``MIN_ROW_WIDTH``, ``TAP_DISTANCE``, and the clock tree,
+routing and ECO settings.
+
+3.1 Conventions of the stages
+-----------------------------
+
+Some names are fixed in the stages and must be kept by a next block:
+
+* The scan ports are ``scan_en``, ``scan_in[N]`` and ``scan_out[N]``, and the
+  RTL ties every ``scan_out`` low until the scan stage drives it.
+* Each SRAM has its clock on pin ``clk``, and every clock gate is a kit
+  ``ICGx*`` cell with pins ``CLK``, ``ENA``, ``SE`` and ``GCLK``.
+* Each slice holds two SRAMs facing a shared routing channel, side 0
+  mirrored (``MY``) and side 1 unmirrored (``R0``), in one row along the
+  south edge. A block with another macro arrangement replaces
+  ``flow/macros.tcl``.
+* Kit cell names in the stages (tree root and tap buffers, scan buffers,
+  ``DFFHQNx``/``SDFHx`` for the scan swap) are kit names, not block names.
+
+4 Open items
+============
+
+The following parts still hold names of this block and were not moved to
+the settings file:
+
+* ``flow/views*.tcl`` and the ``views`` rules of the Makefile name the view
+  files and the top cell ``prd``.
+* ``flow/picture.py`` (unit picture legend and colours) and
+  ``scripts/targets.py`` and ``scripts/targets.tcl`` (unit breakdown,
+  ``fakeram_256x128``, the build and sign-off folders) do not read
+  ``UNITS``, ``UNIT_LABELS`` or ``MACRO_MASTER`` yet.
+* ``.ci/run`` names ``signoff/prd.toml`` and ``build/prd``.
