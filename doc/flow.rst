@@ -22,8 +22,8 @@ The table below lists the stages with their main settings. Run times are
 those of run 013 (``make signoff NUM_CORES=8`` on commit 8a2d2b0, eight
 threads, detailed route and ECO route on ``CORES_route`` = 8), taken from the
 times at which its logs were last written. Run 013 was in progress when this
-table was written, so the later stages have no time yet. Its tree stage was
-restarted once, and its time is counted from the restart.
+table was written, so the later stages have no time yet. Make was started
+again at the scan stage, and the tree's time is counted from that start.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,7 @@ three pins. Its clock tree had lane registers behind cascaded gates.
 The RTL has since changed (commit 24bfc03): every clock gate takes the root
 clock, with the AND of the enables of its former path, and the frozen and
 new RTL are proved equivalent module by module (`make check-frozen`). Run
-013 (commit cc16349, runs/013_one_level_gating.rst) is the first pass with
+013 (commit 8a2d2b0, runs/013_one_level_gating.rst) is the first pass with
 it. Its tree has 434 to 608 ps of insertion (run 012: 626 to 838 ps, rising
 edge), 937 hold buffers and 47 delay buffers, but misses the 500 ps target,
 clocks the SRAMs 11 to 14 ps after their flops instead of 40 to 90 ps
