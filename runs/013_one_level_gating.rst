@@ -48,7 +48,9 @@ detailed placement  08:10      9
 scan chains         08:10      under 1 (then make was restarted)
 clock tree          08:36      26
 global route        09:21      45
-detailed route      see 6      see 6
+detailed route      10:56      89
+ECO repair          11:02      6
+ECO route           not ended  see 6
 ==================  =========  ==================================
 
 2 Synthesis and floorplan
@@ -148,16 +150,51 @@ ended this stage at -9.4 ps. The worse setup follows the skew between
 lanes that the tree left (the core clock's setup skew in the report is
 318 ps between the reset synchronizer and a lane gate).
 
-6 Detailed route and later stages
-=================================
+6 Detailed route and the ECO
+============================
 
-Detailed routing was running when this record was written.
+Detailed routing ended with no violations after five iterations (26,399,
+2,664, 1,300, 30, 0), 782,057 um of wire, in 89 minutes at a peak of
+42.6 GB (run 012: six iterations, 81 minutes, 792,013 um).
+
+The ECO timed the extracted design and repaired it:
+
+.. code-block:: text
+
+               extracted   repaired
+   setup (ps)      -22.1       -8.5
+   hold (ps)        -0.9       10.0
+   slew, cap          50          0
+
+Repair left setup at -8.5 ps. It changed 373 cells (93 buffers on 60 nets
+for slew and capacitance, 9 for setup, 70 hold buffers); run 012's ECO
+changed 677.
+
+The incremental route of the ECO freed the wires of 4,399 nets on the 2,725
+cells beside the changed ones and routed 5,380 of the 132,136 nets:
+
+.. code-block:: text
+
+   ECO: 981 nets without wires
+   ECO: 373 cells placed or resized by the ECO
+   ECO: 2725 cells beside the changed ones, wires of 4399 nets destroyed
+   ECO: 5380 nets to route
+   [INFO DRT-0078]   Complete 6813 pins.
+   #stdCellPinNoAp        = 0
+
+Pin access found an access point for every pin, and no DRT-1231 was
+reported. The router still holds the whole block, about 38 to 40 GB at
+eight threads, so the incremental route saves time but not memory. It was
+held for 17 minutes while CI ran beside it. Its first iteration went from
+0 to 6,599 violations over 80% of the die: the freed nets pass through the
+kept wires of every other net. The route had not ended when this record
+was written.
 
 7 Not done or not checked
 =========================
 
 - The tree changes of ``8a99e3e`` were judged on a tree without repair
   only; no stage has run with them.
-- The endpoint correlation, the sign-off run and the own scripts have not
-  run on this design.
+- The end of the ECO route, the final stage, the views, the sign-off run,
+  the endpoint correlation and the own scripts have not run on this design.
 - The cause of the late gate clock pins is not traced.

@@ -27,5 +27,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 010  010_second_pass.rst              routed, sign-off  +34.8     0         -15.9      0         0    32,104 with SRAM      57% after routing
 011  011_clean_checkout.rst           routed ECO, GDS   +3.0      0         -8.4       0         0    32,387 with SRAM      58% after the ECO
 012  012_eco_full_route.rst           routed ECO, GDS   +6.4      0         -7.1       0         0    32,376 with SRAM      58% after the ECO
-013  013_one_level_gating.rst         global route      -49.2     -1.8      +9.6       0         n/a  32,055 with SRAM      57% after the tree
+013  013_one_level_gating.rst         routed, ECO       -22.1     n/a       -0.9       0         0    32,239 with SRAM      57% after routing
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

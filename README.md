@@ -28,7 +28,10 @@ new RTL are proved equivalent module by module (`make check-frozen`). Run
 it. Its tree has 434 to 608 ps of insertion (run 012: 626 to 838 ps, rising
 edge), 937 hold buffers and 47 delay buffers, but misses the 500 ps target,
 clocks the SRAMs 11 to 14 ps after their flops instead of 40 to 90 ps
-ahead, and leaves global routing at -49.2 ps of setup. Fixes for the SRAM
+ahead, and leaves global routing at -49.2 ps of setup. It routed with no
+violations; the extracted design reads setup -22.1 ps and hold -0.9 ps, and
+the ECO's repair -8.5 ps and +10.0 ps. Its incremental route was still
+running when this README was written. Fixes for the SRAM
 taps and the clustering of the gates are in commit 8a99e3e and have not
 run in a stage. Release 1.0 waits for a `make signoff` that passes.
 
