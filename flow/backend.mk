@@ -68,3 +68,11 @@ export ECO_NEIGHBOUR_SITES = 4
 # Routing rounds in new sessions. A round that stops with DRT-1231 frees the
 # nets of the cells named for the next.
 export ECO_ROUTE_ROUNDS = 3
+
+# Which signal nets the ECO routes again: incremental (the changed cells'
+# nets and their neighbours') or full (every signal net, along the ECO's
+# global route). Run 013's incremental route stopped with DRT-1231 in each
+# of three rounds, in the router's second optimization iteration, on scan
+# enable and scan input pins of flops whose nets the ECO had not touched,
+# after 83, 61 and 61 minutes; run 012's full route took 91 minutes.
+export ECO_ROUTE_SCOPE = full

@@ -154,6 +154,22 @@ if {$::env(ECO_ROUTE_ROUND) == 1} {
     incr destroyed [destroy_inst_wires $inst {POWER GROUND CLOCK}]
   }
   puts "ECO: [dict size $neighbours] cells beside the changed ones, wires of $destroyed nets destroyed"
+
+  # With ECO_ROUTE_SCOPE = full every signal net is routed again along the
+  # ECO's global route; clock nets keep their wires for the reason above.
+  if {$::env(ECO_ROUTE_SCOPE) eq "full"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "ECO: full scope, wires of $destroyed more signal nets destroyed"
+  } elseif {$::env(ECO_ROUTE_SCOPE) ne "incremental"} {
+    fail "ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not full or incremental"
+  }
 }
 
 # =============================================================================
