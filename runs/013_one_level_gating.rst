@@ -186,15 +186,36 @@ Pin access found an access point for every pin, and no DRT-1231 was
 reported. The router still holds the whole block, about 38 to 40 GB at
 eight threads, so the incremental route saves time but not memory. It was
 held for 17 minutes while CI ran beside it. Its first iteration went from
-0 to 6,599 violations over 80% of the die: the freed nets pass through the
-kept wires of every other net. The route had not ended when this record
-was written.
+0 to 7,407 violations over the die: the freed nets pass through the kept
+wires of every other net.
+
+The route then stopped in each of its three rounds, every time in the
+router's second optimization iteration, on a scan pin of a flop whose nets
+the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[1\].lane/dmrs_corr/metric_s\[30\]$_DFF_P_/SE does not have access point
+   ECO route round 1 stopped with DRT-1231 after 83 minutes
+   [ERROR DRT-1231] Pin g_lane\[0\].lane/dmrs_corr/antenna_sum\[0\].d_i_reg\[13\]$_SDFF_PP0_/SE does not have access point
+   ECO route round 2 stopped with DRT-1231 after 61 minutes
+   [ERROR DRT-1231] Pin g_lane\[2\].lane/track_return\[14\]$_DFF_P_/SI does not have access point
+   ECO route round 3 stopped with DRT-1231 after 61 minutes
+   ERROR: ECO route stopped with DRT-1231 in each of 3 rounds
+
+Pin access had found an access point for every pin at the start of round
+1, so the pins lose their access inside the router's later iterations,
+not through the ECO's placement. The three rounds took 205 minutes
+together, against 91 for run 012's full route of the ECO.
+The ECO therefore routes every signal net again from commit 8775d37 on
+(``ECO_ROUTE_SCOPE = full``), and the incremental scope stays selectable.
 
 7 Not done or not checked
 =========================
 
 - The tree changes of ``8a99e3e`` were judged on a tree without repair
   only; no stage has run with them.
-- The end of the ECO route, the final stage, the views, the sign-off run,
-  the endpoint correlation and the own scripts have not run on this design.
+- The final stage, the views, the sign-off run, the endpoint correlation
+  and the own scripts have not run on this design: the ECO route stopped
+  (section 6).
 - The cause of the late gate clock pins is not traced.
