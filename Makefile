@@ -24,7 +24,7 @@ LOGS     := $(BUILD)/logs
 TECH_MK  := $(TECH)/tech.mk
 BLOCK_MK := flow/blocks/$(BLOCK).mk
 
-.PHONY: all tech synth floorplan place cts grt route eco final gds signoff ci-place check-floorplan clean FORCE
+.PHONY: all tech synth floorplan place cts grt route eco final gds signoff ci-place check-floorplan lane-density clean FORCE
 
 all: place
 
@@ -286,6 +286,14 @@ check-floorplan:
 	env BUILD_DIR=$(ROOT)/$(BUILD) ORFS_VARS=$(ROOT)/$(BUILD)/objects/vars.tcl CHECK_ODB=$(abspath $(ODB)) \
 		openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
 		| tee $(LOGS)/check_floorplan.log
+
+# Placement density over each lane column, on the final database unless
+# ODB names another
+lane-density:
+	env DB=$(abspath $(or $(ODB),$(BUILD)/6_final.odb)) MACRO_HALO=$(MACRO_HALO) \
+		openroad -exit -no_init -threads 1 scripts/lane_density.tcl 2>&1 \
+		| tee $(REPORTS)/lane_density.txt
+	grep -q "^Placement density by lane column" $(REPORTS)/lane_density.txt
 
 # Changed RTL against the frozen RTL, by proof and in lockstep
 CHANGED_RTL ?= rtl

@@ -1,0 +1,170 @@
+.. ===========================================================================
+.. 014_release_candidate.rst: clean-checkout pass with the full ECO route
+.. ===========================================================================
+
+=================================================================
+Run 014: clean-checkout pass, gate-output SRAM taps, full ECO route
+=================================================================
+
+1 Run
+=====
+
+The run started from an empty build folder in a fresh clone of main at
+commit ``0cfc1db``, with ``make build/prd/4_1_scan.odb NUM_CORES=8``.
+Before the tree stage the clone was fast-forwarded to ``8775d37``, which
+changes only the ECO route (``flow/eco_route.tcl``, ``ECO_ROUTE_SCOPE`` in
+``flow/backend.mk`` and ``VARS_eco``), and ``make signoff NUM_CORES=8`` ran
+from there. No input of synthesis, floorplan, placement or the scan stage
+differs between the two commits, so those stages were kept by their
+content hashes, and the run is that of a clean checkout of ``8775d37``.
+
+Changes against run 013:
+
+- The tree takes the tree builder's gate clustering of ``8a99e3e``
+  (``-macro_clustering_size 20 -macro_clustering_max_diameter 50``), and
+  the SRAM tap search may take the output of the SRAMs' own clock gate.
+- The ECO routes every signal net again (``ECO_ROUTE_SCOPE = full``,
+  section 6 of run 013's record).
+
+Stage times on eight threads (clock time of the log files; the tree's time
+counts from the restart of make at 16:27):
+
+==================  =========  =======
+stage               finished   minutes
+==================  =========  =======
+synthesis           15:13      6
+floorplan           15:15      2
+global placement    15:43      28
+detailed placement  15:52      9
+scan chains         15:53      1
+clock tree          16:50      23
+global route        17:13      23
+==================  =========  =======
+
+2 Synthesis, floorplan and placement
+====================================
+
+The scan netlist (``4_1_scan.v``) is byte for byte that of run 013, so
+synthesis, floorplan and placement repeat run 013 exactly: 115,507 cells
+(96,641 in the five lanes, 19,328 each), 52.87% starting utilization on the
+58,420.5 um2 die, and placement at setup +64.4 ps and hold +0.5 ps.
+
+3 Clock tree
+============
+
+The tree stage's table (slow corner, rising edge), against run 013:
+
+.. code-block:: text
+
+   figure                                            min        max   target
+   insertion, core_clk registers (11667)           420.2      645.0   at most 500
+   insertion, SRAMs (10)                           485.2      617.2   at most 500
+   SRAM lead over lane flops                        25.1       27.6   40 to 90
+   SRAM clock-pin slew                              45.5       46.1   at most 60 at typical
+   delay-buffer chains, longest                       15          5   none
+   delay buffers, tree builder's own count            35         44
+   hold slack, before and after repair            -164.5       10.0
+   hold violations, before and after repair         1494          0
+   hold buffers inserted                            5091
+   clock power before hold repair (mW)            11.700
+
+===================================  ===============  ===============
+figure                               run 013          run 014
+===================================  ===============  ===============
+register insertion (ps)              433.7 to 607.8   420.2 to 645.0
+SRAM lead (ps)                       -14.4 to -11.1   25.1 to 27.6
+delay buffers, longest chain         47, 6            35, 5
+hold buffers at the tree             937 (217 left)   5,091 (none left)
+hold buffers at global route         1,513            466
+clock power before hold repair (mW)  12.5             11.7
+===================================  ===============  ===============
+
+The tree misses the insertion target by 145 ps and the SRAM lead by 15
+ps, and still has delay buffers, in chains of up to five.
+
+**SRAM taps.** Every SRAM is now tapped from its gate's output
+(``g_lane[N].lane/accum/run_clk``), and leads its flops by 25 to 28 ps.
+The tap puts a buffer and its wire to the SRAM clock pins on the gate's
+output, ahead of the accumulator's flops. At the tap the lane 3 flops read 567.8 ps, and
+at the end of the stage 643.6 ps: the accumulator's subtree arrives 55 to
+75 ps later than the rest of its lane, and its latest flop,
+``g_lane[3].lane/accum/pair_full``, sets the maximum insertion. The setup
+skew of the core clock in the stage report is between that flop and a
+gate's clock pin:
+
+.. code-block:: text
+
+   Clock core_clk
+     643.5 source latency g_lane[3].lane/accum/pair_full$_SDFF_PP0_/CLK ^
+    -303.0 target latency g_lane[3].lane/accum/out_gate/gate/CLK ^
+
+This skew between the accumulator and the rest of its lane is the likely
+cause of most of the 1,494 hold violations before repair; the endpoints
+were not traced.
+
+**Insertion.** A trace of the tree built with this run's settings on the
+same placement, before the taps and repair, shows where the 500 ps go (arrival at each cell's output,
+slow corner):
+
+.. code-block:: text
+
+   root net core_clk, port to the root buffer        100.9
+   clkbuf_0_core_clk (centre of the die)             161.0
+   clkbuf_1_1_0_core_clk                             199.8
+   leaf buffer, then a gate's clock pin              about 308
+   gate and its subtree to the registers             100 to 115, up to 188
+
+The largest gates set the insertion: ``g_lane[1].lane/derotate/run_gate``
+drives 242 registers over 100 x 115 um, 188 ps from its clock pin, and the
+tree builder balances every other gate and the 61 ungated registers to
+it with delay buffers. The root net alone takes 100 ps, since the port is
+driven by the SDC's BUFx2 through 106 um of wire to the root buffer at the
+centre.
+
+**Trials on the same scan database.** Three changes were each run through
+the whole tree stage on this placement (6 threads), judged by the stage's
+table:
+
+=======================================  ==============  ======  ========  =======
+trial                                    insertion (ps)  SRAM    hold      delay
+                                                         lead    buffers   buffers
+=======================================  ==============  ======  ========  =======
+this run                                 420.2 to 645.0  25-28   5,091     35
+A: gates split to at most 48 registers   428.1 to 568.8  18-23   6,983     80
+within 40 um (100 split, 247 copies)
+B: gates split to at most 128 registers  384.4 to 623.0  26-28   5,098     59
+within 60 um (36 split, 62 copies)
+C: a copy of the lane's gate (ICGx3)     420.2 to 611.3  -84 to  8,164     35
+drives each SRAM pair                                    -11
+=======================================  ==============  ======  ========  =======
+
+- A and B shorten the gates' subtrees (at most 105 ps in A), but the tree
+  above the gates deepens with their number: in A the gates' clock pins
+  of lanes 0 and 1 arrive at 376 to 380 ps with no delay buffer, against
+  about 308 ps with the 223 gates of this run, and the tree builder's own
+  delay buffers rise to 80. Gate clusters of 20 stopped the tree builder
+  in A (an assertion in ``HTreeBuilder::run`` on the 14 gates of
+  ``apb_clk``), so A ran with clusters of 10.
+- C keeps the SRAMs' wire off the flops' gate, but an ICGx3 driving two
+  SRAM clock pins 14 um apart (25 fF each) gives 171 ps of slew, and its
+  own delay puts the SRAMs behind their flops.
+- None reaches 500 ps, and each needs more hold buffers than this run, so
+  the flow keeps this run's tree. The next attempt should take the SRAM
+  tap from a buffered copy of the gate or from the tree above the gates,
+  keep the taps off the gate's output net, and drive the root from a buffer
+  at the port.
+
+``flow/clock_balance.tcl`` still acts on this tree: the leaf-slew split
+divided 9 nets, and the port-register balance made 8 taps and 10 delay
+buffers for 131 port registers (the stage reports 994.1 to 1,075.2 ps against
+a mean of 1,019.3 ps). Neither step is removed.
+
+The stage ends at setup +7.1 ps and hold +3.0 ps, 31,884 um2 (57%).
+
+4 Global route
+==============
+
+Global routing ends with no overflow, 974,892 um of wire (20.2% of the
+resources; M2 41.9%, M3 40.9%), setup +0.3 ps (TNS 0) and hold +10.0 ps,
+after 303 buffers for slew and capacitance, 61 for setup and 466 for hold
+(run 013: setup -49.2 ps, 1,513 hold buffers).
