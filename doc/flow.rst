@@ -120,7 +120,8 @@ again at the scan stage, and the tree's time is counted from that start.
    * - ECO route (``eco_route.tcl``)
      - ``5_eco_grt.odb``
      - ``5_eco.odb``
-     - ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``, ``CORES_eco``
+     - ``ECO_ROUTE_SCOPE``, ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``,
+       ``CORES_eco``
      - run 013 in progress
    * - final (``final.tcl``)
      - ``5_eco.odb``
@@ -143,6 +144,15 @@ again at the scan stage, and the tree's time is counted from that start.
        ``scripts/targets.py``
      - ``NUM_CORES``
      - run 013 in progress
+
+The ECO route frees the wires of every signal net by default
+(``ECO_ROUTE_SCOPE = full``) and routes them again along the ECO's global
+route, while clock nets keep theirs. With ``incremental`` it frees only the
+nets of the changed cells and of their neighbours within one row and
+``ECO_NEIGHBOUR_SITES`` sites. On this block the incremental route stopped
+with DRT-1231 in each of three rounds in run 013, on scan pins of flops
+that the ECO had not touched, and took longer than a full route (205
+against 91 minutes), so the full scope is the default.
 
 CI runs the flow through global placement only (``make ci-place
 GPL_TIMING_DRIVEN=0``), followed by ``scripts/check_floorplan.tcl`` on the
