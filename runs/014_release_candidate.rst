@@ -168,3 +168,34 @@ Global routing ends with no overflow, 974,892 um of wire (20.2% of the
 resources; M2 41.9%, M3 40.9%), setup +0.3 ps (TNS 0) and hold +10.0 ps,
 after 303 buffers for slew and capacitance, 61 for setup and 466 for hold
 (run 013: setup -49.2 ps, 1,513 hold buffers).
+
+5 Detailed route
+================
+
+Detailed routing ended with no violations after seven iterations (16,483,
+2,065, 1,012, 42, 2, 2, 0), 777,343 um of wire, in 86 minutes at a peak of
+42.8 GB (run 013: five iterations, 89 minutes, 782,057 um).
+
+6 ECO
+=====
+
+The ECO timed the extracted design and repaired it:
+
+.. code-block:: text
+
+               extracted   repaired
+   setup (ps)       17.2       17.2
+   hold (ps)        -3.4       10.0
+   slew, cap          57          0
+
+It changed 339 cells: 69 buffers on 47 nets and 25 resized cells for slew
+and capacitance, and 238 hold buffers; setup needed no repair (run 013:
+-22.1 ps extracted, 373 cells). The route then freed every signal net:
+
+.. code-block:: text
+
+   ECO: 630 nets without wires
+   ECO: 339 cells placed or resized by the ECO
+   ECO: 2511 cells beside the changed ones, wires of 4239 nets destroyed
+   ECO: full scope, wires of 122163 more signal nets destroyed
+   ECO: 127032 nets to route
