@@ -199,3 +199,12 @@ and capacitance, and 238 hold buffers; setup needed no repair (run 013:
    ECO: 2511 cells beside the changed ones, wires of 4239 nets destroyed
    ECO: full scope, wires of 122163 more signal nets destroyed
    ECO: 127032 nets to route
+
+The full route of the ECO ended with no violations and no antenna
+violation after seven iterations (18,693, 2,832, 2,113, 30, 8, 8, 0),
+776,616 um of wire, in 136 minutes of the stage (131 in the router) at a
+peak of 41.2 GB. It converged more slowly than the first route (86
+minutes): its first and second optimization iterations took about twice
+as long. The 136
+minutes compare with run 012's 91 minutes for the same kind of route and
+run 013's 205 minutes in three stopped incremental rounds.
