@@ -208,3 +208,28 @@ minutes): its first and second optimization iterations took about twice
 as long. The 136
 minutes compare with run 012's 91 minutes for the same kind of route and
 run 013's 205 minutes in three stopped incremental rounds.
+
+7 Final stage and layout
+========================
+
+The final stage took one minute and the GDS one more: 753,758 instances
+with fillers and taps, 127,503 in the netlist, 32,002 um2 of cells and
+SRAMs (57%). The routed picture of this run (``reports/prd_routed.png``,
+from ``flow/picture.py``) is the README's picture.
+
+``make lane-density`` on the final database gives the standard-cell
+density over each lane's column, and the share of those cells that belong
+to the lane itself:
+
+.. code-block:: text
+
+   lane            x (um)   free (um2)  cells (um2)   density  own share
+   0         2.2-99.8         12745.2       5907.1     46.3%      46.9%
+   1        99.8-147.2         4552.6       2020.2     44.4%      36.9%
+   2       147.2-194.6         4552.6       1954.3     42.9%      46.9%
+   3       194.6-241.9         4552.6       1943.9     42.7%      27.2%
+   4       241.9-339.7        12757.6       6009.2     47.1%      45.1%
+
+The outer columns take the input and output stages as well. Lanes 1 and 3
+spread into their neighbours' columns, as the picture shows, and no column
+is denser than 47.1%.
