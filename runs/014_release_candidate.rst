@@ -18,6 +18,12 @@ from there. No input of synthesis, floorplan, placement or the scan stage
 differs between the two commits, so those stages were kept by their
 content hashes, and the run is that of a clean checkout of ``8775d37``.
 
+After the GDS, make was stopped and the rest of the ``signoff`` recipe was
+run by hand with the same commands, ``make views`` beside ``signoff run
+signoff/prd.toml -j 8 --record``, then ``tests/checks/run_gate.sh`` and
+``scripts/targets.py``, to finish 15 minutes earlier. The views do not feed
+the sign-off run.
+
 Changes against run 013:
 
 - The tree takes the tree builder's gate clustering of ``8a99e3e``
