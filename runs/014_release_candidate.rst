@@ -239,3 +239,76 @@ to the lane itself:
 The outer columns take the input and output stages as well. Lanes 1 and 3
 spread into their neighbours' columns, as the picture shows, and no column
 is denser than 47.1%.
+
+8 Sign-off
+==========
+
+``signoff run signoff/prd.toml -j 8 --record`` ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prd (not signed off): 25 passed; failed: slack, clocks; open: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures against run 012 (worst over both modes):
+
+=====================================  ==========  ==========
+figure                                 run 012     run 014
+=====================================  ==========  ==========
+setup at SS (ps)                       +14.9       +10.9
+hold at FF (ps)                        -26.9       +3.7
+hold at TT (ps)                        -13.4       +13.6
+hold at SS (ps)                        met         +16.0
+slew at SS, pins over 320 ps           3           6
+port-register skew, core_clk (ps)      met         51.3
+power at TT, workload (mW)             91.9        90.7
+clock power (mW)                       9.0         8.1
+IR drop, VDD and VSS (%)               0.70, 0.65  0.72, 1.04
+=====================================  ==========  ==========
+
+The IR drop of each rail stands against the 3% limit: VDD 0.72% (5.06 mV,
+at a clock buffer of lane 0's accumulator) and VSS 1.04% (7.27 mV, at a
+clock buffer of lane 1's derotator), both static, with supplies on the 42
+pin shapes of each rail on M9.
+
+What fails:
+
+- **slack** fails only on the four pending rows of run 012's hold misses,
+  under which nothing fails now. Hold is met at every corner in both modes,
+  +3.7 ps at FF. The ECO's route keeps the clock nets' wires, so the
+  repaired hold rests on the extracted tree. The rows are removed.
+- **clocks**: one of 124 port registers of ``core_clk`` lies 51.3 ps from
+  the mean at SS, against 50:
+
+  .. code-block:: text
+
+     port_skew/func/SS/core_clk  0.051252 ns (at most 0.05),
+       g_lane[3].lane/accum/antenna[1].write_word[0]$_DFF_P_/CLK at 0.4845, mean 0.4333
+
+  The register sits behind the accumulator gate whose output carries the
+  SRAM tap (section 3).
+- **electrical** (open, the rows of run 012 still match): six pins over
+  the 320 ps slew limit at SS, three nets counted at driver and load. Each
+  is a lane output into egress with one load, driven by an INVx1 of the
+  lane's accumulator, read on the final database with sign-off's SS
+  extraction:
+
+  ===============  ================================  ==========  ==========
+  net              driver                            span (um)   slew (ps)
+  ===============  ================================  ==========  ==========
+  lane_out[21]     ``g_lane[4].lane/accum/_3281_``   89          351.8
+  lane_out[49]     ``g_lane[4].lane/accum/_3351_``   72          339.3
+  lane_out[544]    ``g_lane[0].lane/accum/_3630_``   100         335.3
+  ===============  ================================  ==========  ==========
+
+  The span is the half perimeter of the net's pins. The ECO repaired slew
+  10% below the limit on the first route's extraction, and the full route
+  after it moved these nets over the limit. This is the third attempt at
+  the class after runs 011 (5% margin) and 012 (10% margin, full route):
+  each time the ECO's route changed the nets it had judged. A fix needs the
+  lane outputs buffered or their drivers sized before routing (a wire
+  length bound in the placement repair), or a second extraction and repair
+  after the ECO's route.
+
+``signoff/pending`` now holds the slew rows with these pins and the port
+skew row.
