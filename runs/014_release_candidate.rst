@@ -312,3 +312,59 @@ What fails:
 
 ``signoff/pending`` now holds the slew rows with these pins and the port
 skew row.
+
+9 Own checks
+============
+
+``tests/checks/run_gate.sh`` on the final netlist passed all five checks:
+scan shift on every chain, the four-state run, and the three planted faults
+(a bypassed scan link, a clock gate's test enable tied low, an open input
+of ``regs/irq``), each failing as expected.
+
+``scripts/targets.py`` failed two of its targets:
+
+.. code-block:: text
+
+   TARGET optimistic_place_pct 11.4 <=5 FAIL
+       114 of the 1000 worst sign-off endpoints beat sign-off with the 70 ps margin, 0 untimed
+       largest: g_lane[3].lane/dmrs_corr/antenna_sum[1].h_i_reg[21]$_DFF_P_/D 161.0 ps at the stage, 56.5 ps at sign-off
+   TARGET optimistic_cts_pct 0.1 <=5 PASS
+   TARGET optimistic_grt_pct 0.0 <=5 PASS
+   TARGET capacitance_M2_pct +10.1 [-10,10] FAIL
+       estimate 0.1845 fF/um, extracted 0.1676 +- 0.0017 fF/um over 61086 um of 10338 nets
+   TARGET capacitance_M7_pct +0.3 [-10,10] PASS
+   TARGET slvt_pct 31.11 <=35 PASS
+
+The optimistic endpoints at placement, by unit and kind:
+
+.. code-block:: text
+
+   stage  unit         gate   sram   port  other  total
+   place  lane 0          0      0      0     19     19
+   place  lane 1          0      0      0     37     37
+   place  lane 2          0      0      0      2      2
+   place  lane 3          0      0      0      8      8
+   place  lane 4          0      0      0     48     48
+   place  all             0      0      0    114    114
+   cts    lane 4          0      0      0      1      1
+
+With one-level gating and the clock model, no gate enable, SRAM pin or port
+register is optimistic any more at placement (run 012: 370 endpoints, 8 of
+them gate enables). The 114 left are lane registers, which ideal clocks
+time without the skew that the tree leaves between a lane's gates (the
+accumulator's subtree alone arrives 55 to 75 ps late). M7 now lies within
+0.3% of the extraction, with the fitted value in the set-up since before
+run 013. M2 reads 0.1% beyond its bar, with the kit's own value
+unchanged since run 012 (+8.6% then); the difference was not traced.
+
+10 Not done or not checked
+==========================
+
+- The tree's targets (insertion, SRAM lead, delay buffers) are missed, and
+  no trial of section 3 met them.
+- The slew misses were traced but not repaired: no ECO round ran after
+  the full route of the ECO.
+- The endpoint correlation at placement and M2's capacitance were not
+  corrected.
+- The views of this run were built and read back (``make views``); their
+  Liberty port timing was not compared with sign-off's here.
