@@ -28,4 +28,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 011  011_clean_checkout.rst           routed ECO, GDS   +3.0      0         -8.4       0         0    32,387 with SRAM      58% after the ECO
 012  012_eco_full_route.rst           routed ECO, GDS   +6.4      0         -7.1       0         0    32,376 with SRAM      58% after the ECO
 013  013_one_level_gating.rst         routed, ECO       -22.1     n/a       -0.9       0         0    32,239 with SRAM      57% after routing
+014  014_release_candidate.rst        sign-off          +10.9     0         +3.7       0         0    32,002 with SRAM      57% after the ECO
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================
