@@ -14,17 +14,17 @@ grant-free NB-IoT and LTE-M PUSCH occasions at 1.0 GHz. It takes the RE
 stream of the replay on its west edge, returns the leading hypothesis' soft
 symbols to the decoder on its east edge, and is set up over APB on its north
 edge. It holds five hypothesis lanes, each with two 256 x 128 SRAMs, and
-about 132,000 instances after routing. The function is given in the block
+about 127,500 standard cells after routing. The function is given in the block
 specification and the ports and registers in the interface specification.
 
-Measured figures are those of run 012, ``make signoff`` on a clean checkout
-at commit ``f8e4de8``, and each table names the report or script of that run
-that gave them. The block is not signed off. Run 012 ended with SIGNOFF FAIL,
-and its open misses are listed in section 11.
+Measured figures are those of run 014 (``make signoff`` on a clean checkout
+of commit ``8775d37``), and each table names the report or script of that
+run that gave them. The block is not signed off. Run 014 ended with SIGNOFF
+FAIL, with 25 checks passed, and its open misses are listed in section 11.
 
 The figures read from the databases come from ``scripts/integration.tcl``,
 run once for each database and corner (``slow`` or ``fast``), with
-``INTEGRATION_SPEF`` left empty for placement parasitics. For run 012 it
+``INTEGRATION_SPEF`` left empty for placement parasitics. For run 014 it
 ran as follows, with ``R`` the run's build folder and ``BUILD_DIR`` a folder
 that links ``4_cts.odb`` and ``6_final.odb``:
 
@@ -45,7 +45,7 @@ group the pins lie at a pitch of 0.096 um. A position is the pin's centre,
 measured along the edge from the die's lower-left corner (y on the west and
 east edges, x on the north and south edges).
 
-The following table lists the pin groups of run 012's final database, as
+The following table lists the pin groups of run 014's final database, as
 ``scripts/integration.tcl`` reads them.
 
 ======  ================  =====  ======  =====  ==========  ==========
@@ -124,14 +124,14 @@ scan, function mode   ``scan_in[7]``, ``scan_out[7]``      apb_clk   400 ps    4
 scan shift            every port                           both      4.0 ns    4.0 ns
 ====================  ===================================  ========  ========  ========
 
-In run 012's sign-off every port path meets its budget at SS, TT and FF in
+In run 014's sign-off every port path meets its budget at SS, TT and FF in
 both modes. Every output of the stream side comes from a register.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` do not. They depend on
 ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr`` in the same
 cycle (``apb_pready`` also on ``apb_pwdata[0]``, for the wait on a commit),
 so the SoC's APB fabric and the block share the 5.0 ns period along that
-path. Run 012's sign-off gives it +441.6 ps of setup slack at SS, from
-``apb_paddr`` to ``apb_prdata``.
+path. Run 014's sign-off gives it +456.4 ps of setup slack at SS, from
+``apb_paddr[3]`` to ``apb_prdata[18]``.
 
 3.2 Clock at the port registers
 -------------------------------
@@ -139,45 +139,50 @@ path. Run 012's sign-off gives it +441.6 ps of setup slack at SS, from
 Because the budgets count from the port registers' clock, the SoC must
 balance its interface registers against the block's port registers, not
 against the clock pin. The following table gives the rising-edge clock
-arrival at the port registers of run 012, from the clock pin. The first two
+arrival at the port registers of run 014, from the clock pin. The first two
 columns come from ``scripts/targets.py`` (117 ``core_clk`` and 268
 ``apb_clk`` port registers), after the tree on placement parasitics and on
 the routed views with sign-off's extraction. The last two come from
-sign-off's ``clocks`` check, whose port registers also include the scan
-chain ends (124 and 269).
+sign-off's ``clocks`` check in function mode, whose port registers also
+include the scan chain ends (124 and 268).
 
 ========  ======  ================  ================  ============  ==================
 clock     corner  after the tree    routed            sign-off      sign-off, furthest
                   (ps)              (ps)              mean (ps)     from the mean (ps)
 ========  ======  ================  ================  ============  ==================
-core_clk  SS      626.3 to 709.2    583.7 to 654.8    589.7         41.0 (limit 50)
-core_clk  TT      not measured      not measured      436.5         39.4 (limit 50)
-core_clk  FF      388.9 to 442.7    363.9 to 422.1    354.4         43.8 (limit 50)
-apb_clk   SS      231.0 to 238.6    221.3 to 232.6    209.1         7.1 (limit 250)
-apb_clk   FF      127.5 to 137.1    123.2 to 135.7    119.9         7.2 (limit 250)
+core_clk  SS      466.7 to 525.3    441.4 to 492.3    433.3         51.3 (limit 50)
+core_clk  TT      not measured      not measured      320.7         34.8 (limit 50)
+core_clk  FF      283.9 to 328.9    268.8 to 306.8    258.6         28.6 (limit 50)
+apb_clk   SS      209.6 to 237.6    200.8 to 230.3    203.6         19.8 (limit 250)
+apb_clk   FF      114.8 to 136.5    111.9 to 135.1    116.6         13.4 (limit 250)
 ========  ======  ================  ================  ============  ==================
 
+At SS the furthest ``core_clk`` port register is
+``g_lane[3].lane/accum/antenna[1].write_word[0]``, the last flop of the
+chain that ends at ``scan_out[4]``, at 484.5 ps. It misses the limit by
+1.3 ps (section 11). The other 123 lie within the limit.
+
 The next table gives the rising-edge arrival at every clocked cell of run
-012, from ``scripts/integration.tcl``, after the tree (``4_cts.odb``,
+014, from ``scripts/integration.tcl``, after the tree (``4_cts.odb``,
 placement parasitics) and on the routed views (``6_final.odb`` with
 sign-off's extraction).
 
 ========  ==================  ======  ===========================  ===========================
 clock     sinks               corner  after the tree (ps)          routed (ps)
 ========  ==================  ======  ===========================  ===========================
-core_clk  11,657 registers    SS      626.3 to 838.3, mean 696.9   564.8 to 776.2, mean 633.5
-core_clk  10 SRAMs            SS      655.5 to 703.0, mean 672.5   586.9 to 635.9, mean 606.2
-core_clk  11,657 registers    FF      373.6 to 529.8, mean 410.4   327.5 to 495.0, mean 379.5
-core_clk  10 SRAMs            FF      377.7 to 410.7, mean 392.4   347.8 to 384.1, mean 359.9
-apb_clk   392 registers       SS      231.0 to 239.9, mean 236.3   221.3 to 232.6, mean 228.3
-apb_clk   392 registers       FF      127.5 to 137.1, mean 132.2   123.2 to 135.7, mean 130.0
+core_clk  11,657 registers    SS      420.2 to 645.0, mean 504.7   380.1 to 603.0, mean 466.1
+core_clk  10 SRAMs            SS      485.2 to 617.2, mean 548.8   428.7 to 575.4, mean 506.9
+core_clk  11,657 registers    FF      244.6 to 372.2, mean 302.0   227.4 to 346.7, mean 277.4
+core_clk  10 SRAMs            FF      282.5 to 352.7, mean 313.5   243.9 to 326.7, mean 288.5
+apb_clk   392 registers       SS      209.6 to 237.7, mean 230.1   200.8 to 230.3, mean 222.5
+apb_clk   392 registers       FF      114.8 to 136.5, mean 128.2   111.9 to 135.1, mean 126.5
 ========  ==================  ======  ===========================  ===========================
 
-The clock tree stage's own report quotes falling-edge arrivals, which
-include the 500 ps half period of ``core_clk`` (1,216 to 1,280 ps for the
-port registers in run 012). Every figure in this section is a rising-edge
-arrival. The clock tree is being rebuilt with every clock gate at one
-level, so all these figures will change.
+Every clock gate takes the root clock of its own domain, so a register is
+never more than one gate from the clock pin. The clock tree stage's own
+report quotes falling-edge arrivals, which include the 500 ps half period
+of ``core_clk`` (994.1 to 1,075.2 ps for the stage's 131 port registers in
+run 014). Every figure in this section is a rising-edge arrival.
 
 3.3 Latency
 -----------
@@ -193,7 +198,7 @@ antenna 1 RE at the west port to its soft symbol         15      block specifica
 CRC pass at ``crc_*`` to ``term_valid``                  3       interface specification, section 4
 =======================================================  ======  =====================================
 
-In run 012's sign-off the testbench measured 16 cycles for every soft
+In run 014's sign-off the testbench measured 16 cycles for every soft
 symbol of its workload.
 
 4 Clocks and resets
@@ -214,8 +219,8 @@ clock         function     scan shift  uncertainty, setup     clocks
 ============  ===========  ==========  =====================  =================================
 
 Both are timed with 5% early and late derates on cells and nets. Clock-pin
-slew at TT is at most 42.8 ps against a limit of 60 ps (run 012, sign-off
-``clocks``). Run 012's final netlist holds 203 integrated clock gates, each
+slew at TT is at most 50.7 ps against a limit of 60 ps (run 014, sign-off
+``clocks``). Run 014's final netlist holds 223 integrated clock gates, each
 with its test enable on ``scan_en``.
 
 4.2 Resets
@@ -255,7 +260,7 @@ held stable from request to acknowledge (block specification, sections 5.1
 and 8.5).
 
 The following table lists the crossings that sign-off's ``crossings`` check
-found in run 012's final netlist, 312 in all, each with its scheme.
+found in run 014's final netlist, 312 in all, each with its scheme.
 
 ======================  ==========================================  ====================================  =========
 scheme                  from                                        to                                    crossings
@@ -291,7 +296,7 @@ port                 dir  function
 
 In function mode ``scan_en`` and ``scan_mode`` must be held low. The
 following table gives the chains that ``tests/checks/run_gate.sh`` traced
-in run 012's final netlist, where 12,039 of the 12,049 flops lie on a chain.
+in run 014's final netlist, where 12,039 of the 12,049 flops lie on a chain.
 The stitching stage's report of the run gives the same lengths.
 An inverted chain delivers the complement of the shifted data at its
 ``scan_out``.
@@ -310,9 +315,9 @@ chain  clock         flops   inverted
 =====  ============  ======  ========
 
 The tester drives and strobes the ports within 4.0 ns of the 10 ns shift
-cycle. In run 012 the shift mode has +667.7 ps of setup slack at SS, and
-its hold misses are those of function mode (section 11). The shift
-simulation through every chain passed on the final netlist.
+cycle. In run 014 the shift mode has +678.3 ps of setup slack at SS, and
+its hold is met at every corner, at +3.7 ps at FF as in function mode. The
+shift simulation through every chain passed on the final netlist.
 
 7 Power
 =======
@@ -326,7 +331,7 @@ the SoC grid may connect to them anywhere along their length. M8 straps
 run east to west below them. Lower levels are M7 straps (0.544 um at a
 pitch of 10.8 um), M5 and M6 straps at 5.4 um, and the M1 and M2 rails.
 
-The following table gives the upper grid of run 012's final database, from
+The following table gives the upper grid of run 014's final database, from
 ``scripts/integration.tcl``. Centres are across the strap direction and the
 span along it.
 
@@ -344,14 +349,14 @@ net      layer  pin    straps  width (um)   pitch (um)   centres (um)         sp
 
 Sign-off's ``ir`` check computes the static drop at the workload's power
 (section 7.3) at TT, 0.70 V, with every M9 strap of a net held at the ideal
-supply. The following table gives its figures for run 012 against the
+supply. The following table gives its figures for run 014 against the
 specification's limit of 3% per rail.
 
 =======  =========  =============  =====  ==========================================
 rail     drop (mV)  drop (%)       limit  worst point (um)
 =======  =========  =============  =====  ==========================================
-``VDD``  4.92       0.70           3%     (49.41, 80.73), a lane 0 clock buffer
-``VSS``  4.53       0.65           3%     (49.41, 81.54), a ``core_clk`` delay buffer
+``VDD``  5.06       0.72           3%     (49.41, 60.21), a lane 0 clock buffer
+``VSS``  7.27       1.04           3%     (49.41, 59.94), a lane 1 clock buffer
 =======  =========  =============  =====  ==========================================
 
 In the SoC the drop of the grid levels above the block's M9 straps adds to
@@ -364,21 +369,21 @@ power in these figures is an estimate (section 9).
 Sign-off's ``power`` check ran the final netlist with extracted parasitics
 at TT, with the activity of the testbench's sustained workload (case
 ``workload``, seed 8, 17,001.7 ns, ``core_clk`` at 1.0 GHz and ``apb_clk``
-at 200 MHz). Glitches are not counted. The following table gives run 012's
+at 200 MHz). Glitches are not counted. The following table gives run 014's
 figures by group.
 
 =============  ==========  ==========================================================
 group          power (mW)  note
 =============  ==========  ==========================================================
-clock          9.0         clock network
+clock          8.1         clock network
 sequential     8.2
-combinational  29.1
+combinational  28.7
 macro          45.6        25.6 from the SRAM Liberty, and 20.0 added as the
                            specification's 2 mW for each of the ten SRAMs
-total          91.9
+total          90.7
 =============  ==========  ==========================================================
 
-The 71.9 mW that the Liberty views give split into 51.2 mW internal, 19.0 mW
+The 70.7 mW that the Liberty views give split into 50.3 mW internal, 18.6 mW
 switching and 1.8 mW leakage power.
 
 8 Outline and keep-outs
@@ -393,7 +398,7 @@ Inside the outline the SRAMs stand in one row along the south edge, from
 x = 52.488 um to 289.258 um and from y = 2.160 um to 86.160 um, one slice per
 lane from lane 0 in the west. The standard cells fill the rows beside that
 row and the logic band above it, from y = 88.320 um to the core's top edge.
-The following table lists the keep-outs of run 012's final database, from
+The following table lists the keep-outs of run 014's final database, from
 ``scripts/integration.tcl``.
 
 =====================  ======  ==============================================================
@@ -413,9 +418,10 @@ view, typical at 0.70 V and 25 C. The flow and sign-off use it unchanged at
 SS and FF, with the SRAM's own delays derated by 10% early and late. Every
 figure that rests on that view is an estimate:
 
-* timing of paths to and from the SRAMs, such as run 012's worst setup at an
-  SRAM input (+323.1 ps at SS, ``ce_in`` of lane 3) and its worst hold
-  (+7.0 ps at FF, ``wd_in[57]`` of lane 2, antenna 1),
+* timing of paths to and from the SRAMs, such as run 014's worst setup at an
+  SRAM input (+237.1 ps at SS, ``ce_in`` of lane 3, antenna 1) and its worst
+  hold (+3.7 ps at FF, ``wd_in[60]`` of lane 0, antenna 1), which is also
+  the worst hold of the block,
 * the SRAM clock arrivals of section 3.2,
 * the SRAM power of section 7.3, and with it the total power and the IR
   drop of section 7.2.
@@ -427,9 +433,8 @@ figure that rests on that view is an estimate:
 ``build/prd/views``, and ``make signoff`` writes them before the sign-off
 command runs. Each view is read back by the tool that uses it, and the
 target fails on any error or warning of that read. The figures of this
-section are a draft from run 012 (commit ``f8e4de8``), written from its
-final database with the scripts of this section, and will be replaced by
-those of the release run.
+section are those of run 014, whose views ``make views`` wrote from its
+final database.
 
 The following table lists the views and the read that checks each one.
 
@@ -453,7 +458,7 @@ file                           content                                         r
 
 The reads are ``flow/views_check_lef.tcl`` (OpenROAD) and
 ``flow/views_check.tcl`` (OpenSTA), both run by ``make views-check``, which
-takes another folder as ``VIEWS=``. On run 012 every read passed. With one
+takes another folder as ``VIEWS=``. On run 014 every read passed. With one
 pin (``re_valid``) removed from a copy of the abstract, the check failed as
 follows, and it also failed on an SDC that sources a file and names a
 missing port, and on a model with a renamed pin.
@@ -507,7 +512,7 @@ inside the M9 obstruction.
 The extraction rules of the kit hold one corner, so one SPEF serves SS, TT
 and FF, and ``flow/views.tcl`` stops if the rules ever hold more. The via
 resistances come from the technology set-up, which stores them in the
-database, since the kit's LEF gives none. Run 012's SPEF holds 133,395
+database, since the kit's LEF gives none. Run 014's SPEF holds 128,878
 nets. Read against ``prd.v`` it annotates every driver except the 12 input
 ports, which the block does not read (``apb_paddr[1:0]``,
 ``apb_pwdata[31:22]``).
@@ -535,7 +540,7 @@ enter it. ``VDD`` and ``VSS`` are written as ``pg_pin`` groups and the cell
 area as the outline (58,420 um2).
 
 The following table gives what each model holds, from the check of run
-012, the same at every corner.
+014, the same at every corner.
 
 ===================================  ======================================================
 item                                 content
@@ -564,76 +569,76 @@ it the port must stay, and for an output the arrival after the launching
 edge. Each figure is the worst of its group. The block is timed three
 times. Under the model's own conditions (no derate, no uncertainty, no
 driving cell) it gave the models' setup and hold exactly, and every latest
-clock-to-output and input-to-output within 3.5 ps (the script fails beyond
+clock-to-output and input-to-output within 2.6 ps (the script fails beyond
 5 ps). With the SDC's derates and uncertainty applied again, and then its
-driving cells, it is timed as sign-off times it. An earlier session of the
-same kind, with ``constraints/func.sdc`` read as sign-off reads it, gave
-the ``crc_pass`` port register the setup and hold slack of run 012's
-sign-off at SS (+154.7 and +143.0 ps).
+driving cells, it is timed as sign-off times it.
 
 The following table compares the models with the routed block under
 sign-off's conditions, in ps, from ``build/prd/reports/views_ports_*.txt``
-of run 012.
+of run 014.
 
 =========  ===========================  =======  ========  =======  ========  =======  ========
 group      figure                       SS       SS        TT       TT        FF       FF
                                         model    sign-off  model    sign-off  model    sign-off
 =========  ===========================  =======  ========  =======  ========  =======  ========
-``re``     setup before the edge        -207.3   -187.8    -207.4   -178.1    -200.3   -163.2
-``re``     hold after the edge          378.1    487.8     298.6    366.9     255.9    304.1
-``crc``    setup before the edge        -242.7   -234.0    -224.3   -198.2    -211.3   -177.5
-``crc``    hold after the edge          354.4    462.7     284.6    354.4     250.4    301.1
-``apb``    setup before the edge        379.3    400.5     274.3    301.9     220.3    251.7
-``apb``    hold after the edge          100.4    163.3     77.6     120.7     69.1     101.5
-``apb``    input to output              496.6    528.4     358.7    381.8     289.9    308.2
-``apb``    clock to output, latest      613.9    694.1     443.5    496.7     347.1    385.3
-``apb``    clock to output, earliest    454.2    313.1     329.3    225.6     256.4    175.0
-``term``   clock to output, latest      858.7    987.2     633.7    711.7     503.4    556.0
-``term``   clock to output, earliest    720.0    741.2     546.0    546.2     443.4    435.1
-``sym``    clock to output, latest      665.4    783.4     505.1    575.9     414.3    461.7
-``sym``    clock to output, earliest    593.9    615.5     458.6    461.2     382.8    377.0
-``irq``    clock to output, latest      318.3    383.4     229.8    272.1     179.7    209.3
-``irq``    clock to output, earliest    315.9    332.8     229.3    238.2     179.5    183.8
+``re``     setup before the edge        -129.3   -138.9    -137.1   -123.6    -133.2   -110.6
+``re``     hold after the edge          248.5    363.7     194.1    267.4     173.6    224.5
+``crc``    setup before the edge        -160.9   -175.1    -143.9   -131.6    -128.7   -104.6
+``crc``    hold after the edge          213.5    329.2     185.1    258.9     169.8    221.6
+``apb``    setup before the edge        341.7    363.4     233.6    258.8     173.7    202.5
+``apb``    hold after the edge          91.5     152.4     70.8     112.6     62.9     94.8
+``apb``    input to output              481.2    513.6     351.4    374.6     278.3    296.4
+``apb``    clock to output, latest      619.7    699.6     443.8    496.7     348.4    386.5
+``apb``    clock to output, earliest    463.4    318.7     339.4    226.9     267.3    174.3
+``term``   clock to output, latest      705.3    832.9     519.8    598.3     411.6    464.9
+``term``   clock to output, earliest    586.1    618.7     444.6    454.5     359.7    359.6
+``sym``    clock to output, latest      540.1    658.4     401.9    473.8     322.1    370.4
+``sym``    clock to output, earliest    457.3    500.0     350.4    367.3     287.1    292.5
+``irq``    clock to output, latest      308.8    372.6     222.9    264.4     175.6    204.6
+``irq``    clock to output, earliest    303.8    319.8     222.0    230.3     174.8    178.5
 =========  ===========================  =======  ========  =======  ========  =======  ========
 
 A negative setup means that the port may change after the clock edge at
-the block's pin, because the port registers are clocked about 590 ps (SS)
+the block's pin, because the port registers are clocked about 430 ps (SS)
 after it. The difference between the two columns has two parts, which the
 script's report gives separately. The derates and the uncertainty add, at
-SS for example, 41 ps to the hold of ``re_*`` and 73 ps to its setup. The
+SS for example, 32 ps to the hold of ``re_*`` and 58 ps to its setup. The
 ``BUFx2_ASAP7_75t_R`` that the SDC places on every input, the clock pins
-included, delays the clock at the registers, which adds another 69 ps to
-the hold and takes 53 ps off the setup. In the SoC its own clock network
+included, delays the clock at the registers, which adds another 83 ps to
+the hold and takes 67 ps off the setup. In the SoC its own clock network
 drives the clock pins, so that part comes from the SoC's timing. The
 derate of the block's own paths does not. The model holds none, so the SoC
 must keep that margin at the block's ports. A derate set on the model's
 cell in the SoC's timing was not tried.
 
 The earliest clock-to-output is not in the model, which stands for it with
-the latest path. For ``apb_prdata`` the earliest path is 165 ps earlier
-than the model at SS and 89 ps at FF, and for ``term_*`` and ``sym_*`` up
-to 15 ps. Hold at the SoC on these outputs must be checked with the
+the latest path. For the APB outputs the earliest path is 167 ps earlier
+than the model at SS and 100 ps at FF, and for ``term_*`` and ``sym_*`` up
+to 17 ps. Hold at the SoC on these outputs must be checked with the
 earliest figures above, or flat with ``prd.v`` and ``prd.spef``.
 
 10.7 Run time
 -------------
 
-The following table gives the run time and peak memory of each step of
-``make views`` on run 012's final database, on 2 threads
-(``CORES_views``), with the steps run one at a time while a full flow run
-on 8 threads shared the machine. The whole target took 892 s.
+The following table gives the run time of each step of ``make views`` on
+run 014's final database, on 2 threads (``CORES_views``), with the steps run
+one at a time while the sign-off command ran beside them on 8 jobs. Each
+time runs from the start of the step, read from the creation time of its
+log, to the start of the next. The copy of the GDS ran in an earlier start
+of the target, and the other steps took 1,131 s together. Peak memory was
+not recorded in run 014.
 
-===============================  ===================================  ==========  =========
-step                             writes                               time (s)    peak (GB)
-===============================  ===================================  ==========  =========
-``flow/views.tcl``               abstract, both netlists, SPEF        61          1.3
-``flow/views_sdc.tcl``, func     ``prd_func.sdc``                     105         4.1
-``flow/views_sdc.tcl``, shift    ``prd_shift.sdc``                    78          2.6
-``flow/views_timing.tcl``        one model, each of SS, TT and FF     58 to 59    2.1
-``views-check``                  both read-back checks                51          1.4
-``flow/views_ports.tcl``         one comparison, each corner          135 to 150  2.5
-copy of the GDS                  ``prd.gds``                          2           0.1
-===============================  ===================================  ==========  =========
+===============================  ===================================  ==========
+step                             writes                               time (s)
+===============================  ===================================  ==========
+copy of the GDS                  ``prd.gds``                          2
+``flow/views.tcl``               abstract, both netlists, SPEF        77
+``flow/views_sdc.tcl``, func     ``prd_func.sdc``                     138
+``flow/views_sdc.tcl``, shift    ``prd_shift.sdc``                    117
+``flow/views_timing.tcl``        one model, each of SS, TT and FF     72 to 79
+``views-check``                  both read-back checks                63
+``flow/views_ports.tcl``         one comparison, each corner          164 to 179
+===============================  ===================================  ==========
 
 The steps of different modes or corners are independent once the SPEF and
 the functional SDC are written, and can run in parallel under ``make -j``.
@@ -641,24 +646,28 @@ the functional SDC are written, and can run in parallel under ``make -j``.
 11 Open items
 =============
 
-Run 012's sign-off ended with SIGNOFF FAIL, with 25 checks passed. Each
-miss stands in the sign-off pending list with its figure, and the following
-table gives them. No miss lies on a port path.
+Run 014's sign-off ended with SIGNOFF FAIL, with 25 checks passed, the
+``slack`` and ``clocks`` checks failed and ``electrical`` open. The
+following table gives every failing item of its report and the two flow
+targets that ``scripts/targets.py`` missed. Every port path meets its
+budget. The port-skew miss is on the register that drives ``scan_out[4]``.
 
 ==============================  =============================  ===================================================
 check                           figure                         cause and state
 ==============================  =============================  ===================================================
-hold at FF, both modes          -26.9 ps, 4 of 25,510          two on ``ingress/term_tag[7]`` to
-                                endpoints                      ``drop_now_tag[7]`` and ``re_index[4]``, from the
-                                                               ECO timing a net that it had changed with that
-                                                               net's old extraction, fixed in commit ``e82ce75``
-                                                               and not yet routed; two lane outputs into
-                                                               ``egress/entry`` (-1.4 and -0.9 ps), not traced
-hold at TT, both modes          -13.4 ps, 2 endpoints          the first two above, same cause
-slew at SS, both modes          3 pins in ``egress``, worst    left by the ECO, which timed its changed nets
-                                325.6 ps (limit 320 ps)        with their old extraction
-endpoint correlation at         37.0% (limit 5%)               flow figure, see the flow correlation record
+slew at SS, both modes          6 pins, worst                  not traced; three pins are in ``egress`` and three
+                                ``egress/_5346_/C1`` 351.8 ps  in the accumulators of lanes 0 and 4; the ECO's
+                                (limit 320 ps)                 repair ended with none on the extraction of the
+                                                               route before its full reroute; the pending row
+                                                               still gives run 012's three pins, so the check
+                                                               reads open
+port skew of ``core_clk`` at    51.3 ps from the mean (limit   ``g_lane[3].lane/accum/antenna[1].write_word[0]``,
+SS, function mode               50 ps), 1 of 124 port          the last flop of chain 4, at 484.5 ps against a
+                                registers                      mean of 433.3 ps; not traced, no pending row
+hold at FF and TT, both modes   met, +3.7 ps at FF and +13.6   the four pending rows of run 012 are stale, and
+                                ps at TT                       sign-off fails each one because nothing fails
+                                                               under it
+endpoint correlation at         11.4% (limit 5%)               flow figure, see the flow correlation record
 placement
-M7 capacitance                  -12.2% (limit 10%)             flow figure, corrected in commit ``ff4e808`` and
-                                                               not yet run
+M2 capacitance                  +10.1% (limit 10%)             flow figure, see the flow correlation record
 ==============================  =============================  ===================================================
