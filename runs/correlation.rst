@@ -72,16 +72,17 @@ An endpoint is optimistic when its stage slack less the stage margin is
 better than its sign-off slack, and an endpoint that the stage did not time
 counts as optimistic. The margins are those of the technology set-up,
 70 ps, 40 ps and 20 ps (7%, 4% and 2% of the 1,000 ps period), unchanged
-in every run below. In run 012 all three stage slacks came from the saved
-databases.
+in every run below. In runs 012 and 014 all three stage slacks came from
+the saved databases.
 
 ``scripts/endpoint_skew.tcl`` breaks the optimistic endpoints of one stage
 down by unit. It applies the same rule to a stage list, then times the
 final database with sign-off's SPEF of the slow corner and gives, for each
 optimistic endpoint, the clock skew of its worst path (launch clock arrival
 less capture clock arrival after common-path pessimism removal, so a
-positive value costs setup). For run 012 it ran as follows, with ``R`` the
-run's build folder and ``BUILD_DIR`` a folder that links ``6_final.odb``:
+positive value costs setup). For runs 012 and 014 it ran as follows, with
+``R`` the run's build folder and ``BUILD_DIR`` a folder that links
+``6_final.odb``:
 
 .. code-block:: text
 
@@ -97,7 +98,8 @@ run's build folder and ``BUILD_DIR`` a folder that links ``6_final.odb``:
 
 The following table names the runs of this record. Run 011 measured
 neither figure, because ``scripts/targets.py`` had not finished when its
-record was written, and no later record gives them.
+record was written, and no later record gives them. Run 013 measured
+neither, because its ECO route stopped before the final stage.
 
 =======  ====================================================  ==============================
 run      build                                                 figures
@@ -106,14 +108,32 @@ run      build                                                 figures
          RTL of ``0f760c6``)
 011      ``make signoff`` at commit ``64c6e80``                not measured
 012      ``make signoff`` at commit ``f8e4de8``                measured after its sign-off
-release  not yet run                                           not yet run
+013      ``make signoff`` from commit ``958adea``, with later  not measured
+         flow commits taken in
+014      ``make signoff`` on a clean checkout of commit        measured after its sign-off
+         ``8775d37``
 =======  ====================================================  ==============================
 
 4 Layer capacitance
 ===================
 
-The following table gives the fit of run 012 over 10,513 of its 132,913
+The following table gives the fit of run 014 over 10,338 of its 128,415
 routed nets.
+
+=====  ==============  =====================  ======  =========  =========
+layer  estimate        extracted              nets    wire (um)  deviation
+       (fF/um)         (fF/um)
+=====  ==============  =====================  ======  =========  =========
+M2     0.1845          0.1676 +- 0.0017       10,338  61,086     +10.1%
+M3     0.1540          0.1427 +- 0.0009       10,338  136,713    +7.9%
+M4     0.1894          0.1743 +- 0.0007       9,767   119,623    +8.7%
+M5     0.1716          0.1698 +- 0.0008       4,149   84,125     +1.0%
+M6     0.1761          0.1752 +- 0.0010       1,972   49,405     +0.6%
+M7     0.1675          0.1670 +- 0.0018       339     14,301     +0.3%
+=====  ==============  =====================  ======  =========  =========
+
+The next table gives the fit of run 012 over 10,513 of its 132,913 routed
+nets. Its M7 value is the one in the technology set-up since then.
 
 =====  ==============  =====================  ======  =========  =========
 layer  estimate        extracted              nets    wire (um)  deviation
@@ -130,22 +150,23 @@ M7     0.1470          0.1675 +- 0.0018       274     12,669     -12.2%
 The next table gives the deviation of each layer in each run. Run 010's
 record gives the values of M4 and M7 only and states that the other layers
 lay within 10%. The estimate was the same in runs 010 and 012 (the kit's
-own values for every layer).
+own values for every layer). Run 014 kept the kit's values for M2 to M6
+and took the fit of run 012 for M7 (commit ``ff4e808``).
 
-=====  =====================  ============  =======  ============
-layer  run 010                run 011       run 012  release run
-=====  =====================  ============  =======  ============
-M2     within 10%, value not  not measured  +8.6%    not yet run
+=====  =====================  ============  =======  ============  =======
+layer  run 010                run 011       run 012  run 013       run 014
+=====  =====================  ============  =======  ============  =======
+M2     within 10%, value not  not measured  +8.6%    not measured  +10.1%
        recorded
-M3     within 10%, value not  not measured  +6.8%    not yet run
+M3     within 10%, value not  not measured  +6.8%    not measured  +7.9%
        recorded
-M4     +10.3%                 not measured  +9.5%    not yet run
-M5     within 10%, value not  not measured  -0.4%    not yet run
+M4     +10.3%                 not measured  +9.5%    not measured  +8.7%
+M5     within 10%, value not  not measured  -0.4%    not measured  +1.0%
        recorded
-M6     within 10%, value not  not measured  +3.1%    not yet run
+M6     within 10%, value not  not measured  +3.1%    not measured  +0.6%
        recorded
-M7     -12.0%                 not measured  -12.2%   not yet run
-=====  =====================  ============  =======  ============
+M7     -12.0%                 not measured  -12.2%   not measured  +0.3%
+=====  =====================  ============  =======  ============  =======
 
 5 Endpoint correlation
 ======================
@@ -153,13 +174,54 @@ M7     -12.0%                 not measured  -12.2%   not yet run
 The following table gives the share of the 1,000 worst sign-off endpoints
 that were optimistic at each stage.
 
-==============  ==========  =======  ============  ==============  ============
-stage           margin      run 010  run 011       run 012         release run
-==============  ==========  =======  ============  ==============  ============
-placement       70 ps (7%)  26.7%    not measured  37.0% (370)     not yet run
-after the tree  40 ps (4%)  0.2%     not measured  1.8% (18)       not yet run
-global route    20 ps (2%)  0%       not measured  0.1% (1)        not yet run
-==============  ==========  =======  ============  ==============  ============
+==============  ==========  =======  ============  ===========  ============  ===========
+stage           margin      run 010  run 011       run 012      run 013       run 014
+==============  ==========  =======  ============  ===========  ============  ===========
+placement       70 ps (7%)  26.7%    not measured  37.0% (370)  not measured  11.4% (114)
+after the tree  40 ps (4%)  0.2%     not measured  1.8% (18)    not measured  0.1% (1)
+global route    20 ps (2%)  0%       not measured  0.1% (1)     not measured  0% (0)
+==============  ==========  =======  ============  ===========  ============  ===========
+
+The most optimistic endpoint of run 014 at each stage is given below, in
+the script's own lines. At global route no endpoint was optimistic.
+
+.. code-block:: text
+
+   TARGET optimistic_place_pct 11.4 <=5 FAIL
+       largest: g_lane[3].lane/dmrs_corr/antenna_sum[1].h_i_reg[21]$_DFF_P_/D 161.0 ps at the stage, 56.5 ps at sign-off
+   TARGET optimistic_cts_pct 0.1 <=5 PASS
+       largest: g_lane[4].lane/accum/antenna[0].word_slot[0].slot_data[13]$_DFF_P_/D 81.8 ps at the stage, 36.6 ps at sign-off
+   TARGET optimistic_grt_pct 0.0 <=5 PASS
+
+The script sorts the optimistic endpoints of run 014 by unit and by kind
+(clock-gate enable, SRAM input, port register, other) as follows. Units
+without an optimistic endpoint are left out.
+
+.. code-block:: text
+
+   stage  unit         gate   sram   port  other  total
+   place  lane 0          0      0      0     19     19
+   place  lane 1          0      0      0     37     37
+   place  lane 2          0      0      0      2      2
+   place  lane 3          0      0      0      8      8
+   place  lane 4          0      0      0     48     48
+   place  all             0      0      0    114    114
+   cts    lane 4          0      0      0      1      1
+   cts    all             0      0      0      1      1
+   grt    all             0      0      0      0      0
+
+The next table breaks run 014's placement figure down by lane unit, from
+``scripts/endpoint_skew.tcl`` with the margin of 70 ps. The excess is the
+amount by which the stage slack less the margin beats sign-off.
+
+=====================  =========  ===============  ===============
+unit                   endpoints  excess (ps),     sign-off skew
+                                  median and max   (ps), median
+                                                   and max
+=====================  =========  ===============  ===============
+lane accumulator       89         4.8, 28.5        55.0, 104.5
+lane correlator        25         4.0, 34.5        175.6, 203.7
+=====================  =========  ===============  ===============
 
 The most optimistic endpoint of run 012 at each stage is given below, in
 the script's own lines.
@@ -204,14 +266,22 @@ broken down further.
 
 M7 missed in runs 010 (-12.0%) and 012 (-12.2%), because the kit's value
 of 0.1470 fF/um lies below the 0.1675 fF/um that extraction gives on this
-block. Commit ``ff4e808`` (after run 012) sets the M7 capacitance of the
-technology set-up to the fit. Estimated wires do not use M7, so the change
-reaches only the global-route parasitics of nets routed on M7. It has not
-been through a run.
+block. Commit ``ff4e808`` (after run 012, before run 013) sets the M7
+capacitance of the technology set-up to the fit. Estimated wires do not use
+M7, so the change reaches only the global-route parasitics of nets routed
+on M7. Run 014 met on M7 at +0.3%, with 0.1670 fF/um extracted over 339
+nets, which lies within the standard error of run 012's fit.
 
-M4 missed in run 010 (+10.3%) and met in run 012 (+9.5%) with the same
-estimate and the same method. It lies 0.5% inside the limit, and the
-difference between the two runs was not traced.
+M2 missed in run 014 at +10.1%, 0.1% beyond the limit. Its estimate is the
+kit's 0.1845 fF/um, as in run 012, where it met at +8.6%. The extracted
+value fell from 0.1699 to 0.1676 fF/um between the two runs, and the cause
+was not traced. Unlike M7, M2 enters the estimated wires of placement
+through the mean of M2 to M5, so a new value would also move the placement
+estimate. The technology set-up has not been changed.
+
+M4 missed in run 010 (+10.3%) and met in runs 012 (+9.5%) and 014 (+8.7%)
+with the same estimate and the same method. The difference between the
+runs was not traced.
 
 6.2 Endpoint correlation at placement
 -------------------------------------
@@ -232,21 +302,39 @@ with chains of delay buffers (design review V3). In run 012:
 * The 33 endpoints in the input and output stages, launched mostly by port
   registers, see little skew. Their excess was not traced.
 
-The placement margin cannot absorb this. At 80 ps, the most that the
-specification allows, ``scripts/endpoint_skew.tcl`` still finds 283 of the
-1,000 endpoints optimistic in run 012.
+At 80 ps, the most that the specification allows, ``scripts/endpoint_skew.tcl``
+still finds 283 of the 1,000 endpoints optimistic in run 012.
 
-The fix is in the clock structure. Every clock gate is being moved to one
-level, on the root clock of its own domain, with its enable the AND of the
-enables that each register had on its former clock path. The stages before
-the tree will annotate the expected clock arrival of each clock gate and
-each SRAM, so that enable and SRAM paths are timed at placement as the tree
-will build them. The margins stay as they are. Neither change has been
-through a run, and whether they reach the 33 input and output stage
-endpoints is not known.
+The clock structure was changed after run 012. Every clock gate takes the
+root clock of its own domain, with its enable the AND of the enables that
+each register had on its former clock path (commit ``24bfc03``), and the
+stages before the tree annotate the expected clock arrival of each clock
+gate (100 ps ahead) and each SRAM (60 ps ahead), so that enable and SRAM
+paths are timed at placement as the tree will build them. The margins
+stayed as they were. Run 014 is the first run measured with both changes,
+and it missed at 11.4% (114 endpoints):
+
+* No clock-gate enable, SRAM input or port register is optimistic. All 114
+  endpoints are lane registers, 89 in the accumulators and 25 in the
+  correlators, and none lies in the input or output stage.
+* Half of them lie within 5 ps beyond the margin (median 4.8 ps in the
+  accumulators and 4.0 ps in the correlators). The largest excess is
+  34.5 ps, at ``h_i_reg[21]`` of lane 3's correlator.
+* Their worst sign-off paths see a median clock skew of 55.0 ps in the
+  accumulators and 175.6 ps in the correlators, up to 203.7 ps. The skew
+  was not traced to its branches of the tree.
+* They are unevenly spread over the lanes: 48 in lane 4, 37 in lane 1,
+  19 in lane 0, 8 in lane 3 and 2 in lane 2. The spread was not traced.
+
+With the same stage slacks and a margin of 80 ps, ``scripts/endpoint_skew.tcl``
+finds 41 of the 1,000 endpoints optimistic in run 014 (4.1%), 33 in the
+accumulators and 8 in the correlators. A larger margin also changes what
+placement repairs, so whether 80 ps meets the target in a run is not known,
+and it has not been tried.
 
 6.3 Stages after placement
 --------------------------
 
-After the tree and at global route the figure was met in runs 010 and 012.
-The stage margins (7%, 4% and 2%) are within the limit of 8% in every run.
+After the tree and at global route the figure was met in runs 010, 012 and
+014. The stage margins (7%, 4% and 2%) are within the limit of 8% in every
+run.
