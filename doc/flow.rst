@@ -19,11 +19,17 @@ the Makefile). The block settings file is in the hash of every stage that
 reads it, which is every stage from synthesis to GDS.
 
 The table below lists the stages with their main settings. Run times are
-those of run 013 (``make signoff NUM_CORES=8`` on commit 8a2d2b0, eight
-threads, detailed route and ECO route on ``CORES_route`` = 8), taken from the
-times at which its logs were last written. Run 013 was in progress when this
-table was written, so the later stages have no time yet. Make was started
-again at the scan stage, and the tree's time is counted from that start.
+those of run 014 (``make signoff NUM_CORES=8`` on a clean checkout of
+commit 8775d37, eight threads, detailed route and ECO route on
+``CORES_route`` = 8). Each time runs from the last write of the previous
+stage's log to the last write of the stage's own. Make ran up to the scan
+stage, and was started again at the tree at 16:26:45, after the clone was
+fast-forwarded to 8775d37, so the tree's time counts from that start. Make
+was stopped after the GDS, and the steps of ``make signoff`` then ran by
+the same commands from 21:08:00, the views beside the sign-off command.
+From synthesis to the end of the flow targets the stages took 367 minutes,
+the pause before the tree aside. Peak memory is given for the two
+detailed routing steps, as their logs report it.
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +39,13 @@ again at the scan stage, and the tree's time is counted from that start.
      - inputs
      - output
      - main settings
-     - run time, run 013
+     - run time, run 014
    * - synthesis (``make synth``)
      - RTL of ``design.json``, ``constraints/func.sdc``, ``tech.mk``
      - ``1_synth.v``, ``1_synth.odb``
      - ``SYNTH_HIERARCHICAL``, ``SYNTH_ARGS``, ``ADDER_MAP_FILE``,
        ``SYNTH_MEMORY_MAX_BITS``, ``DONT_USE_CELLS``
-     - 6.1 min
+     - 5.8 min
    * - floorplan: die and rows (``floorplan.tcl``)
      - ``1_synth.odb``
      - ``2_1_floorplan.odb``, ``reports/floorplan.txt``
@@ -49,7 +55,7 @@ again at the scan stage, and the tree's time is counted from that start.
      - ``2_1_floorplan.odb``, ``1_synth.v``
      - ``2_2_scan.odb``
      - ``SYNC_MODULE``
-     - 12 s
+     - 9 s
    * - floorplan: SRAM slices (``macros.tcl``)
      - ``2_2_scan.odb``
      - ``2_3_macros.odb``
@@ -66,84 +72,85 @@ again at the scan stage, and the tree's time is counted from that start.
      - ``2_4_pins.odb``
      - ``2_5_tapcell.odb``
      - ``TAP_DISTANCE``
-     - 4 s
+     - 3 s
    * - floorplan: power grid (``pdn.tcl``)
      - ``2_5_tapcell.odb``
      - ``2_floorplan.odb``
      - ``PDN_M7_WIDTH`` to ``PDN_M9_PITCH``
-     - 1.6 min
+     - 1.4 min
    * - global placement (``global_place.tcl``)
      - ``2_floorplan.odb``
      - ``3_1_global_place.odb``
      - ``PLACE_DENSITY``, ``CLOCK_GATE_LEAD_PS``, ``SRAM_CLOCK_LEAD_PS``,
        ``GPL_TIMING_DRIVEN``
-     - 26.4 min
+     - 27.8 min
    * - placement (``place.tcl``)
      - ``3_1_global_place.odb``
      - ``3_place.odb``
      - ``PLACE_SETUP_MARGIN_PS``
-     - 8.3 min
+     - 9.7 min
    * - scan (``scan_chains.tcl``)
      - ``3_place.odb``
      - ``4_1_scan.odb``, ``4_1_scan.v``
      - ``CLOCKS``, ``SCAN_CHAINS``
-     - 18 s
+     - 14 s
    * - clock tree (``cts.tcl``)
      - ``4_1_scan.odb``
      - ``4_cts.odb``, ``4_cts.sdc``
      - ``CTS_SETUP_MARGIN_PS``, ``HOLD_MARGIN_PS``, ``CLOCK_LEAF_SLEW_PS``,
        ``PORT_CLOCK_BAND_PS``, ``PORT_REGISTER_PORTS``,
        ``SRAM_CLOCK_LEAD_PS``
-     - 26 min
+     - 23.4 min
    * - global route (``global_route.tcl``)
      - ``4_cts.odb``
      - ``5_1_grt.odb``
      - ``GRT_SETUP_MARGIN_PS``, ``GRT_ADJUST_M2``, ``GRT_ADJUST_M3``,
        ``GRT_ADJUST_UP``, ``GRT_SLEW_MARGIN_PCT``
-     - 45.1 min
+     - 23.3 min
    * - detailed route (``detail_route.tcl``)
      - ``5_1_grt.odb``
      - ``5_route.odb``
      - ``DRT_ITERATIONS``, ``ANTENNA_ITERATIONS``, ``CORES_route``
-     - run 013 in progress (over 62 min, 42 GB)
+     - 91.3 min, peak 42.8 GB
    * - extraction (``extract.tcl``)
      - ``5_route.odb``
      - ``objects/5_route.spef``
      - kit RCX rules
-     - run 013 in progress
+     - 1.1 min
    * - ECO (``eco.tcl``)
      - ``5_route.odb``, ``5_route.spef``
      - ``5_eco_grt.odb``
      - ``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``,
        ``ECO_SLEW_MARGIN_PCT``
-     - run 013 in progress
+     - 3.2 min
    * - ECO route (``eco_route.tcl``)
      - ``5_eco_grt.odb``
      - ``5_eco.odb``
      - ``ECO_ROUTE_SCOPE``, ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``,
        ``CORES_eco``
-     - run 013 in progress
+     - 136.5 min, peak 41.2 GB
    * - final (``final.tcl``)
      - ``5_eco.odb``
      - ``6_final.odb``, ``.v``, ``.def``, ``.sdc``, routed picture
      - filler cells of the kit
-     - run 013 in progress
+     - 0.9 min
    * - GDS (``gds.py``)
      - ``6_final.def``
      - ``6_final.gds``
      - kit GDS and LEF
-     - run 013 in progress
+     - 1.1 min
    * - views (``make views``)
      - ``6_final.odb``, ``6_final.gds``
      - abstract, netlists, SPEF, mode SDC, Liberty at SS, TT and FF
      - ``CORES_views``
-     - run 013 in progress
+     - 18.9 min, beside the sign-off command
    * - sign-off (``make signoff``)
      - final views and GDS
      - ``signoff/BLOCK.toml`` run, ``runs/signoff.csv``, gate-level checks,
        ``scripts/targets.py``
      - ``NUM_CORES``
-     - run 013 in progress
+     - 40.2 min: sign-off command 32.0, gate-level checks
+       6.0, targets 2.1
 
 The ECO route frees the wires of every signal net by default
 (``ECO_ROUTE_SCOPE = full``) and routes them again along the ECO's global
@@ -152,7 +159,8 @@ nets of the changed cells and of their neighbours within one row and
 ``ECO_NEIGHBOUR_SITES`` sites. On this block the incremental route stopped
 with DRT-1231 in each of three rounds in run 013, on scan pins of flops
 that the ECO had not touched, and took longer than a full route (205
-against 91 minutes), so the full scope is the default.
+minutes, against 91 in run 012 and 136 in run 014), so the full scope is the
+default.
 
 CI runs the flow through global placement only (``make ci-place
 GPL_TIMING_DRIVEN=0``), followed by ``scripts/check_floorplan.tcl`` on the
@@ -188,7 +196,7 @@ the LVT clock inverters. The hold buffer is ``BUFx2_ASAP7_75t_R``.
 
 SLVT cells may be at most 35% of the standard cells, fill and taps aside
 (``SLVT_MAX_PERCENT``). The limit is not enforced by the cell list. It is
-checked on the final database by ``scripts/targets.py`` (30.51% in run 012).
+checked on the final database by ``scripts/targets.py`` (31.11% in run 014).
 
 2.3 Layer R and C
 -----------------
@@ -240,7 +248,8 @@ wires take the mean of M2 to M5, clock wires that of M4 and M5.
 M2 to M6 keep the kit's values, which lay within 10% of sign-off extraction
 of this block in run 012. The M7 capacitance is the least-squares fit of run
 012's extracted nets over 20 um (0.1675 fF/um), against which the kit's
-0.1470 fF/um was 12.2% low. The kit gives M8 and M9 no values, so they come
+0.1470 fF/um was 12.2% low. In run 014 M7 met at +0.3%, and M2 missed at
++10.1% and has not been refitted. The kit gives M8 and M9 no values, so they come
 from the first row of the RCX rules at minimum width and spacing. The fit and
 its method are in ``runs/correlation.rst``. The table is part of the
 technology set-up, not of the block settings, because it describes the
@@ -282,11 +291,12 @@ about 300 ps of insertion (15 ps), detours on the 280 um lane crossings
 the tree only the wire estimate and the hold buffers are left, at about
 20 ps each. On this kit, setup after detailed routing comes out 20 to 45 ps
 better than at global route, so the global-route margin covers single nets
-that detour. Run 012 measured how many of the 1,000 worst sign-off
-endpoints each stage saw as more optimistic than sign-off: 37.0% at
-placement, 1.8% after the tree and 0.1% at global route. The placement miss
-is traced in ``runs/correlation.rst`` to clock-gate enables and port
-registers, which the clock model before the tree addresses.
+that detour. Run 014 measured how many of the 1,000 worst sign-off
+endpoints each stage saw as more optimistic than sign-off: 11.4% at
+placement, 0.1% after the tree and 0% at global route (run 012, before the
+clock model and one-level gating: 37.0%, 1.8% and 0.1%). The placement
+miss of run 014 lies in lane registers only, with no clock-gate enable or
+port register among them (``runs/correlation.rst``).
 
 3 Block settings
 ================
