@@ -144,7 +144,7 @@ columns come from ``scripts/targets.py`` (117 ``core_clk`` and 268
 ``apb_clk`` port registers), after the tree on placement parasitics and on
 the routed views with sign-off's extraction. The last two come from
 sign-off's ``clocks`` check in function mode, whose port registers also
-include the scan chain ends (124 and 268).
+include the ends of the ``core_clk`` scan chains (124 and 268).
 
 ========  ======  ================  ================  ============  ==================
 clock     corner  after the tree    routed            sign-off      sign-off, furthest
