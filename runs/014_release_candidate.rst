@@ -285,8 +285,9 @@ What fails:
      port_skew/func/SS/core_clk  0.051252 ns (at most 0.05),
        g_lane[3].lane/accum/antenna[1].write_word[0]$_DFF_P_/CLK at 0.4845, mean 0.4333
 
-  The register sits behind the accumulator gate whose output carries the
-  SRAM tap (section 3).
+  The register is the last flop of scan chain 4, so it counts as a port
+  register through ``scan_out[4]``. It sits behind the accumulator gate
+  whose output carries the SRAM tap (section 3).
 - **electrical** (open, the rows of run 012 still match): six pins over
   the 320 ps slew limit at SS, three nets counted at driver and load. Each
   is a lane output into egress with one load, driven by an INVx1 of the
