@@ -312,7 +312,18 @@ What fails:
   after the ECO's route.
 
 ``signoff/pending`` now holds the slew rows with these pins and the port
-skew row.
+skew row. With that file, ``signoff run signoff/prd.toml --only
+slack,clocks,electrical -j 8`` on this run's build (own ``--out``) gave:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   OPEN  clocks       15 of 16 items passed
+   OPEN  electrical   11 of 13 items passed
+   SIGNOFF PARTIAL prd (not signed off): 1 passed; open: clocks, electrical; not run: ...
+
+Every remaining failure of the run is therefore on the pending list, and
+the other checks passed in the full run above.
 
 9 Own checks
 ============

@@ -23,7 +23,9 @@ and power is 90.7 mW. Two misses remain, both in `signoff/pending`: slew at
 SS on six pins of three lane outputs into the output stage (up to 351.8
 ps against 320), and the clock of one of 124 port registers, 51.3 ps from
 the mean against 50. The check `slack` fails only on run 012's hold rows,
-under which nothing fails any more, and those rows are removed. The clock
+under which nothing fails any more, and those rows are removed; with the
+updated list, a run of `slack`, `clocks` and `electrical` on the same build
+gives slack PASS and the two misses OPEN. The clock
 tree misses its insertion and SRAM-lead targets. Release 1.0 waits for a
 `make signoff` that passes.
 
