@@ -143,9 +143,9 @@ V2     The four-state run of the placed netlist shows      Not a fault. Synthesi
                                                            through ``norm_shift_held`` and the step    outputs only
                                                            through ``dtheta``
 V3     The clock tree balances ungated registers against   Fixed in the RTL after the freeze: every    runs 008 and 012 (before); the tree
-       up to three levels of cascaded lane clock gates     gate takes the root clock and ANDs the      report of run 013 (after)
-       with chains of delay buffers, 626 to 838 ps of      enables of its former path (commit
-       insertion at the rising edge (run 012; the tree     24bfc03)
+       up to three levels of cascaded lane clock gates     gate takes the root clock and ANDs the      reports of runs 013 and 014 (after;
+       with chains of delay buffers, 626 to 838 ps of      enables of its former path (commit          insertion 420 to 645 ps in run 014, still
+       insertion at the rising edge (run 012; the tree     24bfc03)                                    above its 500 ps target)
        report's 1.2 to 1.3 ns was read at the falling
        edge), and the derates on the unshared branches
        cost about 8,300 hold buffers
@@ -201,14 +201,16 @@ C4     A latency on a gate's clock pin is copied to every  Fixed in the flow: th
        the tree keeps the clock ideal                      every latency and fails if its SDC holds    ``scripts/targets.py``; the check on
                                                            one                                         ``tests/cases/clock_latency.sdc`` in
                                                                                                        ``tests/checks/run.sh``
-C5     The grid was sized for 25 to 35 mW of logic; the    Not changed: run 012's sign-off drop check  ``ir`` of each sign-off run
-       reviewer's scaled estimate of the drop at the       passes at about 92 mW in all, so the
+C5     The grid was sized for 25 to 35 mW of logic; the    Not changed: run 012's sign-off drop check  ``ir`` of each sign-off run; run 014:
+       reviewer's scaled estimate of the drop at the       passes at about 92 mW in all, so the        0.72% on VDD, 1.04% on VSS at 90.7 mW
        corrected size is 3.7 to 4.0%                       estimate is contradicted by measurement
-C6     A lane of 19,400 cells above its 47 um slice        Not changed: run 012 placed and routed      run 012; density over the lane columns
-       starts near 67% local utilization                   with no global-route overflow and no        in the record of each sign-off run
+C6     A lane of 19,400 cells above its 47 um slice        Not changed: run 012 placed and routed      run 012; ``make lane-density``, 42.7 to
+       starts near 67% local utilization                   with no global-route overflow and no        47.1% over the lane columns in run 014
                                                            router violation
 C7     The 60 ps SRAM clock lead is stated at SS only,     Hold at the SRAM inputs is required at FF   ``slack`` of each sign-off run (hold
        and at FF it shrinks while the SRAM's 50 ps hold    as well                                     at FF); SRAM lead in the tree report
+                                                                                                       (run 014: hold met, +3.7 ps at FF;
+                                                                                                       lead 25 to 28 ps, a miss)
        does not
 C8     "Every gate takes ``core_clk``" would put the APB   Each gate takes the root clock of its own   ``run:regs``; ``crossings`` of each
        staging banks on the wrong clock                    domain                                      sign-off run
