@@ -52,7 +52,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | delay-buffer chains and hold buffers after the tree | none; well below 8,333 | 35 delay buffers in 15 chains, longest 5 (miss); 5,091 hold buffers at the tree and 466 at global route (run 013: 937 with 217 endpoints left, then 1,513) | run 014 tree and global-route logs |
 | SRAM clock-pin slew | at most 60 ps | 45.5 to 46.1 ps at SS | run 014 tree report |
 | global-route overflow | none | 0 (setup +0.3, hold +10.0) | run 014 |
-| router violations | none | 0 after seven iterations (86 minutes); the ECO's full route: see run 014's record | run 014 |
+| router violations | none | 0 after seven iterations (86 minutes); the ECO's full route 0 after seven (136 minutes) | run 014 |
 | setup and hold, routed and extracted | met | +17.2 and -3.4 before the ECO; +17.2 and +10.0 after its repair (339 cells) | run 014, `flow/eco.tcl` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
