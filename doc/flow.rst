@@ -247,8 +247,8 @@ wires take the mean of M2 to M5, clock wires that of M4 and M5.
      - source
    * - M2
      - 4.62311e-02
-     - 0.184542
-     - kit
+     - 0.167600
+     - fit of run 014 (kit 0.184542, 10.1% high)
    * - M3
      - 3.63251e-02
      - 0.153955

@@ -52,14 +52,16 @@ foreach name {PLACE_SETUP_MARGIN_PS CTS_SETUP_MARGIN_PS GRT_SETUP_MARGIN_PS} {
 # Per-layer R (kohm/um) and C (fF/um) for placement and global routing.
 # M2 to M7 start from the kit's own correlation (setRC.tcl), and M8 and M9
 # from the RCX rules at minimum width and spacing, because the kit gives them
-# none. M2 to M6 keep the kit's values, which lay within 10% of sign-off
-# extraction of the prd block in run 012. M7's capacitance is the fit of run
-# 012's final views (0.1675 fF/um), against which the kit's value was 12% low.
+# none. M3 to M6 keep the kit's values, which lay within 10% of sign-off
+# extraction of the prd block in runs 012 and 014. M7's capacitance is the
+# fit of run 012's final views (0.1675 fF/um), against which the kit's value
+# was 12% low. M2's capacitance is the fit of run 014's final views (0.1676
+# fF/um), against which the kit's value (0.1845) was 10.1% high.
 # The table stays here, not in the block settings, because it describes the
 # kit's layer stack. Each block checks it again with the layer capacitance
 # target of scripts/targets.py.
 set layer_table {
-    M2  4.62311e-02  1.84542e-01  signal
+    M2  4.62311e-02  1.67600e-01  signal
     M3  3.63251e-02  1.53955e-01  signal
     M4  2.03083e-02  1.89434e-01  signal
     M5  1.93005e-02  1.71593e-01  signal
