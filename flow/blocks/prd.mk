@@ -54,13 +54,17 @@ export SYNTH_ARGS     = -noabc
 # Placement times ideal clocks, so its margin holds what the tree brings
 # later: leaf skew (30 ps), the 5% derate on the unshared part of about
 # 300 ps of insertion (15 ps), detours on the 280 um lane crossings (10 ps)
-# and the cells that legalization and hold repair add (15 ps). After the
-# tree only the wire estimate and the hold buffers are left, at about 20 ps
-# each. Setup on this kit comes out 20 to 45 ps better after detailed
-# routing than at global route, so that margin covers single nets that
-# detour.
+# and the cells that legalization and hold repair add (15 ps), 70 ps in
+# all. Run 014 measured more: skew between gated branches of a lane, which
+# ideal clocks do not show, left 114 of the 1,000 worst sign-off endpoints
+# optimistic at placement with 70 ps, and 41 with the same slacks at 80 ps
+# (runs/correlation.rst, section 6.2). The margin is therefore 80 ps, the
+# most that the specification allows (8%). After the tree only the wire
+# estimate and the hold buffers are left, at about 20 ps each. Setup on
+# this kit comes out 20 to 45 ps better after detailed routing than at
+# global route, so that margin covers single nets that detour.
 export CLOCK_PERIOD_PS       = 1000
-export PLACE_SETUP_MARGIN_PS = 70
+export PLACE_SETUP_MARGIN_PS = 80
 export CTS_SETUP_MARGIN_PS   = 40
 export GRT_SETUP_MARGIN_PS   = 20
 
@@ -95,10 +99,17 @@ export START_UTILIZATION = 53
 
 # Ports by name prefix. West and east take the logic band above the SRAM
 # row, north a centred share of its edge, south a centred width in um.
+#
+# core_clk sits on the north edge beside the APB ports, over the logic
+# band, rather than on the south edge in the SRAM row. From the south edge
+# the port's driver (BUFx2, the specification's driver of every port) drove
+# 85 um of wire over the SRAMs before the first standard-cell row, and the
+# tree's root buffer saw 72.7 to 100.9 ps of arrival and up to 149 ps of
+# slew (run 015, section 2), which every register's insertion delay carries.
 export PINS_WEST        = re_ term_
 export PINS_EAST        = sym_ crc_
-export PINS_NORTH       = apb_ irq
-export PINS_SOUTH       = core_ scan_
+export PINS_NORTH       = apb_ core_clk irq
+export PINS_SOUTH       = core_rst_n scan_
 export PINS_NORTH_SHARE = 0.5
 export PINS_SOUTH_WIDTH = 60
 
