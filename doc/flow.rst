@@ -306,8 +306,8 @@ lies outside 0 to 8% of the period, and writes them to ``tech.mk``.
      - share of 1,000 ps
    * - placement
      - ``PLACE_SETUP_MARGIN_PS``
-     - 70
-     - 7%
+     - 80
+     - 8%
    * - clock tree
      - ``CTS_SETUP_MARGIN_PS``
      - 40
@@ -320,15 +320,19 @@ lies outside 0 to 8% of the period, and writes them to ``tech.mk``.
 For this block, placement times ideal clocks, so its margin holds what the
 tree brings later: leaf skew (30 ps), the 5% derate on the unshared part of
 about 300 ps of insertion (15 ps), detours on the 280 um lane crossings
-(10 ps), and the cells that legalization and hold repair add (15 ps). After
-the tree only the wire estimate and the hold buffers are left, at about
+(10 ps), and the cells that legalization and hold repair add (15 ps), 70 ps
+in all. Skew between the gated branches of a lane, which ideal clocks do
+not show, proved larger: with run 014's stage slacks, 114 of the 1,000
+worst sign-off endpoints were optimistic at 70 ps and 41 at 80 ps, so the
+margin is 80 ps from commit ``e00cd1d``, the most that the specification
+allows. After the tree only the wire estimate and the hold buffers are left, at about
 20 ps each. On this kit, setup after detailed routing comes out 20 to 45 ps
 better than at global route, so the global-route margin covers single nets
 that detour. Run 014 measured how many of the 1,000 worst sign-off
 endpoints each stage saw as more optimistic than sign-off: 11.4% at
 placement, 0.1% after the tree and 0% at global route (run 012, before the
-clock model and one-level gating: 37.0%, 1.8% and 0.1%). The placement
-miss of run 014 lies in lane registers only, with no clock-gate enable or
+clock model and one-level gating: 37.0%, 1.8% and 0.1%), with a placement
+margin of 70 ps. The placement miss of run 014 lies in lane registers only, with no clock-gate enable or
 port register among them (``runs/correlation.rst``).
 
 3 Block settings
@@ -378,7 +382,7 @@ their values for ``prd``.
      - period against which the stage margins are checked
    * - ``PLACE_SETUP_MARGIN_PS``, ``CTS_SETUP_MARGIN_PS``,
        ``GRT_SETUP_MARGIN_PS``
-     - 70, 40, 20
+     - 80, 40, 20
      - stage margins (section 2.4)
    * - ``MACRO_MASTER``
      - ``fakeram_256x128``
@@ -407,9 +411,12 @@ their values for ``prd``.
      - 53
      - target of the floorplan report and check (percent, within 1)
    * - ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH``
-     - ``re_ term_``, ``sym_ crc_``, ``apb_ irq``, ``core_ scan_``
-     - port name prefixes of each edge; a port that matches none stops the
-       stage
+     - ``re_ term_``, ``sym_ crc_``, ``apb_ core_clk irq``,
+       ``core_rst_n scan_``
+     - port name prefixes of each edge, tried west, east, north, south; a
+       port that matches none stops the stage. ``core_clk`` sits on the north
+       edge over the logic band, so that the tree's root is a few um from
+       the port rather than 85 um of wire over the SRAM row away
    * - ``PINS_NORTH_SHARE``, ``PINS_SOUTH_WIDTH``
      - 0.5, 60
      - centred share of the north edge, centred width of the south pins (um)

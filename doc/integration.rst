@@ -94,6 +94,10 @@ south   ``scan_out``      8      out     M5     172.860     173.532
 ======  ================  =====  ======  =====  ==========  ==========
 
 Bits of a bus are in index order from its lowest to its highest position.
+
+From commit ``e00cd1d`` on, ``core_clk`` lies on the north edge between
+``apb_rst_n`` and ``irq`` (x = 171.216 um in run 016's floorplan), and the
+south group starts at ``core_rst_n``; the table above is run 014's.
 The supply pins are described in section 7.
 
 3 Port timing
