@@ -10,6 +10,12 @@ proc is_sequential_master {master} {
   return [expr {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
 }
 
+# The tree builder's delay buffers, named delaybuf_N_CLOCK at the top level
+# or MODULE/delaybuf_N_CLOCK inside the module of the branch that they delay
+proc is_delay_buffer {inst} {
+  return [regexp {(^|/)delaybuf_[0-9]+_} [$inst getName]]
+}
+
 proc clock_pin_of {inst} {
   foreach name {CLK clk} {
     set iterm [$inst findITerm $name]
@@ -556,7 +562,7 @@ proc delay_buffers_above {net} {
       return $found
     }
     set inst [$driver getInst]
-    if {[string match delaybuf_* [$inst getName]]} {
+    if {[is_delay_buffer $inst]} {
       lappend found $inst
     }
     set input [$inst findITerm A]
@@ -600,7 +606,7 @@ proc trim_delay_buffers {block {rounds 4}} {
     # Candidates, root side first
     set candidates {}
     foreach inst [$block getInsts] {
-      if {[string match delaybuf_* [$inst getName]]} {
+      if {[is_delay_buffer $inst]} {
         set depth [llength [delay_buffers_above [[$inst findITerm A] getNet]]]
         lappend candidates [list $inst $depth]
       }

@@ -121,12 +121,12 @@ set delay_buffers 0
 set delay_chains  0
 set longest_chain 0
 foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
+  if {![is_delay_buffer $inst]} {
     continue
   }
   incr delay_buffers
   set driver [net_driver [[$inst findITerm A] getNet]]
-  if {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} {
+  if {$driver ne "" && [is_delay_buffer [$driver getInst]]} {
     continue
   }
   incr delay_chains
@@ -139,7 +139,7 @@ foreach inst [$block getInsts] {
         lappend loads [$iterm getInst]
       }
     }
-    if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} {
+    if {[llength $loads] != 1 || ![is_delay_buffer [lindex $loads 0]]} {
       break
     }
     set current [lindex $loads 0]
