@@ -145,9 +145,10 @@ V2     The four-state run of the placed netlist shows      Not a fault. Synthesi
                                                            through ``norm_shift_held`` and the step    outputs only
                                                            through ``dtheta``
 V3     The clock tree balances ungated registers against   Fixed in the RTL after the freeze: every    runs 008 and 012 (before); the tree
-       up to three levels of cascaded lane clock gates     gate takes the root clock and ANDs the      reports of runs 013 and 014 (after;
-       with chains of delay buffers, 626 to 838 ps of      enables of its former path (commit          insertion 420 to 645 ps in run 014, still
-       insertion at the rising edge (run 012; the tree     24bfc03)                                    above its 500 ps target)
+       up to three levels of cascaded lane clock gates     gate takes the root clock and ANDs the      reports of runs 013 to 016 (after;
+       with chains of delay buffers, 626 to 838 ps of      enables of its former path (commit          insertion 420 to 645 ps in run 014,
+       insertion at the rising edge (run 012; the tree     24bfc03)                                    318 to 518 ps in run 016; 279 to 475
+                                                                                                       ps with V6's fix, trial C of run 016)
        report's 1.2 to 1.3 ns was read at the falling
        edge), and the derates on the unshared branches
        cost about 8,300 hold buffers
@@ -169,6 +170,16 @@ V5     The register comparison with the RTL fails on 27    Fixed in the RTL: the
        synthesis removes 41 RTL bits whose values are      of the carry-save sum rows are not stored
        constant or never read, and the comparison leaves
        them free
+V6     The tree stage counts and trims only delay buffers  Fixed in the flow: delay buffers are found  run 016's stage database (50 delay
+       named ``delaybuf_*``, but the tree builder names    by name in any module (commit c904344)      buffers, 41 reported); trial C on run
+       those that it puts inside a module                                                              016's scan database (insertion 318 to
+       ``MODULE/delaybuf_N``: run 016 reported 41 of its                                               518 ps before, 279 to 475 after; 15
+       50, the trim left the rest, and the gates below                                                 delay buffers trimmed instead of 5)
+       them counted as undelayed
+V7     On the south edge the clock port's driver, the      Fixed in the floorplan: ``core_clk`` on     run 015's trace (before); run 016's
+       specification's BUFx2 of every port, drives 85 um   the north edge beside the APB ports         tree: every arrival 30 to 42 ps
+       of wire over the SRAM row to the first row, and     (commit e00cd1d); the plan put it on the    earlier
+       every insertion delay carries 73 to 101 ps of it    south edge with the scan and reset ports
 =====  ==================================================  ==========================================  =======================================
 
 
