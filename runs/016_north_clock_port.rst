@@ -249,3 +249,20 @@ clock power before hold repair      12.2 mW         12.4 mW         12.3 mW     
 
 C is taken (``c904344``). The delay-buffer groups remain: 40 delay
 buffers, 21 groups, the longest three deep.
+
+C was then taken through global routing with the stage of ``e00cd1d``
+(same threads and cores):
+
+=================================  ==========  ==========
+figure                             run 016     C
+=================================  ==========  ==========
+overflow                           0           0
+wire (um)                          972,966     972,365
+setup (ps)                         -26.2       +2.6
+setup TNS (ps)                     -88.8       0
+hold (ps)                          +8.2        +9.9
+hold buffers                       284         313
+cell and SRAM area (um2)           31,823      31,791
+=================================  ==========  ==========
+
+Neither trial was routed in detail.
