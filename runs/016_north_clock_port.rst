@@ -266,3 +266,71 @@ cell and SRAM area (um2)           31,823      31,791
 =================================  ==========  ==========
 
 Neither trial was routed in detail.
+
+8 ECO route, final stage and layout
+===================================
+
+The full route of the ECO ended with no violations and no antenna
+violation after seven iterations (26,974, 3,212, 2,451, 41, 8, 8, 0),
+776,581 um of wire, in 119 minutes of the router at a peak of 40.6 GB
+(run 014: 136 minutes of the stage). The final stage ended at 10:10 and
+the GDS at 10:11: 756,248 instances with fillers and taps, 124,921 in the
+netlist, 31,840 um2 of cells and SRAMs (57%).
+
+After the GDS, make was stopped and the rest of the ``signoff`` recipe
+was run by hand with the same commands: ``make views``,
+``tests/checks/run_gate.sh`` and ``signoff run signoff/prd.toml -j 8
+--record`` side by side, then ``scripts/targets.py``.
+
+9 Sign-off
+==========
+
+``signoff run signoff/prd.toml -j 8 --record`` on the clone's build (its
+``../shared/lock`` is absent there, so ``lock`` is N/A; CI runs the lock
+comparison on every commit):
+
+.. code-block:: text
+
+   SIGNOFF FAIL prd (not signed off): 25 passed; failed: clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail pending/slew/func/SS: nothing fails under the pending row
+        prd:electrical:slew/func/SS: remove the row
+   fail pending/slew/shift/SS: nothing fails under the pending row
+        prd:electrical:slew/shift/SS: remove the row
+   fail pending/port_skew/func/SS/core_clk: nothing fails under the pending
+        row prd:clocks:port_skew/func/SS/core_clk: remove the row
+
+Both misses of run 014 are gone, and the two checks fail only on the
+pending rows that stood for them:
+
+- Slew: no pin over the limit in either mode at any corner; the worst at
+  SS is 294.4 ps against 320 (``g_lane[3].lane/_136_/B``), where run 014
+  had six pins up to 351.8 ps. This is the fourth attempt at the class
+  (the weak-driver rule of ``7fd422f``, at global route and in the ECO).
+- Port skew: 24.7 ps at SS on ``core_clk`` (0 of 124 port registers over
+  50 ps; run 014: 51.3 ps), 17.3 ps at TT and 15.9 ps at FF; ``apb_clk``
+  18.3 ps against 250.
+
+The figures of the run:
+
+===========================  ===================================================
+figure                       run 016
+===========================  ===================================================
+setup, function mode         +8.0 ps at SS, +245.1 at TT, +360.0 at FF
+hold, function mode          +26.2 ps at SS, +15.4 at TT, +8.5 at FF
+clock-pin slew at TT         52.7 ps (limit 60)
+power                        91.17 mW at TT, workload case, seed 8
+IR drop                      0.64% on VDD, 0.68% on VSS (limit 3% each)
+routing                      0 opens of 126,308 signal nets, 0 shorts,
+                             0 rule violations
+wire                         776,581 um
+===========================  ===================================================
+
+The worst setup path is the one of section 4, lane 1's derotator into its
+correlator (``side_out[18]`` to ``s8_part_i[43]``). ``tests/checks/run_gate.sh``
+on ``6_final.v`` passed its five checks (scan shift, four-state run and
+their planted faults), and ``make views`` wrote and read back every view.
+
+With ``signoff/pending`` less those three rows (commit of this record),
+the same sign-off on the same build ran again into a folder of its own;
+its verdict is given in section 10.
