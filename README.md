@@ -9,37 +9,28 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed prd of run 014: SRAMs, cells by unit and the clock tree](doc/images/prd_routed.png)
+![Routed prd of run 016: SRAMs, cells by unit and the clock tree](doc/images/prd_routed.png)
 
-The picture is the final layout of run 014: the ten SRAMs along the south
+The picture is the final layout of run 016: the ten SRAMs along the south
 edge, standard cells coloured by unit, and the clock nets and tree cells in
 black.
 
-**Status: not signed off, no release.** The latest sign-off run, run 014,
-is `make signoff` on a clean checkout of commit 8775d37
-(runs/014_release_candidate.rst): SIGNOFF FAIL with 25 checks passed.
-Setup is met at +10.9 ps at SS and hold at every corner (+3.7 ps at FF),
-and power is 90.7 mW. Two misses remain, both in `signoff/pending`: slew at
-SS on six pins of three lane outputs into the output stage (up to 351.8
-ps against 320), and the clock of one of 124 port registers, 51.3 ps from
-the mean against 50. The check `slack` fails only on run 012's hold rows,
-under which nothing fails any more, and those rows are removed; with the
-updated list, a run of `slack`, `clocks` and `electrical` on the same build
-gives slack PASS and the two misses OPEN. Release 1.0 waits for a
-`make signoff` that passes.
-
-Since run 014 the flow has a reworked tree stage (upsized clock gates,
-trimmed delay buffers, buffered long clock wires, and each SRAM on its own
-copy of its clock gate) and holds long nets of x1 drivers 35% below the
-slew limit at global route and in the ECO, aimed at the causes of both sign-off
-misses. Run 015 (runs/015_tree_rework.rst) takes these stages from the
-tree onward on run 014's placement, at commit 87105da: the tree meets its
-SRAM targets and needs 2,288 hold buffers instead of 5,091, and global
-routing ends without overflow at setup -4.1 ps. Routed with no violation
-and extracted, it gives setup +9.0 ps and hold -9.3 ps before the ECO's
-repair, with 8 slew or capacitance violations instead of run 014's 57.
-Its ECO route and sign-off were still running when this README was
-written, so no sign-off figure below comes from it.
+**Status: not signed off, no release.** The latest sign-off run, run 016,
+is `make signoff` on a clean checkout of commit e00cd1d
+(runs/016_north_clock_port.rst). Its verdict is SIGNOFF FAIL with 25
+checks passed, and the two checks that fail, `clocks` and `electrical`,
+fail only because the pending rows of run 014's two misses have nothing
+left under them: no pin breaks the slew limit (worst 294.4 ps against
+320 at SS) and the port-register skew of `core_clk` is 24.7 ps against
+50. Setup is +8.0 ps at SS, hold +8.5 ps at FF, power 91.17 mW, IR drop
+0.64% on VDD and 0.68% on VSS. Those rows are removed from
+`signoff/pending`; the sign-off of the same build with the updated list is
+given in section 10 of the run's record. Two flow targets of the project's
+own script still miss: the endpoint correlation at placement (26.3%) and
+after the tree (25.8%), against 5%. Release 1.0 is not declared: the tree
+stage has changed since e00cd1d (commit c904344, judged to global route on
+run 016's placement), and the release needs a `make signoff` of one commit
+from a clean checkout.
 
 ## Targets and results
 
@@ -57,28 +48,29 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
 | starting utilization | 53% | 52.87% on the fixed outline | run 014 floorplan report (same netlist as run 013) |
 | die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 014 floorplan report |
-| setup after placement | WNS within 50 ps | +64.4 (estimated wires, ideal clocks with the gate and SRAM clock model) | run 014 |
-| setup and hold after the clock tree | met | +37.6 and +8.2 (run 014: +7.1 and +3.0) | run 015 tree report, commit 87105da |
-| clock insertion at SS, rising edge | at most 500 ps | 360.2 to 547.9 ps to the registers and SRAMs, 360.2 to 405.3 to the SRAMs (miss, on the tree of the 952 ungated registers; run 014: 420.2 to 645.0, run 013: 433.7 to 607.8, run 012: 626 to 838) | run 015 tree report, commit 87105da |
-| SRAM clock lead over the lane flops | 40 to 90 ps | 51.0 to 72.6 ps (run 014: 25.1 to 27.6, run 013: -14.4 to -11.1) | run 015 tree report, commit 87105da |
-| delay-buffer chains and hold buffers after the tree | none; well below 8,333 | 30 delay buffers in 14 chains, longest 4 (miss); 2,288 hold buffers at the tree and 140 at global route (run 014: 35 in 15 chains, 5,091 and 466) | run 015 tree and global-route logs, commit 87105da |
-| SRAM clock-pin slew | at most 60 ps | 44.3 to 44.7 ps at SS | run 015 tree report, commit 87105da |
-| global-route overflow | none | 0 (setup -4.1, TNS -9.9, hold +10.0; run 014: 0, +0.3, +10.0) | run 015, commit 87105da |
-| router violations | none | 0 after seven iterations (86 minutes); the ECO's full route 0 after seven (136 minutes) | run 014 |
-| setup and hold, routed and extracted | met | +17.2 and -3.4 before the ECO; +17.2 and +10.0 after its repair (339 cells) | run 014, `flow/eco.tcl` |
+| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin; run 014: +64.4 with 70) | run 016, commit e00cd1d |
+| setup and hold after the clock tree | met | +24.8 and +6.1 in run 016; +42.0 and +8.2 with the delay-buffer fix (trial C on run 016's scan database, commit c904344) | runs/016_north_clock_port.rst, sections 3 and 7 |
+| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps with the delay-buffer fix (trial C, commit c904344; met, not yet routed); 318.3 to 518.3 in run 016 (e00cd1d, miss), whose clock port moved to the north edge (run 015: 360.2 to 547.9, run 014: 420.2 to 645.0) | run 016 tree report and trial C |
+| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps (trial C); 55.3 to 82.5 in run 016 (run 014: 25.1 to 27.6) | run 016 tree report and trial C |
+| delay-buffer chains and hold buffers after the tree | none; well below 8,333 | 40 delay buffers in 21 groups, longest 3 (trial C; miss); run 016 held 50 in 22 groups, of which its report counted 41 (design review V6); 2,180 hold buffers at the tree in trial C, 2,560 in run 016 and 284 at its global route (run 014: 5,091 and 466) | run 016 and trial C |
+| SRAM clock-pin slew | at most 60 ps | 44.3 to 44.7 ps at SS | run 016 tree report |
+| global-route overflow | none | 0 in run 016 (setup -26.2, TNS -88.8, hold +8.2) and in trial C (setup +2.6, TNS 0, hold +9.9) | run 016, commit e00cd1d; trial C |
+| router violations | none | 0 after seven iterations (75 minutes); the ECO's full route 0 after seven (119 minutes) | run 016 |
+| setup and hold, routed and extracted | met | -4.6 and -3.4 before the ECO; +9.9 and +10.0 after its repair (318 cells) | run 016, `flow/eco.tcl` |
 | sign-off of run 009, without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +17.96 ps at SS, power 91.3 mW; fails slack (hold -9.87 ps at FF, 51 endpoints), electrical (slew, one unbuffered scan input), clocks (port skew 108 ps, clock slew 69 ps at TT), rtl (27 registers unmatched), and structure, crossings and sdc for want of configuration entries since added; passes drc, lvs, routing, equiv, gatesim, power, ir, grid, placement, macros, parasitics, corners, constrained, exceptions, goals | runs/009_first_route.rst |
 | sign-off of run 010, final views without the ECO | SIGNOFF PASS | SIGNOFF FAIL: setup +34.8 ps at SS, power 91.5 mW; fails slack (hold -15.9 ps at FF on 67 endpoints, -0.8 ps at TT on one), electrical (slew, 67 pins at SS), clocks (port skew 55.6 ps on one register at SS); passes rtl, gatesim, drc, lvs, routing, equiv, power, ir, grid, placement, macros, parasitics, corners, structure, crossings, sdc, constrained, exceptions, goals, and clock slew at TT (45.7 ps) | runs/010_second_pass.rst, runs/signoff.csv |
 | sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +16.1 ps at SS, power 91.9 mW; fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
 | sign-off of run 012, `make signoff` on a clean checkout, commit f8e4de8 | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +14.9 ps at SS, power 91.9 mW; fails slack (hold -26.9 ps at FF on 4 of 25,510 endpoints, -13.4 ps at TT on 2), electrical (slew at SS, 3 pins, worst 325.6 ps against 320), clocks (only the stale port-skew pending row: port skew passes); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage, routing | runs/012_eco_full_route.rst |
 | sign-off of run 014, `make signoff` on a clean checkout, commit 8775d37 | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +10.9 ps at SS, hold +3.7 ps at FF, +13.6 at TT, power 90.7 mW, IR drop 0.72% (VDD) and 1.04% (VSS); fails slack (only the four stale hold rows of run 012), clocks (port skew 51.3 ps on 1 of 124 registers at SS); open electrical (slew at SS, 6 pins, worst 351.8 ps against 320); passes lock, size, structure, bench, coverage, design, placement, crossings, equiv, lvs, gatesim, grid, macros, parasitics, corners, power, mutants, drc, constrained, exceptions, sdc, rtl, ir, routing, goals | runs/014_release_candidate.rst |
-| SLVT share | at most 35% of cells | 31.11% on the final database | `scripts/targets.py` on run 014 |
-| stage setup margins | at most 8% of the period | 7%, 4%, 2% (place, tree, global route) | `scripts/targets.py` on run 014 |
-| layer capacitance, estimate against extraction | within 10% | M2 +10.1% (miss), M3 +7.9%, M4 +8.7%, M5 +1.0%, M6 +0.6%, M7 +0.3% (run 012: M7 -12.2%) | `scripts/targets.py` on run 014, runs/correlation.rst |
-| port-register skew, `core_clk` | at most 50 ps from the mean | 51.3 ps on 1 of 124 registers at SS at sign-off (miss); 117 port registers at 441.4 to 492.3 ps on the routed views at SS | run 014 sign-off `clocks`, `scripts/targets.py` |
+| sign-off of run 016, `make signoff` on a clean checkout, commit e00cd1d | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +8.0 ps at SS, hold +8.5 ps at FF, +15.4 at TT, power 91.17 mW, IR drop 0.64% (VDD) and 0.68% (VSS); fails clocks and electrical only on the pending rows of run 014's slew and port-skew misses, under which nothing fails (slew worst 294.4 ps of 320, port skew 24.7 ps of 50); passes size, bench, structure, coverage, design, grid, placement, lvs, power, gatesim, equiv, parasitics, slack, corners, mutants, macros, crossings, drc, ir, exceptions, constrained, sdc, rtl, routing, goals; lock N/A in the clone (CI compares it) | runs/016_north_clock_port.rst |
+| SLVT share | at most 35% of cells | 33.01% on the final database | `scripts/targets.py` on run 016 |
+| stage setup margins | at most 8% of the period | 8%, 4%, 2% (place, tree, global route) | `scripts/targets.py` on run 016 |
+| layer capacitance, estimate against extraction | within 10% | M2 +1.2%, M3 +6.0%, M4 +9.1%, M5 +2.9%, M6 -1.8%, M7 +0.7% (run 014: M2 +10.1% before M2's fit) | `scripts/targets.py` on run 016 |
+| port-register skew, `core_clk` | at most 50 ps from the mean | 24.7 ps at SS, 17.3 at TT, 15.9 at FF at sign-off, 0 of 124 over (run 014: 51.3 ps, a miss) | run 016 sign-off `clocks` |
 | scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes on every chain | run 014 tree log, `tests/checks/run_gate.sh` on run 014's final netlist |
 | control outputs after reset, four-state | never unknown | none unknown (the four-state run passes on run 014's final netlist; run 012's counted 2,966 `core_clk` and 589 `apb_clk` cycles) | `tests/checks/run_gate.sh` |
-| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 11.4% at placement (miss; run 012: 37.0%), 0.1% after the tree, 0.0% at global route; all 114 at placement are lane registers | `scripts/targets.py` on run 014 |
-| routed port-register clocks | reported | `core_clk` 117 registers at 441.4 to 492.3 ps at SS and 268.8 to 306.8 ps at FF; `apb_clk` 268 registers at 200.8 to 230.3 ps at SS | `scripts/targets.py` on run 014 |
+| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.3% at placement (miss; run 014: 11.4%), 25.8% after the tree (miss; run 014: 0.1%), 0.8% at global route; all lane registers | `scripts/targets.py` on run 016 |
+| routed port-register clocks | reported | `core_clk` port registers at a mean of 403.7 ps at SS (44.0 ps spread) and 252.1 ps at FF; `apb_clk` 200.7 ps at SS | `scripts/targets.py` on run 016 |
 
 ## RTL freeze
 
@@ -106,22 +98,25 @@ every commit.
   while a lane is retired (`lane_reuse`, `reset_retired`).
 - The tracking loop measured at the lanes' step and enable registers: 24
   cycles at every load and retirement, the specification's limit.
-- Floorplan on the fixed outline, scan swap, SRAM slices, pins, grid and
-  placement with the clock model of gates and SRAMs (runs 013 and 014).
+- Floorplan on the fixed outline with `core_clk` on the north edge, scan
+  swap, SRAM slices, pins, grid and placement with the clock model of gates
+  and SRAMs (run 016).
 - Scan chains stitched by location, clock tree with a gate copy for each
-  SRAM (run 015's tree: SRAM lead 51 to 73 ps, slew 44.7 ps), global and
+  SRAM (SRAM lead 55 to 83 ps, slew 44.7 ps in run 016), global and
   detailed routing to zero violations, routed ECO with a full route, final
-  views and GDS (runs 008 to 014); run 014 is `make signoff` on a clean
-  checkout of the current RTL (commit 8775d37).
+  views and GDS; run 016 is `make signoff` on a clean checkout of commit
+  e00cd1d.
 - Hand-off views (`make views`): abstract LEF, netlists with and without
   supplies, SPEF, plain SDC of both modes and Liberty models at SS, TT and
-  FF, each read back; built and checked on run 014's final database.
-- Setup and hold at every corner in both modes, register comparison with
-  the RTL, netlist equivalence, gate-level bench, DRC, LVS, IR drop (0.72%
-  on VDD, 1.04% on VSS) and power (90.7 mW) at sign-off (run 014).
-- Layer capacitance on M3 to M7 within 10% (M7 +0.3% after the fit), and
-  endpoint correlation after the tree (0.1%) and at global route (0.0%)
-  (run 014).
+  FF, each read back; built and checked on run 016's final database.
+- Setup and hold at every corner in both modes, slew and capacitance,
+  port-register skew, register comparison with the RTL, netlist
+  equivalence, gate-level bench, DRC, LVS, IR drop (0.64% on VDD, 0.68% on
+  VSS) and power (91.17 mW) at sign-off (run 016). Run 014's slew and
+  port-skew misses are gone; the weak-driver rule (7fd422f) and the SRAM
+  gate copies (577f3f1) were the fixes.
+- Layer capacitance on M2 to M7 within 10% (M2 +1.2% after its fit), and
+  endpoint correlation at global route (0.8%) (run 016).
 - The project's own checks: scan chain trace and shift, four-state run,
   flow targets, tracking loop, frozen-RTL comparison and view read-back,
   each shown failing on a bad input.
@@ -130,28 +125,26 @@ every commit.
 
 ## What is open
 
-- Sign-off: run 014's misses stand in `signoff/pending` with their
-  figures and causes: slew at SS on three single-load lane outputs (INVx1
-  drivers, 72 to 100 um to the output stage), whose coupling capacitance
-  rose by 5 to 7.5 fF in the full route after the ECO (third attempt at the
-  class; the weak-driver rule of 87105da is the fourth, not yet signed
-  off), and the port skew of one accumulator register behind the gate that
-  carried the SRAM tap in run 014.
-- The clock tree still misses two targets in run 015: insertion 360.2 to
-  547.9 ps against 500, set by the tree of the 952 ungated registers, which
-  spans the die with four delay buffers at its root and leaves that spread
-  by 130 ps; and 30 delay buffers in 14 chains of up to four. This is the
-  third attempt at the tree after runs 013 and 014 (runs/015_tree_rework.rst,
-  sections 2 and 3). Global routing of run 015 ends at setup -4.1 ps, on a
-  path between two gated branches of lane 2 that the tree balances less
-  evenly than run 014's.
-- The ECO routes every signal net again (`ECO_ROUTE_SCOPE = full`, 136
-  minutes in run 014), since the incremental route stopped with DRT-1231 in
+- Sign-off is not yet a pass on one commit: run 016 (e00cd1d) failed only
+  on stale pending rows, and the tree stage changed after it (c904344).
+  Release 1.0 needs `make signoff` from a clean checkout of one commit, a
+  run of about five hours on eight threads.
+- Clock tree: run 016 missed insertion (318.3 to 518.3 ps against 500) and
+  held 50 delay buffers in 22 groups. With the delay-buffer fix of c904344,
+  judged on run 016's placement through global routing, insertion is 278.7
+  to 474.7 ps (met) and global-route setup +2.6 ps, but 40 delay buffers
+  in 21 groups remain against none (fourth attempt; trials A to D in
+  runs/016_north_clock_port.rst, section 7).
+- Endpoint correlation misses at placement (26.3%) and after the tree
+  (25.8%) against 5% in run 016 (run 014: 11.4% and 0.1%), all on lane
+  registers. The buffers that the tree stage puts on clock wires over
+  60 um, after the tree builder has balanced the gated branches, give up to
+  146 ps of skew between branches of a lane (run 016, section 4); the
+  80 ps placement margin did not offset it.
+- The ECO routes every signal net again (`ECO_ROUTE_SCOPE = full`, 119
+  minutes in run 016), since the incremental route stopped with DRT-1231 in
   each of three rounds in run 013 on scan pins that the ECO had not
   touched.
-- Endpoint correlation at placement is 11.4% against 5% (run 012: 37.0%),
-  all on lane registers, and M2's capacitance estimate is 10.1% high
-  against 10% (run 014, runs/correlation.rst).
 - The flow, the targets, the routed picture, the views and CI's flow steps
   take the block's names from its settings file. The checks of this block's
   RTL, netlists and records, and the period check of the technology set-up,
