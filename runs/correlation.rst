@@ -112,10 +112,27 @@ run      build                                                 figures
          flow commits taken in
 014      ``make signoff`` on a clean checkout of commit        measured after its sign-off
          ``8775d37``
+016      ``make signoff`` on a clean checkout of commit        measured after its sign-off
+         ``e00cd1d``
 =======  ====================================================  ==============================
 
 4 Layer capacitance
 ===================
+
+The following table gives the fit of run 016 over 10,436 of its 125,833
+routed nets, with M2's estimate set to run 014's fit (commit ``7a24077``).
+
+=====  ==============  =====================  ======  =========  =========
+layer  estimate        extracted              nets    wire (um)  deviation
+       (fF/um)         (fF/um)
+=====  ==============  =====================  ======  =========  =========
+M2     0.1676          0.1656 +- 0.0016       10,436  62,149     +1.2%
+M3     0.1540          0.1453 +- 0.0008       10,435  146,621    +6.0%
+M4     0.1894          0.1736 +- 0.0007       9,880   119,451    +9.1%
+M5     0.1716          0.1668 +- 0.0008       4,050   84,938     +2.9%
+M6     0.1761          0.1793 +- 0.0010       1,905   48,056     -1.8%
+M7     0.1675          0.1663 +- 0.0019       280     12,799     +0.7%
+=====  ==============  =====================  ======  =========  =========
 
 The following table gives the fit of run 014 over 10,338 of its 128,415
 routed nets.
@@ -181,6 +198,34 @@ placement       70 ps (7%)  26.7%    not measured  37.0% (370)  not measured  11
 after the tree  40 ps (4%)  0.2%     not measured  1.8% (18)    not measured  0.1% (1)
 global route    20 ps (2%)  0%       not measured  0.1% (1)     not measured  0% (0)
 ==============  ==========  =======  ============  ===========  ============  ===========
+
+Run 016 (commit ``e00cd1d``, placement margin 80 ps, 8%; tree and global
+route 40 and 20 ps) gave 26.3% (263) at placement, 25.8% (258) after the
+tree and 0.8% (8) at global route. All 529 are lane registers (placement:
+lane 0 96, lane 1 86, lane 3 6, lane 4 75; after the tree: lane 0 63,
+lane 1 1, lane 2 66, lane 3 73, lane 4 55), none a gate enable, SRAM input
+or port register. Its script lines:
+
+.. code-block:: text
+
+   TARGET optimistic_place_pct 26.3 <=5 FAIL
+       largest: g_lane[1].lane/dmrs_corr/s8_part_i[6]$_DFF_P_/D 206.0 ps at the stage, 60.2 ps at sign-off
+   TARGET optimistic_cts_pct 25.8 <=5 FAIL
+       largest: g_lane[0].lane/accum/antenna[1].word_slot[2].slot_data[12]$_DFF_P_/D 142.3 ps at the stage, 65.9 ps at sign-off
+   TARGET optimistic_grt_pct 0.8 <=5 PASS
+       largest: g_lane[0].lane/accum/antenna[1].word_slot[2].slot_data[30]$_DFF_P_/D 85.1 ps at the stage, 60.3 ps at sign-off
+
+The tree stage of run 016 balanced the gated branches less evenly than run
+014's: global routing found 146 ps of adverse skew between the
+derotator's and the correlator's branches of lane 1, where the buffers that
+the stage puts on clock wires over 60 um after the tree builder (151 ps on
+the launching side, 27 ps on the capturing side) are the largest part
+(``runs/016_north_clock_port.rst``, section 4). Sign-off then sits 40 to
+146 ps below the tree stage's own slack on those paths. The higher
+placement margin did not offset it. Run 016's trial C (delay buffers found
+by name in any module) took global-route setup on the same placement from
+-26.2 to +2.6 ps; its endpoint correlation has not been measured, since it
+was not routed.
 
 The most optimistic endpoint of run 014 at each stage is given below, in
 the script's own lines. At global route no endpoint was optimistic.
