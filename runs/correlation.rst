@@ -215,17 +215,19 @@ or port register. Its script lines:
    TARGET optimistic_grt_pct 0.8 <=5 PASS
        largest: g_lane[0].lane/accum/antenna[1].word_slot[2].slot_data[30]$_DFF_P_/D 85.1 ps at the stage, 60.3 ps at sign-off
 
-The tree stage of run 016 balanced the gated branches less evenly than run
-014's: global routing found 146 ps of adverse skew between the
-derotator's and the correlator's branches of lane 1, where the buffers that
-the stage puts on clock wires over 60 um after the tree builder (151 ps on
-the launching side, 27 ps on the capturing side) are the largest part
-(``runs/016_north_clock_port.rst``, section 4). Sign-off then sits 40 to
-146 ps below the tree stage's own slack on those paths. The higher
-placement margin did not offset it. Run 016's trial C (delay buffers found
-by name in any module) took global-route setup on the same placement from
--26.2 to +2.6 ps; its endpoint correlation has not been measured, since it
-was not routed.
+The largest excess beyond the margin is 65.8 ps at placement and 36.4 ps
+after the tree. Why the figure after the tree rose from 0.1% was not
+traced endpoint by endpoint. What was read: the tree stage reported setup
++24.8 ps and global routing -26.2 ps on the same tree, and the worst
+global-route path (lane 1, derotator into correlator) sees 146 ps of
+adverse skew between two gated branches, of which the buffers that the
+stage puts on clock wires over 60 um after the tree builder make up 124 ps
+(151 ps on the launching side, 27 ps on the capturing side;
+``runs/016_north_clock_port.rst``, section 4). The higher placement margin
+did not offset the misses. Run 016's trial C (delay buffers found by name
+in any module) took global-route setup on the same placement from -26.2 to
++2.6 ps; its endpoint correlation has not been measured, since it was not
+routed.
 
 The most optimistic endpoint of run 014 at each stage is given below, in
 the script's own lines. At global route no endpoint was optimistic.
