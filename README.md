@@ -137,10 +137,11 @@ every commit.
   runs/016_north_clock_port.rst, section 7).
 - Endpoint correlation misses at placement (26.3%) and after the tree
   (25.8%) against 5% in run 016 (run 014: 11.4% and 0.1%), all on lane
-  registers. The buffers that the tree stage puts on clock wires over
-  60 um, after the tree builder has balanced the gated branches, give up to
-  146 ps of skew between branches of a lane (run 016, section 4); the
-  80 ps placement margin did not offset it.
+  registers. On the worst global-route path, 124 of the 146 ps of skew
+  between two gated branches of lane 1 come from the buffers that the tree
+  stage puts on clock wires over 60 um after the tree builder has balanced
+  them (run 016, section 4); the misses were not traced endpoint by
+  endpoint, and the 80 ps placement margin did not offset them.
 - The ECO routes every signal net again (`ECO_ROUTE_SCOPE = full`, 119
   minutes in run 016), since the incremental route stopped with DRT-1231 in
   each of three rounds in run 013 on scan pins that the ECO had not
