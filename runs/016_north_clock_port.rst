@@ -334,3 +334,24 @@ their planted faults), and ``make views`` wrote and read back every view.
 With ``signoff/pending`` less those three rows (commit of this record),
 the same sign-off on the same build ran again into a folder of its own;
 its verdict is given in section 10.
+
+10 Sign-off with the updated pending list
+=========================================
+
+``signoff run signoff/prd.toml -j 10 --out FOLDER`` on the same build,
+with ``signoff/pending`` of commit ``2ca7c4e`` (the three rows removed;
+no layout input differs from ``e00cd1d``), and CI running beside it:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   SIGNOFF PASS prd: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+Its figures equal those of section 9 (setup +8.0 ps at SS, hold +8.5 ps at
+FF, 91.17 mW). ``lock`` is N/A because the clone has no
+``../shared/lock``; CI compares the lock on every commit. This is a
+sign-off of run 016's layout with a later commit's pending list, not a
+``make signoff`` of one commit from a clean checkout, and the tree stage
+has changed since (``c904344``), so no release is declared on it.

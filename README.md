@@ -24,8 +24,9 @@ left under them: no pin breaks the slew limit (worst 294.4 ps against
 320 at SS) and the port-register skew of `core_clk` is 24.7 ps against
 50. Setup is +8.0 ps at SS, hold +8.5 ps at FF, power 91.17 mW, IR drop
 0.64% on VDD and 0.68% on VSS. Those rows are removed from
-`signoff/pending`; the sign-off of the same build with the updated list is
-given in section 10 of the run's record. Two flow targets of the project's
+`signoff/pending`, and the sign-off of the same build with the updated list
+gives **SIGNOFF PASS** with 28 checks passed (`lock` N/A in the run's clone,
+which CI compares on every commit; the run's record, section 10). Two flow targets of the project's
 own script still miss: the endpoint correlation at placement (26.3%) and
 after the tree (25.8%), against 5%. Release 1.0 is not declared: the tree
 stage has changed since e00cd1d (commit c904344, judged to global route on
@@ -125,8 +126,10 @@ every commit.
 
 ## What is open
 
-- Sign-off is not yet a pass on one commit: run 016 (e00cd1d) failed only
-  on stale pending rows, and the tree stage changed after it (c904344).
+- Sign-off is not yet a pass of one commit from a clean checkout: run 016
+  (e00cd1d) failed only on stale pending rows and passes with the updated
+  list (2ca7c4e) on the same build, and the tree stage changed after it
+  (c904344).
   Release 1.0 needs `make signoff` from a clean checkout of one commit, a
   run of about five hours on eight threads.
 - Clock tree: run 016 missed insertion (318.3 to 518.3 ps against 500) and
