@@ -47,8 +47,8 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 760cea7 |
 | line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
 | standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
-| starting utilization | 53% | 52.87% on the fixed outline | run 014 floorplan report (same netlist as run 013) |
-| die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 014 floorplan report |
+| starting utilization | 53% | 52.87% on the fixed outline | run 016 floorplan report |
+| die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 016 floorplan report |
 | setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin; run 014: +64.4 with 70) | run 016, commit e00cd1d |
 | setup and hold after the clock tree | met | +24.8 and +6.1 in run 016; +42.0 and +8.2 with the delay-buffer fix (trial C on run 016's scan database, commit c904344) | runs/016_north_clock_port.rst, sections 3 and 7 |
 | clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps with the delay-buffer fix (trial C, commit c904344; met, not yet routed); 318.3 to 518.3 in run 016 (e00cd1d, miss), whose clock port moved to the north edge (run 015: 360.2 to 547.9, run 014: 420.2 to 645.0) | run 016 tree report and trial C |
@@ -63,13 +63,13 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | sign-off of run 011, `make signoff` on a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +16.1 ps at SS, power 91.9 mW; fails slack (hold -9.2 ps at FF on 1 of 25,510 endpoints; hold at TT passes), electrical (slew at SS, 2 pins, worst 341.8 ps against 320), clocks (port skew 55.1 ps at SS on 13 of 124 registers); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage | runs/011_clean_checkout.rst |
 | sign-off of run 012, `make signoff` on a clean checkout, commit f8e4de8 | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +14.9 ps at SS, power 91.9 mW; fails slack (hold -26.9 ps at FF on 4 of 25,510 endpoints, -13.4 ps at TT on 2), electrical (slew at SS, 3 pins, worst 325.6 ps against 320), clocks (only the stale port-skew pending row: port skew passes); passes rtl, gatesim, drc, lvs, equiv, ir, grid, placement, macros, parasitics, corners, power, structure, crossings, sdc, constrained, exceptions, bench, mutants, coverage, routing | runs/012_eco_full_route.rst |
 | sign-off of run 014, `make signoff` on a clean checkout, commit 8775d37 | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +10.9 ps at SS, hold +3.7 ps at FF, +13.6 at TT, power 90.7 mW, IR drop 0.72% (VDD) and 1.04% (VSS); fails slack (only the four stale hold rows of run 012), clocks (port skew 51.3 ps on 1 of 124 registers at SS); open electrical (slew at SS, 6 pins, worst 351.8 ps against 320); passes lock, size, structure, bench, coverage, design, placement, crossings, equiv, lvs, gatesim, grid, macros, parasitics, corners, power, mutants, drc, constrained, exceptions, sdc, rtl, ir, routing, goals | runs/014_release_candidate.rst |
-| sign-off of run 016, `make signoff` on a clean checkout, commit e00cd1d | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +8.0 ps at SS, hold +8.5 ps at FF, +15.4 at TT, power 91.17 mW, IR drop 0.64% (VDD) and 0.68% (VSS); fails clocks and electrical only on the pending rows of run 014's slew and port-skew misses, under which nothing fails (slew worst 294.4 ps of 320, port skew 24.7 ps of 50); passes size, bench, structure, coverage, design, grid, placement, lvs, power, gatesim, equiv, parasitics, slack, corners, mutants, macros, crossings, drc, ir, exceptions, constrained, sdc, rtl, routing, goals; lock N/A in the clone (CI compares it) | runs/016_north_clock_port.rst |
+| sign-off of run 016, `make signoff` on a clean checkout, commit e00cd1d | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: setup +8.0 ps at SS, hold +8.5 ps at FF, +15.4 at TT, power 91.17 mW, IR drop 0.64% (VDD) and 0.68% (VSS); fails clocks and electrical only on the pending rows of run 014's slew and port-skew misses, under which nothing fails (slew worst 294.4 ps of 320, port skew 24.7 ps of 50); passes size, bench, structure, coverage, design, grid, placement, lvs, power, gatesim, equiv, parasitics, slack, corners, mutants, macros, crossings, drc, ir, exceptions, constrained, sdc, rtl, routing, goals; lock N/A in the clone (CI compares it). With the pending list of 2ca7c4e, the same build gives SIGNOFF PASS, 28 passed | runs/016_north_clock_port.rst |
 | SLVT share | at most 35% of cells | 33.01% on the final database | `scripts/targets.py` on run 016 |
 | stage setup margins | at most 8% of the period | 8%, 4%, 2% (place, tree, global route) | `scripts/targets.py` on run 016 |
 | layer capacitance, estimate against extraction | within 10% | M2 +1.2%, M3 +6.0%, M4 +9.1%, M5 +2.9%, M6 -1.8%, M7 +0.7% (run 014: M2 +10.1% before M2's fit) | `scripts/targets.py` on run 016 |
 | port-register skew, `core_clk` | at most 50 ps from the mean | 24.7 ps at SS, 17.3 at TT, 15.9 at FF at sign-off, 0 of 124 over (run 014: 51.3 ps, a miss) | run 016 sign-off `clocks` |
-| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes on every chain | run 014 tree log, `tests/checks/run_gate.sh` on run 014's final netlist |
-| control outputs after reset, four-state | never unknown | none unknown (the four-state run passes on run 014's final netlist; run 012's counted 2,966 `core_clk` and 589 `apb_clk` cycles) | `tests/checks/run_gate.sh` |
+| scan chains | eight, every flop but the synchronizers | 7 x 1,664 or 1,665 and 386; shift passes on every chain | run 016 tree log, `tests/checks/run_gate.sh` on run 016's final netlist |
+| control outputs after reset, four-state | never unknown | none unknown (the four-state run passes on run 016's final netlist) | `tests/checks/run_gate.sh` on run 016 |
 | endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 26.3% at placement (miss; run 014: 11.4%), 25.8% after the tree (miss; run 014: 0.1%), 0.8% at global route; all lane registers | `scripts/targets.py` on run 016 |
 | routed port-register clocks | reported | `core_clk` port registers at a mean of 403.7 ps at SS (44.0 ps spread) and 252.1 ps at FF; `apb_clk` 200.7 ps at SS | `scripts/targets.py` on run 016 |
 
