@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_reorder.tcl
 source $flow_dir/clock_balance.tcl
 source $flow_dir/clock_model.tcl
+source $flow_dir/wire_rc.tcl
 
 load_design 4_1_scan.odb
 
@@ -379,6 +380,10 @@ set power_log [utl::teeStringEnd]
 if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log -> clock_internal clock_switching clock_leakage clock_power]} {
   fail "no Clock group in report_power"
 }
+# Hold is repaired and timed with the layers' own wire resistance
+# (flow/wire_rc.tcl); setup with the set-up's fitted estimate.
+use_signal_wire_rc hold
+estimate_parasitics -placement
 set hold_before [hold_state]
 
 # The instance count moves with more than the hold buffers (run 013 gained
@@ -396,6 +401,7 @@ set hold_after [hold_state]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+use_signal_wire_rc setup
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -406,8 +412,12 @@ utl::redirectFileBegin $reports_dir/cts.txt
 puts "setup"
 report_worst_slack -max -digits 1
 report_tns -digits 1
-puts "hold"
+puts "hold (signal wires at the layers' own resistance)"
+use_signal_wire_rc hold
+estimate_parasitics -placement
 report_worst_slack -min -digits 1
+use_signal_wire_rc setup
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_design_area
 lassign $port_balance port_count port_low port_high port_mean port_taps port_delays port_over
@@ -461,7 +471,11 @@ utl::redirectFileEnd
 
 utl::redirectFileBegin $reports_dir/cts_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1
+use_signal_wire_rc hold
+estimate_parasitics -placement
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+use_signal_wire_rc setup
+estimate_parasitics -placement
 utl::redirectFileEnd
 
 puts [exec cat $reports_dir/cts.txt]

@@ -40,6 +40,22 @@ sed -i 's/^set_wire_rc -signal -h_resistance [^ ]*/set_wire_rc -signal -h_resist
 expect_fail check_tech_wire_rc "FAIL signal wire resistance" $work/check_tech_wire_rc.log \
   tclsh scripts/check_tech.tcl $work/tech_bad_wire
 
+# The hold estimate's resistance: the set-up's own passes, a line without
+# a number fails
+scale=$(sed -n 's/^export SIGNAL_R_SCALE *= *//p' build/tech/tech.mk)
+if TECH_DIR=build/tech SIGNAL_R_SCALE=$scale tclsh tests/checks/wire_rc.tcl > $work/wire_rc.log 2>&1; then
+  echo "PASS  wire_rc: the set-up's own line gives the hold resistance"
+  passed=$((passed + 1))
+else
+  echo "FAIL  wire_rc: the set-up's own line fails, see $work/wire_rc.log"
+  failed=$((failed + 1))
+fi
+rm -rf $work/tech_bad_hold
+cp -r build/tech $work/tech_bad_hold
+sed -i 's/-v_capacitance [^ ]*/-v_capacitance/' $work/tech_bad_hold/layer_rc.tcl
+expect_fail wire_rc_bad_line "no number for -v_capacitance" $work/wire_rc_bad.log \
+  env TECH_DIR=$work/tech_bad_hold SIGNAL_R_SCALE=$scale tclsh tests/checks/wire_rc.tcl
+
 # ---- Floorplan and scan targets
 odb=$build/3_1_global_place.odb
 [ -f $odb ] || odb=$build/2_floorplan.odb
