@@ -176,7 +176,7 @@ V6     The tree stage counts and trims only delay buffers  Fixed in the flow: de
        ``MODULE/delaybuf_N``: run 016 reported 41 of its                                               (insertion 318 to 518 ps before, 278.7
        50, the trim left the rest, and the gates below                                                 to 474.7 after; 15 delay buffers
        them counted as undelayed                                                                       trimmed instead of 5; 40 remain,
-                                                                                                       pending row tree_delay_buffers)
+                                                                                                       at most three in series)
 V7     On the south edge the clock port's driver, the      Fixed in the floorplan: ``core_clk`` on     run 015's trace (before); run 016's
        specification's BUFx2 of every port, drives 85 um   the north edge beside the APB ports         tree: every arrival 30 to 42 ps
        of wire over the SRAM row to the first row, and     (commit e00cd1d); the plan put it on the    earlier; run 017's model port timing

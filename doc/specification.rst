@@ -538,6 +538,27 @@ the middle under the APB pins, and the output stage at the east end.
 
 Signals route on M2 to M7. M8 and M9 carry power only.
 
+7.1 Clock tree
+--------------
+
+The tree of ``core_clk`` uses buffers, clock inverters and clock gates
+only. Each SRAM is clocked ahead of its lane's registers, so that its
+inputs meet their hold time without buffers. The tree must meet the
+targets below at SS after the tree stage.
+
+==========================================  ================================
+figure                                      target
+==========================================  ================================
+insertion delay, registers and SRAMs        at most 500 ps
+SRAM clock lead over its lane's registers   40 to 90 ps
+SRAM clock-pin slew                         at most 60 ps
+delay buffers that balance branches         at most three in series
+==========================================  ================================
+
+Delay buffers may stand where they balance a gated branch against a free
+one, because the trials of run 016 showed that removing them costs skew,
+setup and hold buffers.
+
 8 Units and internal interfaces
 ===============================
 

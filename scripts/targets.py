@@ -17,6 +17,7 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
@@ -54,6 +55,10 @@ NET_MIN_UM           = 20.0
 FIT_MAX_ERROR_PCT    = 2.5
 FIT_MIN_NETS         = 20
 JUDGED_LAYERS        = ["M2", "M3", "M4", "M5", "M6", "M7"]
+TREE_INSERTION_MAX_PS = 500.0
+TREE_LEAD_PS          = (40.0, 90.0)
+TREE_SLEW_MAX_PS      = 60.0
+TREE_CHAIN_MAX        = 3
 
 # -----------------------------------------------------------------------------
 # Databases
@@ -598,6 +603,47 @@ def clock_targets(results):
 
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+TREE_ROWS = {
+    "insertion, registers": r"^insertion, \S+ registers \(\d+\)\s+(\S+)\s+(\S+)",
+    "insertion, SRAMs":     r"^insertion, SRAMs \(\d+\)\s+(\S+)\s+(\S+)",
+    "SRAM lead":            r"^SRAM lead over lane flops\s+(\S+)\s+(\S+)",
+    "SRAM clock-pin slew":  r"^SRAM clock-pin slew\s+(\S+)\s+(\S+)",
+    "delay-buffer chains":  r"^delay-buffer chains, longest\s+(\S+)\s+(\S+)",
+}
+
+
+def tree_targets(report):
+    """The tree stage's figures at SS against the specification's tree targets."""
+    if not report.exists():
+        target("tree", "-", "-", False, [f"no {show(report)}"])
+        return
+    text = report.read_text()
+    rows = {}
+    for name, pattern in TREE_ROWS.items():
+        found = re.findall(pattern, text, re.MULTILINE)
+        try:
+            if len(found) != 1:
+                raise ValueError(f"{len(found)} rows")
+            rows[name] = tuple(float(value) for value in found[0])
+        except ValueError as error:
+            target("tree", "-", "-", False, [f"{show(report)}: row '{name}' unreadable ({error})"])
+            return
+    insertion = max(rows["insertion, registers"][1], rows["insertion, SRAMs"][1])
+    target("tree_insertion_ps", f"{insertion:.1f}", f"{TREE_INSERTION_MAX_PS:.0f}", insertion <= TREE_INSERTION_MAX_PS)
+    low, high = rows["SRAM lead"]
+    target("tree_sram_lead_ps", f"{low:.1f}..{high:.1f}", f"{TREE_LEAD_PS[0]:.0f}..{TREE_LEAD_PS[1]:.0f}",
+           TREE_LEAD_PS[0] <= low and high <= TREE_LEAD_PS[1])
+    slew = rows["SRAM clock-pin slew"][1]
+    target("tree_sram_slew_ps", f"{slew:.1f}", f"{TREE_SLEW_MAX_PS:.0f}", slew <= TREE_SLEW_MAX_PS)
+    chains, longest = rows["delay-buffer chains"]
+    target("tree_delay_chain", f"{longest:.0f}", f"{TREE_CHAIN_MAX}", longest <= TREE_CHAIN_MAX,
+           [f"{chains:.0f} chains of delay buffers"])
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -623,7 +669,7 @@ def locate(block):
 
 
 def main():
-    groups = ["utilization", "slvt", "margins", "endpoints", "capacitance", "clocks"]
+    groups = ["utilization", "slvt", "margins", "tree", "endpoints", "capacitance", "clocks"]
     parser = argparse.ArgumentParser(description="Checks the flow targets that sign-off does not measure.")
     parser.add_argument("--block", default=os.environ.get("BLOCK"), help="block settings flow/blocks/BLOCK.mk (default $BLOCK)")
     parser.add_argument("--only", default=",".join(groups), help="comma-separated groups: " + ", ".join(groups))
@@ -631,6 +677,7 @@ def main():
     parser.add_argument("--endpoints", action="append", default=[], metavar="STAGE=FILE",
                         help="a stage's endpoint list in place of the flow's (place, cts or grt)")
     parser.add_argument("--signoff-endpoints", type=Path, metavar="FILE", help="sign-off endpoint slacks in place of the sign-off run's")
+    parser.add_argument("--tree-report", type=Path, metavar="FILE", help="tree stage report in place of the flow's reports/cts.txt")
     parser.add_argument("--jobs", type=int, default=4, help="OpenROAD sessions at once, one thread each")
     arguments = parser.parse_args()
 
@@ -666,6 +713,8 @@ def main():
                     target(f"{group}_pct", "-", "-", False, [str(error)])
         if "margins" in only:
             margin_targets(arguments.tech_mk)
+        if "tree" in only:
+            tree_targets(arguments.tree_report or BUILD / "reports/cts.txt")
         if "endpoints" in only:
             endpoint_targets(arguments.tech_mk, given, arguments.signoff_endpoints, pool)
         if "capacitance" in only:

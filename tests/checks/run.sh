@@ -56,6 +56,17 @@ sed -i 's/-v_capacitance [^ ]*/-v_capacitance/' $work/tech_bad_hold/layer_rc.tcl
 expect_fail wire_rc_bad_line "no number for -v_capacitance" $work/wire_rc_bad.log \
   env TECH_DIR=$work/tech_bad_hold SIGNAL_R_SCALE=$scale tclsh tests/checks/wire_rc.tcl
 
+# ---- Tree targets: run 017's report passes, a chain four deep fails
+if python3 scripts/targets.py --only tree --tree-report tests/cases/targets/cts_tree_run017.txt > $work/tree_good.log 2>&1; then
+  echo "PASS  tree_targets: run 017's tree report meets the tree targets"
+  passed=$((passed + 1))
+else
+  echo "FAIL  tree_targets: run 017's tree report fails, see $work/tree_good.log"
+  failed=$((failed + 1))
+fi
+expect_fail tree_delay_chain "TARGET tree_delay_chain 4 3 FAIL" $work/tree_chain.log \
+  python3 scripts/targets.py --only tree --tree-report tests/cases/targets/cts_tree_chain4.txt
+
 # ---- Floorplan and scan targets
 odb=$build/3_1_global_place.odb
 [ -f $odb ] || odb=$build/2_floorplan.odb
