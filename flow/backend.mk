@@ -73,11 +73,11 @@ export ANTENNA_ITERATIONS = 5
 # Routed ECO
 # -----------------------------------------------------------------------------
 
-# Setup and hold are repaired on extracted parasitics to these margins. The
-# route after the repair (flow/eco_route.tcl) also moves the wires of cells
-# beside the changed ones, so hold is repaired to the margin of the earlier
-# stages. Run 011 repaired hold to 5 ps and missed it at sign-off by 9.2 ps
-# on one endpoint.
+# Setup and hold are repaired on extracted parasitics to these margins.
+# After the ECO route they are timed again on its own extraction, and a
+# second round repairs and routes where either falls below them
+# (flow/eco.sh). Run 011 repaired hold to 5 ps and missed it at sign-off by
+# 9.2 ps on one endpoint.
 CORES_eco = $(CORES_route)
 
 export ECO_SETUP_MARGIN_PS = 5
@@ -89,17 +89,19 @@ export ECO_SLEW_MARGIN_PCT = 10
 
 # The nets of every cell within this many sites of a changed cell, in its
 # own row and the rows above and below, are routed again with the ECO's own
-# nets
+# nets. No other net may lose its wires, and no clock net ever does.
 export ECO_NEIGHBOUR_SITES = 4
 
-# Routing rounds in new sessions. A round that stops with DRT-1231 frees the
-# nets of the cells named for the next.
-export ECO_ROUTE_ROUNDS = 3
-
 # Which signal nets the ECO routes again: incremental (the changed cells'
-# nets and their neighbours') or full (every signal net, along the ECO's
-# global route). Run 013's incremental route stopped with DRT-1231 in each
-# of three rounds, in the router's second optimization iteration, on scan
-# enable and scan input pins of flops whose nets the ECO had not touched,
-# after 83, 61 and 61 minutes; run 012's full route took 91 minutes.
-export ECO_ROUTE_SCOPE = full
+# nets and their neighbours', every other wire kept) or full (every signal
+# net but the clock nets, along the ECO's global route). The incremental
+# route runs the router step by step in ripup mode INCR, which never rips up
+# a wire that it read, on worker boxes at the first iteration's offset
+# (flow/eco_route.tcl); run 013's incremental route with the router's own
+# schedule stopped with DRT-1231 in its second iteration each time.
+export ECO_ROUTE_SCOPE = incremental
+export ECO_ROUTE_STEPS = 8
+
+# Routing rounds in new sessions. A round that stops with DRT-1231 on a
+# cell of the set frees that cell's nets for the next.
+export ECO_ROUTE_ROUNDS = 3

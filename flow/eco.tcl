@@ -4,12 +4,46 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/weak_drivers.tcl
+source $flow_dir/eco_nets.tcl
+
+# Round 1 repairs the first route's extraction, round 2 the ECO route's
+# where it falls below the margins, and the check times the last ECO route
+set round $::env(ECO_ROUND)
+switch -- $round {
+  1       {set input 5_route.odb; set output 5_eco_grt.odb;  set report eco_round1}
+  2       {set input 5_eco.odb;   set output 5_eco2_grt.odb; set report eco_round2}
+  check   {set input 5_eco.odb;   set output "";             set report eco_routed}
+  default {fail "ECO_ROUND is '$round', not 1, 2 or check"}
+}
 
 set ::clock_tree_built 1
-load_design 5_route.odb
+load_design $input
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The marks of an earlier round name cells that this round does not change
+foreach inst [$block getInsts] {
+  foreach mark {eco_changed eco_scope} {
+    set property [odb::dbBoolProperty_find $inst $mark]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+  }
+}
+
+# Cells on clock nets, whose masters the repair must leave as they are
+set clock_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![is_clock_net $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set clock_cells [$inst getName] [$inst getMaster]
+  }
+}
+puts "ECO: [dict size $clock_cells] cells on clock nets"
 
 proc slack_line {} {
   set setup [sta::worst_slack_cmd max]
@@ -22,7 +56,7 @@ proc slack_line {} {
 # -----------------------------------------------------------------------------
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build_dir/objects/5_route.spef
+  read_spef -corner $corner $build_dir/objects/[file rootname $input].spef
 }
 
 # Without an estimate source a net that the repair changes keeps its
@@ -53,7 +87,11 @@ puts "extracted: $slew_before slew or capacitance violations"
 set weak_before [llength [weak_driver_nets $::env(WEAK_DRIVER_SLEW_MARGIN_PCT) $::env(WEAK_DRIVER_SPAN_UM)]]
 puts "extracted: $weak_before nets of x1 drivers over the target"
 
-if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOLD_MARGIN_PS) || $slew_before > 0 || $weak_before > 0} {
+set repair [expr {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOLD_MARGIN_PS) || $slew_before > 0 || $weak_before > 0}]
+if {$round eq "check"} {
+  set repair 0
+}
+if {$repair} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -70,6 +108,23 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
+  # A cell on a clock net that the repair resized takes its master back,
+  # because its new pins would need the clock wires routed again, and a
+  # rerouted leaf moves the arrival at every flop on it.
+  set restored 0
+  dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "the repair removed $name, a cell on a clock net"
+    }
+    if {[$inst getMaster] ne $master} {
+      puts "ECO: [$inst getName] on a clock net resized to [[$inst getMaster] getName], [$master getName] restored"
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "ECO: $restored cells on clock nets restored to their masters"
+
   set changed {}
   set locked  {}
   foreach inst [$block getInsts] {
@@ -83,11 +138,37 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
       lappend changed $inst
     }
   }
+  # The legalizer moves only the new and resized cells. How far each moved
+  # from where the repair put it is reported, because a cell far from its
+  # place changes the timing that the repair judged.
+  set micron [$block getDbUnitsPerMicron]
+  set wanted [dict create]
+  foreach inst $changed {
+    dict set wanted [$inst getName] [$inst getLocation]
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "ECO: [llength $changed] new or resized cells"
+  set moves {}
+  foreach inst $changed {
+    lassign [dict get $wanted [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($micron)}]
+    lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x0 / double($micron)}] [expr {$y0 / double($micron)}] \
+      [expr {$x1 / double($micron)}] [expr {$y1 / double($micron)}]]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set channel [open $reports_dir/${report}_moves.txt w]
+  puts $channel [format "%-9s %-60s %-24s %s" "move (um)" cell master "from (um) -> to (um)"]
+  foreach move $moves {
+    lassign $move distance name master x0 y0 x1 y1
+    puts $channel [format "%9.2f %-60s %-24s (%.2f, %.2f) -> (%.2f, %.2f)" $distance $name $master $x0 $y0 $x1 $y1]
+  }
+  close $channel
+  set largest [lindex $moves 0]
+  puts "ECO: [llength $changed] new or resized cells, largest legalization move [format %.2f [lindex $largest 0]] um ([lindex $largest 1])"
 
   # The mark tells the ECO route which cells changed, so that it can free
   # the wires around them
@@ -95,9 +176,13 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN_PS) || $hold_before < $::env(ECO_HOL
     odb::dbBoolProperty_create $inst eco_changed 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
       }
+      if {[is_clock_net $net]} {
+        fail "the ECO changed [$inst getName] on clock net [$net getName]"
+      }
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_connect
@@ -116,7 +201,8 @@ report_check_types -max_slew -max_capacitance -violators
 set limits_after [utl::redirectStringEnd]
 set slew_after [regexp -all -line {VIOLATED} $limits_after]
 set weak_after [llength [weak_driver_nets $::env(WEAK_DRIVER_SLEW_MARGIN_PCT) $::env(WEAK_DRIVER_SPAN_UM)]]
-utl::redirectFileBegin $reports_dir/eco.txt
+utl::redirectFileBegin $reports_dir/$report.txt
+puts "ECO round $round on $input"
 puts [format "%-10s %10s %10s" "" "extracted" "repaired"]
 puts [format "%-10s %10.1f %10.1f" "setup (ps)" $setup_before $setup_after]
 puts [format "%-10s %10.1f %10.1f" "hold (ps)" $hold_before $hold_after]
@@ -126,13 +212,27 @@ report_tns -digits 1
 report_design_area
 utl::redirectFileEnd
 
-utl::redirectFileBegin $reports_dir/eco_paths.txt
+utl::redirectFileBegin $reports_dir/${report}_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
 utl::redirectFileEnd
 
-puts [exec cat $reports_dir/eco.txt]
+puts [exec cat $reports_dir/$report.txt]
+
+# After the ECO route the routed extraction decides: a violation stops the
+# stage, and a margin missed in round 1 asks for round 2.
+if {$round eq "check"} {
+  if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+    fail [format "after the ECO route: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
+            $setup_before $hold_before $slew_before]
+  }
+  exit 0
+}
+if {!$repair} {
+  puts "ECO round $round: the margins are met, nothing to repair"
+  exit 10
+}
 
 # The router runs in a session of its own, since with the timing data and
 # parasitics loaded as well it needs more memory than the machine has.
-write_db $build_dir/5_eco_grt.odb
+write_db $build_dir/$output

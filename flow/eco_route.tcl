@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/routing.tcl
+source $flow_dir/eco_nets.tcl
 
 set script [file normalize [info script]]
+set prefix $::env(ECO_ROUTE_PREFIX)
 
 # -----------------------------------------------------------------------------
 # Sessions
@@ -14,8 +16,8 @@ set script [file normalize [info script]]
 # The router keeps its own copy of the design once it has read it, so wires
 # destroyed after a stopped route are not seen again in that session. The
 # stage therefore runs this script again in a new session for each round of
-# routing. A round that stops with DRT-1231 exits with status 3 and leaves
-# 5_eco_retry.odb for the next.
+# routing. A round that must free more wires exits with status 3 and leaves
+# ${prefix}_retry.odb for the next.
 proc run_round {round input} {
   global script
   set command [list env ECO_ROUTE_ROUND=$round ECO_ROUTE_INPUT=$input \
@@ -30,91 +32,51 @@ proc run_round {round input} {
 }
 
 if {![info exists ::env(ECO_ROUTE_ROUND)]} {
-  file delete $build_dir/5_eco.odb $build_dir/5_eco_retry.odb
+  file delete $build_dir/5_eco.odb $build_dir/${prefix}_retry.odb
 
-  set input 5_eco_grt.odb
+  set input ${prefix}_grt.odb
   for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
     puts "ECO route round $round on $input"
     set start   [clock seconds]
     set status  [run_round $round $input]
-    set minutes [expr {([clock seconds] - $start) / 60}]
+    set minutes [expr {([clock seconds] - $start) / 60.0}]
     if {$status == 0} {
-      puts "ECO route round $round finished in $minutes minutes"
+      puts [format "ECO route round %d finished in %.1f minutes" $round $minutes]
       exit 0
     }
     if {$status != 3} {
-      fail "ECO route round $round failed with status $status after $minutes minutes"
+      fail [format "ECO route round %d failed with status %d after %.1f minutes" $round $status $minutes]
     }
-    puts "ECO route round $round stopped with DRT-1231 after $minutes minutes"
-    set input 5_eco_retry.odb
+    puts [format "ECO route round %d stopped after %.1f minutes, more wires freed for the next" $round $minutes]
+    set input ${prefix}_retry.odb
   }
-  fail "ECO route stopped with DRT-1231 in each of $::env(ECO_ROUTE_ROUNDS) rounds"
+  fail "ECO route unfinished after $::env(ECO_ROUTE_ROUNDS) rounds"
 }
 
+set round $::env(ECO_ROUTE_ROUND)
 load_design $::env(ECO_ROUTE_INPUT) 0
 set block [ord::get_db_block]
 
-# Signal nets with two or more pins and no wires
-proc open_net_count {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc destroy_inst_wires {inst {kept_types {POWER GROUND}}} {
-  set destroyed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in $kept_types} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-
 # =============================================================================
-# Cells around the ECO
+# Cells of the ECO and their neighbours
 # =============================================================================
 
-if {$::env(ECO_ROUTE_ROUND) == 1} {
+# The set is found once, in the first round, and kept as a mark on each
+# cell: the cells that the ECO placed, moved or resized (marked
+# eco_changed by flow/eco.tcl), and every cell within one row and
+# ECO_NEIGHBOUR_SITES sites of one of them. Only nets of these cells may be
+# routed again.
+if {$round == 1} {
   remove_unloaded_buffers $block
-
-  set open_nets [open_net_count $block]
-  puts "ECO: $open_nets nets without wires"
 
   set changed {}
   foreach inst [$block getInsts] {
-    if {[odb::dbBoolProperty_find $inst eco_changed] ne "NULL"} {
+    if {[has_mark $inst eco_changed]} {
       lappend changed $inst
     }
   }
-  puts "ECO: [llength $changed] cells placed or resized by the ECO"
-  if {$open_nets > 0 && [llength $changed] == 0} {
-    fail "nets without wires, but no cell carries the ECO's mark"
-  }
+  puts "ECO: [llength $changed] cells placed, moved or resized by the ECO"
 
-  # ---------------------------------------------------------------------------
-  # Neighbours of the changed cells
-  # ---------------------------------------------------------------------------
-
-  # A changed cell puts new pins and obstructions beside the kept wires of
-  # its neighbours. The nets of every cell within one row and
-  # ECO_NEIGHBOUR_SITES sites of it are routed again with the ECO's own, so
-  # that the router places them around the new cell from its first
-  # iteration rather than ripping them up later. Clock nets keep their
-  # wires, because a rerouted leaf moves the clock arrival at every flop on
-  # it, and the ECO's hold repair rests on the extracted tree.
   set site     [[lindex [$block getRows] 0] getSite]
   set margin_x [expr {$::env(ECO_NEIGHBOUR_SITES) * [$site getWidth]}]
   set margin_y [$site getHeight]
@@ -140,62 +102,131 @@ if {$::env(ECO_ROUTE_ROUND) == 1} {
       }
       foreach other [dict get $rows $row] {
         set other_box [$other getBBox]
-        if {[$other_box xMax] < $xlo || [$other_box xMin] > $xhi
-            || [$other_box yMax] < $ylo || [$other_box yMin] > $yhi} {
+        if {[$other_box xMax] <= $xlo || [$other_box xMin] >= $xhi
+            || [$other_box yMax] <= $ylo || [$other_box yMin] >= $yhi} {
           continue
         }
-        dict set neighbours [$other getName] $other
+        if {![has_mark $other eco_changed]} {
+          dict set neighbours [$other getName] $other
+        }
       }
     }
   }
 
+  foreach inst $changed {
+    odb::dbBoolProperty_create $inst eco_scope 1
+  }
   set destroyed 0
   dict for {name inst} $neighbours {
-    incr destroyed [destroy_inst_wires $inst {POWER GROUND CLOCK}]
+    odb::dbBoolProperty_create $inst eco_scope 1
+    incr destroyed [llength [destroy_inst_wires $inst]]
   }
-  puts "ECO: [dict size $neighbours] cells beside the changed ones, wires of $destroyed nets destroyed"
+  puts "ECO: [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_SITES) sites and one row of them, wires of $destroyed nets freed"
 
-  # With ECO_ROUTE_SCOPE = full every signal net is routed again along the
-  # ECO's global route; clock nets keep their wires for the reason above.
+  # With ECO_ROUTE_SCOPE = full every signal net but the clock nets is
+  # routed again along the ECO's global route.
   if {$::env(ECO_ROUTE_SCOPE) eq "full"} {
     set destroyed 0
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      if {![is_routable_signal $net] || [is_clock_net $net] || [$net getWire] eq "NULL"} {
         continue
       }
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
-    puts "ECO: full scope, wires of $destroyed more signal nets destroyed"
+    puts "ECO: full scope, wires of $destroyed more signal nets freed"
   } elseif {$::env(ECO_ROUTE_SCOPE) ne "incremental"} {
     fail "ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not full or incremental"
   }
 }
 
 # =============================================================================
+# Nets to route
+# =============================================================================
+
+set open_nets {}
+foreach net [$block getNets] {
+  if {[is_routable_signal $net] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets $net
+  }
+}
+set unrouted [nets_to_route $open_nets]
+
+set channel [open $reports_dir/${prefix}_unrouted_round$round.txt w]
+puts $channel "# nets routed by ECO route round $round, scope $::env(ECO_ROUTE_SCOPE), with the changed and neighbouring cells that each reaches"
+dict for {name entry} $unrouted {
+  lassign $entry clock reached
+  puts $channel "$name[expr {$clock ? " (clock)" : ""}] [join $reached {, }]"
+}
+close $channel
+puts "ECO: [dict size $unrouted] nets to route, listed in $reports_dir/${prefix}_unrouted_round$round.txt"
+check_nets_to_route $unrouted $::env(ECO_ROUTE_SCOPE)
+
+# =============================================================================
 # Routing round
 # =============================================================================
 
-# DRT prints a pin's name as the database holds it, brackets escaped
-proc pin_instance {block pin} {
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
+# The incremental route keeps every wire that it did not free. In ripup
+# mode INCR the router routes only nets that had no wires when it read the
+# design, and never rips up the others. Every step uses worker boxes at
+# offset 0, the boxes of the router's first iteration, and window sizes of
+# 7 and 14 gcells, whose box edges lie on the same grid.
+proc logged {command} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $command} message]
+  append ::route_log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
   }
-  if {$inst eq "NULL"} {
-    fail "DRT-1231 names $pin, whose instance is not found"
-  }
-  return $inst
 }
 
-set open_nets [open_net_count $block]
-puts "ECO: $open_nets nets to route"
+proc route_incremental {} {
+  global reports_dir prefix
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  logged {detailed_route -single_step_dr -output_drc $reports_dir/${prefix}_drc.rpt -verbose 1}
 
-if {$open_nets > 0} {
-  utl::teeStringBegin
-  set failed [catch {route_and_repair_antennas eco} message]
-  set log [utl::teeStringEnd]
+  set shape_cost  8
+  set marker_cost 32
+  set violations  -1
+  for {set step 0} {$step < $::env(ECO_ROUTE_STEPS)} {incr step} {
+    set start [string length $::route_log]
+    if {$step == 0} {
+      logged {drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1}
+    } else {
+      set size [expr {$step % 2 ? 14 : 7}]
+      logged {drt::step_dr $size 0 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 3 0}
+    }
+    set log [string range $::route_log $start end]
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    if {[llength $counts] == 0} {
+      fail "ECO route step $step reported no violation count"
+    }
+    set violations [lindex $counts end]
+    puts "ECO route step $step: $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  drt::step_end
+  return $violations
+}
+
+set kept [kept_wire_signatures $block $unrouted]
+puts "ECO: [dict size $kept] routed signal nets to keep"
+
+if {[dict size $unrouted] > 0} {
+  set ::route_log ""
+  if {$::env(ECO_ROUTE_SCOPE) eq "full"} {
+    set failed [catch {logged {route_and_repair_antennas $prefix}} message]
+    set violations 0
+  } else {
+    set failed [catch {route_incremental} violations]
+    set message $violations
+  }
+  set log "$::route_log\n$message"
 
   if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
@@ -203,25 +234,41 @@ if {$open_nets > 0} {
       fail "detailed route: $message"
     }
 
-    # Every net of the named cell is routed again, not only the named pin's,
-    # so that another pin of the same cell does not stop the next round
-    set destroyed 0
+    # A named pin of a clock net, or of a cell outside the set, stops the
+    # stage. Otherwise the named cell's nets are freed for the next round.
+    set freed {}
     foreach {match pin} $pins {
-      set inst [pin_instance $block $pin]
-      set count [destroy_inst_wires $inst]
-      puts "ECO: DRT-1231 at $pin, wires of $count nets on [$inst getName] destroyed"
-      incr destroyed $count
+      lappend freed {*}[destroy_inst_wires [access_failure_cell $block $pin]]
     }
-
-    # With no wire left to free, the next round would stop the same way
-    if {$destroyed == 0} {
+    if {[llength $freed] == 0} {
       fail "DRT-1231 on cells whose nets have no wires left"
     }
-    write_db $build_dir/5_eco_retry.odb
+    puts "ECO: wires of [llength $freed] nets of the named cells freed for the next round"
+    write_db $build_dir/${prefix}_retry.odb
     exit 3
   }
-} else {
-  check_antennas -report_file $reports_dir/eco_antennas.rpt
+  if {$violations > 0} {
+    write_db $build_dir/5_eco_failed.odb
+    fail "$violations routing violations left after $::env(ECO_ROUTE_STEPS) steps"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# With incremental scope every wire outside the set must be as it was
+set moved [changed_kept_wires $block $kept]
+set channel [open $reports_dir/${prefix}_moved_wires_round$round.txt w]
+puts $channel "# kept nets whose wires the ECO route changed"
+puts $channel [join $moved \n]
+close $channel
+check_kept_wires $moved $::env(ECO_ROUTE_SCOPE)
+
+set antenna_violations [check_antennas -report_file $reports_dir/${prefix}_antennas.rpt]
+if {$antenna_violations > 0} {
+  write_db $build_dir/5_eco_failed.odb
+  fail "$antenna_violations antenna violations after the ECO route"
 }
 
 if {![design_is_routed]} {
@@ -229,4 +276,5 @@ if {![design_is_routed]} {
   fail "unrouted nets after the ECO"
 }
 
+puts "ECO: [dict size $unrouted] nets routed, [dict size $kept] kept, [llength $moved] of them changed"
 write_db $build_dir/5_eco.odb

@@ -80,6 +80,24 @@ expect_fail check_floorplan_utilization "FAIL  utilization" $work/check_floorpla
 expect_fail check_floorplan_die_area "FAIL  die_area" $work/check_floorplan_die_area.log \
   make --no-print-directory check-floorplan ODB=$work/bad.odb
 
+# ---- Routed ECO: clock nets and pins, nets outside the set, kept wires
+eco_check() {
+  env BUILD_DIR=$PWD/$build ORFS_VARS=$PWD/$build/objects/vars.tcl SDC_FILE=$PWD/constraints/func.sdc \
+    ECO_CHECK_ODB=$odb ECO_CHECK_CASE=$1 openroad -exit -no_init -threads 1 tests/checks/eco_checks.tcl
+}
+if eco_check good > $work/eco_good.log 2>&1 && grep -q "^PASS  ECO checks" $work/eco_good.log; then
+  echo "PASS  eco_checks: a changed flop's data net and pin are accepted"
+  passed=$((passed + 1))
+else
+  echo "FAIL  eco_checks: the good case fails, see $work/eco_good.log"
+  failed=$((failed + 1))
+fi
+expect_fail eco_clock_net "clock nets without wires before the ECO route" $work/eco_clock_net.log eco_check clock_net
+expect_fail eco_outside_net "reach no changed or neighbouring cell" $work/eco_outside_net.log eco_check outside_net
+expect_fail eco_clock_pin "on a clock net, which the ECO never unroutes" $work/eco_clock_pin.log eco_check clock_pin
+expect_fail eco_outside_pin "outside the changed cells and their neighbours" $work/eco_outside_pin.log eco_check outside_pin
+expect_fail eco_kept_wire "changed the wires of 1 nets that it had to keep" $work/eco_kept_wire.log eco_check kept_wire
+
 # ---- Clock model removed before the tree
 printf '%s\n' 'proc fail {message} {puts "ERROR: $message"; exit 1}' \
   'source flow/clock_model.tcl' 'check_no_clock_latency [lindex $argv 0]' > $work/check_latency.tcl
