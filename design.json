@@ -62,7 +62,7 @@
     "plusargs": [
       "+case=smoke +seed=1",
       "+case=lte_track,lane_reuse +seed=2",
-      "+case=nbiot_track +seed=3 +apb_phase_ns=0.4142",
+      "+case=nbiot_track,estimate_gap +seed=3 +apb_phase_ns=0.4142",
       "+case=scale +seed=4",
       "+case=cells +seed=5",
       "+case=crc +seed=6",

@@ -90,7 +90,9 @@ lte_track      ``+case=lte_track,lane_reuse +seed=2``               hopping, a n
                                                                     streams, retirement of the old leader; lanes
                                                                     retired in one occasion that run again and
                                                                     lead the next, with stream gaps
-nbiot_track    ``+case=nbiot_track +seed=3 +apb_phase_ns=0.4142``   step convergence in the 12-tone allocation      R4
+nbiot_track    ``+case=nbiot_track,estimate_gap +seed=3``           step convergence in the 12-tone allocation;     R4
+               ``+apb_phase_ns=0.4142``                             an idle cycle after every DMRS symbol of an
+                                                                    attempt, with each lane leading in turn
 scale          ``+case=scale +seed=4``                              scale changes at repetitions 9 and 17,          R2, M6
                                                                     retirement before them
 cells          ``+case=cells +seed=5``                              occasions of the three cells 32 cycles apart,   R3, S1

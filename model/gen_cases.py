@@ -579,6 +579,28 @@ def case_reset_retired():
     return case
 
 
+def case_estimate_gap():
+    case = Case("estimate_gap", "one idle cycle after each DMRS symbol, each lane leads")
+    spacing = 512
+    setup = replace(SETUP_BASE, half_spacing=spacing, loop_shift=2, retire_en=0,
+                    first=2, period=0)
+    case.program(setup)
+
+    # One idle cycle after every DMRS symbol of the attempt, so that the next
+    # data pair meets the estimate registers just after the normalizer has
+    # passed C. An estimate load in that cycle then shows at the output.
+    for lane in range(LANES):
+        offset = ((2 * lane - (LANES - 1)) * spacing + 90) / 65536
+        user = Transmitter(CELL_NBIOT, 5 + lane, Channel(gains=(0.8, -0.3 + 0.7j),
+                                                          offset=offset), seed=240 + lane)
+        pauses = {(2, sym + 1, 0): 1 for sym in range(3, 84, 7)}
+        occasion(case, user, 2, 2, 0xC0 + lane, gaps=pauses)
+        assert rankings(case)[-2][3][0] == lane
+        gap(case, OCCASION_GAP)
+    case.check_status()
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "lte_track": case_lte_track,
@@ -594,6 +616,7 @@ CASES = {
     "corners": case_corners,
     "lane_reuse": case_lane_reuse,
     "reset_retired": case_reset_retired,
+    "estimate_gap": case_estimate_gap,
 }
 
 
