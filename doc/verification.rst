@@ -384,9 +384,61 @@ passes all twelve runs on both from every start.
 =========
 
 Sign-off's mutant check runs every bench run against mutated copies of the
-RTL. On commit ``72f2f3c`` it catches 30 of 30 mutants over all modules and
-18 of 20 in control logic. The two control mutants that survive are
-described below, and no run within the bench's time budget reaches either.
+RTL. The results below come from ``signoff run signoff/prd.toml --only
+lock,design,bench,mutants,coverage -j 4`` on two commits, before and after
+the case ``estimate_gap`` was added. ``lock`` was not applicable in either
+run, because the worktree holds no lock to compare with.
+
+==============================  ===============  ===============
+figure                          ``f4bedcc``      ``889c93b``
+==============================  ===============  ===============
+mutants caught, all modules     30 of 30         30 of 30
+proved equivalent, replaced     3                3
+mutants caught, control logic   16 of 20         18 of 20
+control survivors               94, 97, 107,     94, 97
+                                109
+line coverage                   99.64%           99.64%
+                                (1,114 of        (1,114 of
+                                1,118)           1,118)
+branch coverage                 98.50%           98.50%
+                                (393 of 399)     (393 of 399)
+bench simulation, twelve runs   9.2 s            10.9 s
+mutant check                    454 s            362 s
+==============================  ===============  ===============
+
+Mutants 107 and 109 were drawn after the move of every clock gate to the
+root clock. Each makes the estimate registers of one lane load in every
+cycle: ``halved`` stuck at 1 in lane 3 and ``est_shift`` stuck at 1 in
+lane 4 (``rtl/prd_dmrs_corr.sv``). Outside DMRS symbols the normalizer
+passes the same ``H`` that the registers hold, and no pair of a DMRS symbol
+is output, so only two of the extra loads can change an output. With an
+unbroken stream no data pair reaches the lane output register while either
+of them is held.
+
+* After a DMRS symbol the normalizer passes ``H`` in one cycle and ``C``
+  in the next. With either mutant, a pair taken into the lane output
+  register gets the value passed in the cycle before. In an unbroken stream
+  the next pairs are taken one and three cycles after ``H`` was passed, and
+  only a pair taken two cycles after it would get ``C``.
+* On a scale change the halved ``H`` passes for one cycle with the old
+  exponent, one cycle before it passes with its own. A pair taken in the
+  cycle after that would need an antenna 1 RE presented together with the
+  first RE of the repetition, which cannot exist. A variant of
+  ``estimate_gap`` with nine repetitions, the attempt on repetition 9 and
+  no idle cycle passes with either mutant.
+
+``estimate_gap`` leads each lane in turn through an NB-IoT attempt on
+repetition 2 and puts one idle cycle after every DMRS symbol of it, so the
+first data pair after the symbol is taken two cycles after ``H`` was
+passed. Both mutants fail the ``nbiot_track`` run at the first data RE
+after the first DMRS symbol of the lane's attempt (``sym_index`` 36), and
+the same case with two idle cycles or none passes with both.
+``mutants/runs/107.log.cmd`` and ``109.log.cmd`` of the run on ``889c93b``
+repeat these failures.
+
+The two control mutants that survive on ``889c93b`` are described below,
+and no run within the bench's time budget reaches either. Both are the
+mutants of the same numbers on ``f4bedcc``.
 
 ``rtl/prd_ingress.sv``, ``scale_k[0]`` inverted on the hold path of
 ``if (rep_inc)``. That path is taken only at the last RE of a repetition once

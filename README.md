@@ -42,8 +42,8 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
 | tracking loop, cycles | at most 24 | 24 at every step load and retirement, measured at the lanes' registers | `tests/checks/run_track.sh`, commit 154fda0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 760cea7 |
-| line and branch coverage | 90% | 99.67% lines, 98.56% branches | same run |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (survivors 94 and 97, verification plan section 7) | `signoff --only lock,design,bench,mutants,coverage`, commit 889c93b |
+| line and branch coverage | 90% | 99.64% lines, 98.50% branches | same run |
 | standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
 | starting utilization | 53% | 52.87% on the fixed outline | run 017 floorplan report (as run 016) |
 | die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 017 sign-off `size` |
