@@ -82,7 +82,8 @@ four to seven cores, so its times are not comparable.
    * - global placement (``global_place.tcl``)
      - ``2_floorplan.odb``
      - ``3_1_global_place.odb``
-     - ``PLACE_DENSITY``, ``CLOCK_GATE_LEAD_PS``, ``SRAM_CLOCK_LEAD_PS``,
+     - ``PLACE_DENSITY``, ``CLOCK_LEAF_*``, ``CLOCK_INSERTION_PS``,
+       ``CLOCK_COMMON_PS``, ``CLOCK_DERATE_PCT``, ``SRAM_CLOCK_LEAD_PS``,
        ``GPL_TIMING_DRIVEN``
      - 26.7 min
    * - placement (``place.tcl``)
@@ -156,6 +157,24 @@ four to seven cores, so its times are not comparable.
      - ``NUM_CORES``
      - 31.9 min: sign-off command 29.9, gate-level checks
        7.0 beside it, targets 2.0 after it
+
+Placement times ideal clocks with a clock model (``flow/clock_model.tcl``).
+The tree builder balances the register groups of the clock gates against
+each other, so every register is timed at the ideal edge. Each gate's CLK
+pin leads its own registers by its leaf depth, ``CLOCK_LEAF_BASE_PS`` plus
+``CLOCK_LEAF_DOUBLING_PS`` for each doubling of its register count and
+``CLOCK_LEAF_WIRE_PS_PER_UM`` for each um of their spread (half perimeter),
+which over the 225 gates of run 019's tree was within 7 ps rms of the
+built depth. Every latency carries the 5% derate of the constraints on its
+insertion below the root buffer, early for capture and late for launch,
+because sign-off removes the common path only above that point. The gates'
+own arrivals after the tree (213 to 350 ps in run 019) follow the delay
+buffers that the builder adds for balance, not their distance from the
+clock port, and the register groups still differ by 25 ps rms (347 to
+490 ps); this rest is left to the tree. On run 019's placement, against its
+own tree as reference, the endpoints more optimistic than the 80 ps margin
+fell from 50 to 21 of 2,598 with this model, and the median skew term of
+the optimistic ones from 80.8 ps to 0.0 ps (``runs/019_incremental_eco.rst``).
 
 The tree stage takes the SRAM clock pins off the clock nets and upsizes
 every clock gate with ``CLOCK_GATE_MIN_SINKS`` registers or more to
@@ -469,9 +488,17 @@ their values for ``prd``.
    * - ``PLACE_DENSITY``
      - 0.62
      - global placement density
-   * - ``CLOCK_GATE_LEAD_PS``, ``SRAM_CLOCK_LEAD_PS``
-     - 100, 60
-     - clock model before the tree: lead of each clock gate and SRAM
+   * - ``CLOCK_LEAF_BASE_PS``, ``CLOCK_LEAF_DOUBLING_PS``,
+       ``CLOCK_LEAF_WIRE_PS_PER_UM``
+     - 66, 4.8, 0.23
+     - clock model before the tree: a gate's lead over its registers from
+       their count and spread
+   * - ``CLOCK_INSERTION_PS``, ``CLOCK_COMMON_PS``, ``CLOCK_DERATE_PCT``
+     - 400, 50, 5
+     - clock model: derate on the insertion below the shared root
+   * - ``SRAM_CLOCK_LEAD_PS``
+     - 60
+     - clock model and tree: lead of each SRAM over its lane registers
    * - ``SCAN_CHAINS``
      - ``7 1``
      - chains for each clock of ``CLOCKS``, numbered in that order

@@ -135,19 +135,41 @@ export PDN_M9_PITCH = 8.0
 
 export PLACE_DENSITY = 0.62
 
-# A clock gate's CLK pin leads the registers behind it by its leaf subtree.
-# The tree builder gives each gated net a root buffer and a leaf level.
-# Cell delays at SS with the late derate, from run 012's tree for a gate of
-# 32 registers (the median fanout of its 198 gates that drive registers):
+# Clock model before the tree (flow/clock_model.tcl). The tree builder
+# balances the register groups of the gates against each other, so every
+# register is timed at the ideal edge, and each gate's CLK pin leads its own
+# registers by its leaf depth: the gate and the gated net's root buffer, a
+# level of leaf buffers per 20 registers (one cluster), and the wire across
+# the registers. At SS with the late derate, a gate of 16 registers (one
+# cluster) in a 10 um spread takes
 #
 #   ICGx1 CLK to GCLK, into the root buffer         30 to 36 ps
 #   root buffer BUFx24, into the leaf buffers       30 ps
 #   leaf buffer BUFx24 or BUFx12, 8 to 16 flops     26 to 34 ps
-#   leaf wire and spread across the leaf nets       about 10 ps
 #
-# The sum is about 100 ps. Run 012 measured 104 ps from a gate's CLK pin to
-# the mean arrival at its registers (median of 198 gates, 94 to 156 ps).
-export CLOCK_GATE_LEAD_PS = 100
+# less the root buffer's share that the registers' own leaf level also
+# spends, about 90 ps. A cluster level of 26 to 34 ps per 20-fold count is
+# 6 to 8 ps per doubling, and the wire of a leaf trunk on M5 with its
+# buffers about 0.2 ps per um. Fitted over the 225 gates of run 019's tree,
+# the depth is 66 ps + 4.8 ps per doubling + 0.23 ps per um of spread (half
+# perimeter), 7 ps rms and 88 to 179 ps in all; the constant term takes the
+# root buffer and the first leaf level together. The gates' own arrivals
+# are not predicted by their distance from the clock port (31.6 ps rms):
+# the tree builder sets them by the delay buffers that balance the groups.
+export CLOCK_LEAF_BASE_PS        = 66
+export CLOCK_LEAF_DOUBLING_PS    = 4.8
+export CLOCK_LEAF_WIRE_PS_PER_UM = 0.23
+
+# The derate of the constraints (5%) counts at sign-off on the insertion
+# below the last point that launch and capture share. Across gates that is
+# the root buffer's output, which run 019's tree reaches at about 50 ps
+# (CRPR of 5.3 ps on its worst path), and the registers sit at a mean of
+# 400 ps, so each register carries 5% of 350 ps, late for launch and early
+# for capture. Registers behind one gate share more, and are seen up to
+# 30 ps pessimistic at placement.
+export CLOCK_INSERTION_PS = 400
+export CLOCK_COMMON_PS    = 50
+export CLOCK_DERATE_PCT   = 5
 
 # The tree stage taps each SRAM this far ahead of its lane registers
 export SRAM_CLOCK_LEAD_PS = 60
