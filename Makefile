@@ -141,7 +141,7 @@ place: $(BUILD)/3_place.odb
 HASH_scan = flow/common.tcl flow/scan_chains.tcl $(BLOCK_MK)
 HASH_cts  = flow/common.tcl flow/cts.tcl flow/wire_rc.tcl flow/clock_model.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(BLOCK_MK) $(SDC_FILE) $(TECH_MK)
 VARS_cts  = HOLD_MARGIN_PS CLOCK_LEAF_SLEW_PS PORT_CLOCK_BAND_PS SRAM_CLOCK_LEAD_PS \
-            CLOCK_GATE_CELL CLOCK_GATE_MIN_SINKS CLOCK_MAX_WIRE_UM SRAM_CLOCK_GATE_CELL SRAM_CLOCK_GATE_DELAY_PS
+            CLOCK_GATE_CELL CLOCK_GATE_MIN_SINKS CLOCK_MAX_WIRE_UM CLOCK_DELAY_CHAIN_MAX SRAM_CLOCK_GATE_CELL SRAM_CLOCK_GATE_DELAY_PS
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb $(BUILD)/hash/scan.md5
 	$(STAGE) flow/scan_chains.tcl 2>&1 | tee $(LOGS)/4_1_scan.log

@@ -14,6 +14,11 @@ export CLOCK_GATE_MIN_SINKS = 8
 # Clock wires longer than this are buffered after the tree (um)
 export CLOCK_MAX_WIRE_UM = 60
 
+# Delay buffers in series on any path from the root, the specification's
+# limit. The trim after the tree removes every one beyond it, whether or not
+# its branch is late (run 019's tree kept a chain of four).
+export CLOCK_DELAY_CHAIN_MAX = 3
+
 # Each SRAM is clocked by its own copy of its clock gate and a buffer. The
 # first tap is chosen for this delay of both into one SRAM clock pin at the
 # slow corner, the second for the delay as placed.

@@ -583,6 +583,8 @@ proc delay_buffers_above {net} {
 # more than half its own delay after the latest mean of the clock gates
 # that no delay buffer precedes. Only the topmost such buffer of a branch
 # goes in each round.
+# A delay buffer with CLOCK_DELAY_CHAIN_MAX or more delay buffers above it
+# goes in any case, so that no sink sees more in series.
 proc trim_delay_buffers {block {rounds 4}} {
   set removed 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -628,7 +630,7 @@ proc trim_delay_buffers {block {rounds 4}} {
       }
       set delay [expr {[rise_pin_arrival [$inst findITerm Y]] - [rise_pin_arrival [$inst findITerm A]]}]
       set mean  [mean_arrival $pins]
-      if {$mean - $target <= $delay / 2} {
+      if {$mean - $target <= $delay / 2 && [lindex $entry 1] < $::env(CLOCK_DELAY_CHAIN_MAX)} {
         continue
       }
       lappend trimmed [$inst getName]

@@ -460,7 +460,7 @@ puts [format "%-42s %s   at most 500" "insertion, $main_clock registers ([llengt
 puts [format "%-42s %s   at most 500" "insertion, SRAMs ([llength $sram_arrivals])" [value_range $sram_arrivals]]
 puts [format "%-42s %s   40 to 90"    "SRAM lead over lane flops" [value_range $sram_leads]]
 puts [format "%-42s %s   at most 60" "SRAM clock-pin slew" [value_range $sram_slews]]
-puts [format "%-42s %10d %10s   at most 3 deep" "delay-buffer chains, longest" $delay_chains $longest_chain]
+puts [format "%-42s %10d %10s   at most %d deep" "delay-buffer chains, longest" $delay_chains $longest_chain $::env(CLOCK_DELAY_CHAIN_MAX)]
 puts [format "%-42s %10d %10s" "delay buffers left, tree builder's count" $delay_buffers $tool_delay_buffers]
 puts [format "%-42s %10d" "delay buffers trimmed" $trimmed_delay_buffers]
 puts [format "%-42s %10.1f %10.1f" "hold slack, before and after repair" $hold_slack_before $hold_slack_after]
