@@ -89,7 +89,15 @@ if {![llength $pins]} {
 set output [open $::env(ENDPOINT_OUTPUT) w]
 set untimed 0
 foreach pin $pins {
-  set ends [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -corner slow]
+  # A pin that the stage does not have yet (a cell that a later stage adds)
+  # counts as untimed
+  set found [get_pins -quiet $pin]
+  if {![llength $found]} {
+    puts $output "$pin untimed"
+    incr untimed
+    continue
+  }
+  set ends [find_timing_paths -to $found -path_delay max -group_path_count 1 -corner slow]
   if {![llength $ends]} {
     puts $output "$pin untimed"
     incr untimed
