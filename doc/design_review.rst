@@ -232,3 +232,48 @@ C7     The 60 ps SRAM clock lead is stated at SS only,     Hold at the SRAM inpu
 C8     "Every gate takes ``core_clk``" would put the APB   Each gate takes the root clock of its own   ``run:regs``; ``crossings`` of each
        staging banks on the wrong clock                    domain                                      sign-off run
 =====  ==================================================  ==========================================  =======================================
+
+7 Review of the revision after release 1.0
+==========================================
+
+The revision after release 1.0 (fitted wire estimate, clock model from tree
+position, incremental routed ECO) was read against the requirements and
+run 017's records by one reviewer, by reading only. The table lists its
+findings.
+
+=====  ==================================================  ==========================================  =======================================
+id     failing case                                        outcome                                     covered by
+=====  ==================================================  ==========================================  =======================================
+D1     A skew limit of 40 ps at the 95th percentile lets   The endpoint figure is read per endpoint    ``scripts/endpoint_delta.py`` at
+       50 endpoints carry any skew; with run 017's skew    with the skew and data terms added; each    placement, after the tree and at global
+       and the traced ``side_out[18]`` chain still 36.8    term is held to 40 ps on 97.5% of the       route against sign-off; run 019
+       ps short, 51 endpoints (5.1%) miss the 80 ps        1,000 worst sign-off endpoints as a design  reached no sign-off, and its placement
+       margin                                              aim, the data term with the cells that      is split against its tree only
+                                                           legalization and hold repair add            (``runs/correlation.rst``, 6.7)
+D2     On run 016's worst path 48.3 of the 123.8 ps of     Fixed in the flow (branch commit            run 019's placement timed with the new
+       adverse skew lie above the gates' clock pins,       ``49103e3``): each gate's clock pin leads   model against its tree (50 to 21
+       74.2 ps below them, and about 25 ps is the 5%       its registers by its leaf depth from their  optimistic endpoints of 2,598,
+       derate on unshared path; a model from cell delay    count and spread, and every latency         ``runs/correlation.rst``, 6.7); not yet
+       and leaf depth alone misses the first               carries 5% of its unshared insertion. Run   judged against a sign-off nor run
+                                                           019's tree shows the gates' own arrivals    through a whole flow
+                                                           set by the balancing delay buffers, not by
+                                                           their distance from the clock port, so the
+                                                           tree is to balance the rest
+D3     The ECO's +10 ps hold at FF is its own repair       Fixed in the flow: hold at the tree is      run 019: tree report (hold +7.0 ps with
+       target read before the route; the factor of 1.46    repaired and timed with the layers' own     the layers' resistance), 203 hold
+       makes short nets long, which is optimistic for      resistance (``f4bedcc``); after the ECO     buffers at global route (run 017: 313,
+       hold                                                route the stage times setup at SS and       run 018: 372); the routed check of the
+                                                           hold at FF on the routed extraction,        ECO not yet reached in a run;
+                                                           repairs again below the ECO's margins and   ``tests/checks/wire_rc.tcl``
+                                                           fails on a violation left (``3687399``)
+D4     On DRT-1231 the ECO's retry unroutes every net of   Fixed in the flow (``3687399``): no clock   ``tests/checks/eco_checks.tcl`` (planted
+       the named cell, its clock leaf included; the        net is freed, DRT-1231 on a clock pin or    clock net, clock pin, net and pin
+       bound "changed cells and neighbours" is never       outside the set fails the stage, the        outside the set, changed kept wire),
+       counted                                             routed nets are listed, and a net outside   each seen failing; run 019's ECO route
+                                                           the set or a changed kept wire fails it     (2,571 nets listed, none outside)
+D5     The revision's first text said the factor costs     Premise corrected: hold at FF after the     run 019's record, sections 2 to 4
+       repair; run 018 shows less repair, and its cost is  tree, at global route and after the ECO,
+       hold                                                and the hold-buffer count join every
+                                                           comparison of estimates
+=====  ==================================================  ==========================================  =======================================
+

@@ -117,24 +117,16 @@ four to seven cores, so its times are not comparable.
      - ``5_route.odb``
      - ``DRT_ITERATIONS``, ``ANTENNA_ITERATIONS``, ``CORES_route``
      - 77.3 min, peak 42.1 GB
-   * - extraction (``extract.tcl``)
+   * - ECO (``eco.sh``: ``extract.tcl``, ``eco.tcl``, ``eco_route.tcl``
+       in one or two rounds, then ``extract.tcl`` and ``eco.tcl`` on the
+       routed result)
      - ``5_route.odb``
-     - ``objects/5_route.spef``
-     - kit RCX rules
-     - 1.0 min
-   * - ECO (``eco.tcl``)
-     - ``5_route.odb``, ``5_route.spef``
-     - ``5_eco_grt.odb``
+     - ``5_eco.odb``, ``objects/5_eco.spef``
      - ``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``,
        ``ECO_SLEW_MARGIN_PCT``, ``WEAK_DRIVER_SLEW_MARGIN_PCT``,
-       ``WEAK_DRIVER_SPAN_UM``
-     - 3.0 min
-   * - ECO route (``eco_route.tcl``)
-     - ``5_eco_grt.odb``
-     - ``5_eco.odb``
-     - ``ECO_ROUTE_SCOPE``, ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``,
-       ``CORES_eco``
-     - 124.3 min, peak 41.1 GB
+       ``WEAK_DRIVER_SPAN_UM``, ``ECO_ROUTE_SCOPE``, ``ECO_ROUTE_STEPS``,
+       ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``, ``CORES_eco``
+     - run 017 (full route): 128.3 min, peak 41.1 GB
    * - final (``final.tcl``)
      - ``5_eco.odb``
      - ``6_final.odb``, ``.v``, ``.def``, ``.sdc``, routed picture
@@ -174,7 +166,8 @@ clock port, and the register groups still differ by 25 ps rms (347 to
 490 ps); this rest is left to the tree. On run 019's placement, against its
 own tree as reference, the endpoints more optimistic than the 80 ps margin
 fell from 50 to 21 of 2,598 with this model, and the median skew term of
-the optimistic ones from 80.8 ps to 0.0 ps (``runs/019_incremental_eco.rst``).
+the optimistic ones from 80.8 ps to 0.0 ps (``runs/correlation.rst``,
+section 6.7). No whole run has used the model yet.
 
 The tree stage takes the SRAM clock pins off the clock nets and upsizes
 every clock gate with ``CLOCK_GATE_MIN_SINKS`` registers or more to
@@ -195,15 +188,34 @@ registers behind the original gate by ``SRAM_CLOCK_LEAD_PS``. The tap is
 chosen for ``SRAM_CLOCK_GATE_DELAY_PS`` through copy and buffer first, and
 again for the delay as placed. Setup and hold repair follow.
 
-The ECO route frees the wires of every signal net by default
-(``ECO_ROUTE_SCOPE = full``) and routes them again along the ECO's global
-route, while clock nets keep theirs. With ``incremental`` it frees only the
-nets of the changed cells and of their neighbours within one row and
-``ECO_NEIGHBOUR_SITES`` sites. On this block the incremental route stopped
-with DRT-1231 in each of three rounds in run 013, on scan pins of flops
-that the ECO had not touched, and took longer than a full route (205
-minutes, against 91 in run 012, 136 in run 014 and 124 in run 017), so the
-full scope is the default.
+The ECO (``flow/eco.sh``) repairs setup, hold, slew and capacitance on the
+extraction of the first route. Unchanged cells are locked while the new and
+resized cells are legalized, and ``reports/eco_round1_moves.txt`` gives
+how far each of those moved from where the repair put it. A cell on a
+clock net keeps its master, because new pins would need its clock wires
+routed again, and a rerouted leaf moves the arrival at every flop on it.
+The ECO route then frees the nets of the new and resized cells and of every
+cell within ``ECO_NEIGHBOUR_SITES`` sites and one row of them, and with
+``ECO_ROUTE_SCOPE = incremental`` no other net. It lists them in ``reports/5_eco_unrouted_round1.txt`` and fails on a
+clock net or on a net that reaches no cell of the set. The router is
+stepped in ripup mode INCR (``ECO_ROUTE_SCOPE = incremental``), in which it
+routes only the nets that had no wires when it read the design and never
+rips up the others, on worker boxes at the offset of its first iteration,
+for at most ``ECO_ROUTE_STEPS`` steps. The stage fails when a kept wire
+changed or a violation is left. With the router's own schedule the
+incremental route had stopped with DRT-1231 in each of three rounds in run
+013, in its second iteration at the offset of -2 gcells, on scan pins of
+flops that the ECO had not touched; a DRT-1231 on a clock pin or outside
+the set still fails the stage. After the route the design is extracted and
+timed again. Where setup at SS or hold at FF falls below the ECO's margin, a
+second round repairs and routes in the same way, and a violation left after
+it fails the stage (``reports/eco_routed.txt``). In run 019 the stepped
+route raised no DRT-1231 but left 6,503 and then 2,875 violations after
+its first two steps (33.6 and 24.2 minutes, each step building every
+worker of the die), and was stopped, so ``ECO_ROUTE_SCOPE = full`` stays
+the default: it routes every signal net but the clock nets again, as
+releases up to 1.0 did (124 minutes in run 017), with the same checks on
+the nets it frees.
 
 Global route and the ECO repair slew and capacitance 10% below their
 limits. Nets driven by a cell of drive x1 whose pins span 20 um or more are

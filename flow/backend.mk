@@ -103,8 +103,11 @@ export ECO_NEIGHBOUR_SITES = 4
 # route runs the router step by step in ripup mode INCR, which never rips up
 # a wire that it read, on worker boxes at the first iteration's offset
 # (flow/eco_route.tcl); run 013's incremental route with the router's own
-# schedule stopped with DRT-1231 in its second iteration each time.
-export ECO_ROUTE_SCOPE = incremental
+# schedule stopped with DRT-1231 in its second iteration each time. In run
+# 019 the stepped route raised no DRT-1231 but left 6,503 and then 2,875
+# violations after its first two steps of 34 and 24 minutes, so the full
+# route, which has finished in every run since 012, stays the default.
+export ECO_ROUTE_SCOPE = full
 export ECO_ROUTE_STEPS = 8
 
 # Routing rounds in new sessions. A round that stops with DRT-1231 on a

@@ -33,4 +33,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 016  016_north_clock_port.rst         sign-off          +8.0      0         +8.5       0         0    31,840 with SRAM      57% after the ECO
 017  017_release.rst                  sign-off          +21.4     0         +0.7       0         0    31,805 with SRAM      57% after the ECO
 018  018_estimate_resistance.rst      global route      -0.6      -0.0006   +6.2       0         n/a  31,791 with SRAM      57% at global route
+019  019_incremental_eco.rst          ECO route (stop)  +15.9     0         +0.8       0         0    31,803 with SRAM      57% after the ECO
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

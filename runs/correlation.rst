@@ -538,3 +538,40 @@ on run 017's final netlist gives 1.47 over 301,216 sinks (1.06 at one
 sink, 1.87 at 32 and more), the factor that ``d9ad0da`` took from run 016
 (1.46). At placement the skew share fell from 117.4 to 83.3 ps (median)
 with the new tree, and the data path share rose from 23.5 to 42.3 ps.
+
+6.7 The clock model against run 019's tree
+------------------------------------------
+
+Run 019 (``runs/019_incremental_eco.rst``) built placement and the tree
+with the fitted resistance of ``d9ad0da``, and its ECO route did not reach
+sign-off in the session that ran it, so neither flow figure has a sign-off
+to be judged against. Its own tree stands in for sign-off's clock, which
+in 6.4 and 6.6 matched the tree within 4 ps. Run 019's placement
+(``3_place.odb``) was timed with the clock model that it was built with
+(every gate 100 ps ahead of its registers) and with the model of commit
+``49103e3`` (each gate's leaf depth from its register count and spread,
+every latency with 5% of its insertion below the root buffer), and both
+were compared with the tree database (``4_cts.odb``) over the 2,598 worst
+setup endpoints of the tree that exist at placement, with the 80 ps
+placement margin:
+
+==============  ==========  =====================  =====================  =====================
+clock model     optimistic  slack, stage less      data                   skew
+                            tree
+==============  ==========  =====================  =====================  =====================
+gate lead 100   50          86.0 (82.2 to 112.6)   3.1 (-299.5 to 25.0)   80.8 (0.0 to 99.5)
+leaf depth and  21          94.2 (80.8 to 153.1)   -300.2 (-331.9 to      0.0 (0.0 to 0.0)
+derate                                             -248.2)
+==============  ==========  =====================  =====================  =====================
+
+Over all 2,598 endpoints the skew term fell from 0.1 (0.0 to 69.2) ps to
+0.0 (-34.8 to 34.2) ps. With the new model the correlator registers of
+lanes 1 and 3, 36 of the 50, are no longer optimistic. Nineteen of the 21
+left are clock-gate enable pins (``ENA``) with 222 to 626 ps of slack
+after the tree, whose check the placement timing reports with the same
+slack under both models, and two are scan inputs (``SI``). Their data term
+of -300 ps is the split's reading of a clock-gating check, not a data
+path.
+The tree's own figures for the model's terms are in ``doc/flow.rst``
+(clock model): the gates' leaf depth within 7 ps rms of the fit, their
+register groups 25 ps rms apart, which the tree is left to balance.

@@ -35,6 +35,16 @@ repair hold at the tree with the unscaled wire resistance (f4bedcc), add
 scripts and update the records; the release's figures are those of
 0d33df4.
 
+Run 019 (runs/019_incremental_eco.rst) is `make signoff` on a clean
+checkout of the flow with the fitted wire estimate and hold repaired at
+the layers' own resistance, resumed at f7a87f2 for the new incremental ECO
+route. It routed with no violation and stopped in the ECO route, whose
+stepped incremental route had not converged when the session ended, so it
+has no sign-off. Commits after f7a87f2 add a clock model from the gates'
+leaf depth (49103e3), a limit of three delay buffers in series
+(a69bcaa) and clock gates at their registers' median (82d9778); they are
+judged on run 019's databases only and have not run through a whole flow.
+
 ## Targets and results
 
 The table gives each target against its latest measurement, with the run
@@ -51,16 +61,16 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
 | starting utilization | 53% | 52.87% on the fixed outline | run 017 floorplan report (as run 016) |
 | die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 017 sign-off `size` |
-| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin); +51.2 with the fitted wire resistance of d9ad0da (run 018) | run 017, runs/018_estimate_resistance.rst |
-| setup and hold after the clock tree | met | +42.0 and +8.2 | run 017 tree report |
-| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3) | run 017 tree report |
-| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps | run 017 tree report |
-| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met) | run 017 tree report |
-| hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route | run 017 |
+| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin); +51.2 with the fitted wire resistance of d9ad0da (run 018); +37.6 with it from a clean checkout (run 019) | run 017, runs/018_estimate_resistance.rst, run 019 |
+| setup and hold after the clock tree | met | +42.0 and +8.2 (run 017); -1.8 and +7.0 with hold at the layers' own resistance (run 019, on a clock-gate enable path clocked 250 ps before its launching register) | run 017 and run 019 tree reports |
+| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3); 326.7 to 498.0 ps in run 019 | run 017 and run 019 tree reports |
+| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps; 54.2 to 79.9 ps in run 019 | run 017 and run 019 tree reports |
+| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019; trimmed to three from a69bcaa, not yet run) | run 017 and run 019 tree reports |
+| hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route (run 017); 2,181 and 203 with hold at the layers' own resistance (run 019) | run 017, run 019 |
 | SRAM clock-pin slew | at most 60 ps | 44.3 to 45.0 ps at SS | run 017 tree report |
-| global-route overflow | none | 0 (setup +2.6, TNS 0, hold +9.9) | run 017 |
-| router violations | none | 0 after five iterations (77 minutes); the ECO's full route 0 after seven (124 minutes) | run 017 |
-| setup and hold, routed and extracted | met | +16.2 and +3.3 before the ECO; +16.2 and +10.0 after its repair (270 cells) | run 017, `flow/eco.tcl` |
+| global-route overflow | none | 0 (setup +2.6, TNS 0, hold +9.9, run 017); 0 (setup +8.0, TNS 0, hold +10.0, run 019) | run 017, run 019 |
+| router violations | none | 0 after five iterations (77 minutes); the ECO's full route 0 after seven (124 minutes) (run 017). Run 019: 0 after five iterations (96 minutes); the incremental ECO route left 2,875 after its second step (55 minutes) and did not finish | run 017, run 019 |
+| setup and hold, routed and extracted | met | +16.2 and +3.3 before the ECO; +16.2 and +10.0 after its repair (270 cells) (run 017); +15.9 and +0.8 before, +15.9 and +10.0 after its repair (294 cells) (run 019) | run 017 and run 019, `flow/eco.tcl` |
 | sign-off, `make signoff` on a clean checkout | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed (28 with `--release`): setup +21.4 / +238.5 / +346.1 ps and hold +17.1 / +7.7 / +0.7 ps at SS / TT / FF, shift setup +645.3 ps at SS, power 90.94 mW, IR drop 0.71% (VDD) and 0.71% (VSS), slew worst 298.5 of 320 ps, DRC, LVS and routing clean; `lock` N/A in the clone | run 017, commit 0d33df4 (release 1.0) |
 | earlier sign-off runs | SIGNOFF PASS | runs 009 to 016 failed or passed only with an updated pending list; their verdicts are in runs/README.rst and their records | runs/ |
 | SLVT share | at most 35% of cells | 32.54% on the final database | `scripts/targets.py` on run 017 |
@@ -125,26 +135,44 @@ every commit.
   each shown failing on a bad input.
 - Design review V2 (four-state pessimism) and the review of the revised
   plan, C1 to C8, each with its test or run (doc/design_review.rst).
+- Control mutants 107 and 109 (a lane's estimate loading in every cycle)
+  are caught by the bench case `estimate_gap` (889c93b): 18 of 20 in
+  control, the two survivors explained in the verification plan.
+- The tree targets of the specification (section 7.1) are checked by
+  `scripts/targets.py` from the tree report, and the ECO route's checks
+  (no clock net freed, no net outside the set, every kept wire unchanged)
+  and the hold estimate's resistance each fail on a planted input
+  (`tests/checks/run.sh`).
 
 ## What is open
 
 - Endpoint correlation misses at placement (25.9%) and after the tree
-  (17.3%) against 5% in run 017 (`signoff/pending`, row `targets`). After
-  the tree the clock matches sign-off within 4 ps and the whole miss is the
-  placement estimate's wire delay on many-sink nets (51.7 ps median);
-  d9ad0da scales the estimate's resistance by the fitted 1.46, which in
-  run 018 took the figure against global route from 324 to 5 endpoints
-  after the tree and from 352 to 154 at placement, but no `make signoff`
-  has run with it yet. At placement the rest is clock skew between gated
-  lane branches (83.3 ps median in run 017), which ideal clocks do not
-  show; attempts: the clock model (run 014), the 80 ps margin (run 016),
-  the delay-buffer fix (run 017), the fitted resistance (run 018).
+  (17.3%) against 5% in run 017 (`signoff/pending`, row `targets`), the
+  latest run with a sign-off. After the tree the whole miss is the
+  placement estimate's wire delay on many-sink nets (51.7 ps median), which
+  the fitted resistance of d9ad0da corrects; run 019 carries it but
+  reached no sign-off. At placement the rest is clock skew between gated
+  branches (83.3 ps median in run 017). The clock model of 49103e3 gives
+  each gate its leaf depth and every latency the 5% derate; on run 019's
+  placement against its own tree it took the optimistic endpoints from 50
+  to 21 of 2,598 (runs/correlation.rst, section 6.7). The tree still leaves
+  its register groups 25 ps rms apart. Attempts so far: the clock model
+  (run 014), the 80 ps margin (run 016), the delay-buffer fix (run 017),
+  the fitted resistance (runs 018 and 019), the clock model from leaf depth
+  (judged on run 019 only).
+- Clock tree: run 019's tree kept a chain of four delay buffers against
+  three; a69bcaa trims every delay buffer beyond three in series, which
+  brought the deepest path of run 019's tree database from six to three
+  in a test of the trim alone.
+- Routed ECO: the incremental route (3687399) keeps every wire outside the
+  changed cells and their neighbours and never unroutes a clock net, and
+  raised no DRT-1231 in run 019. Each of its steps still builds every
+  worker of the die (24 to 34 minutes), and with only the freed nets
+  movable the violations fell from 6,503 to 2,875 in two steps, so it did
+  not finish, and the timing check on the routed result was not reached.
+  The full route (124 minutes in run 017) therefore stays the default.
 - Hold at FF is +0.7 ps at sign-off (run 017): met, with no margin. The ECO
   read +10.0 ps on the first route's extraction before its full re-route.
-- The ECO routes every signal net again (`ECO_ROUTE_SCOPE = full`, 124
-  minutes in run 017), since the incremental route stopped with DRT-1231 in
-  each of three rounds in run 013 on scan pins that the ECO had not
-  touched.
 - The flow, the targets, the routed picture, the views and CI's flow steps
   take the block's names from its settings file. The checks of this block's
   RTL, netlists and records, and the period check of the technology set-up,
