@@ -96,37 +96,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates upsized to [$gate_master getName]: $upsized"
 
-# Each gate with CLOCK_GATE_MIN_SINKS registers or more moves to the median
-# of its registers, so that the root of its subtree starts among them and
-# its leaf depth follows their count and spread as the clock model takes it.
-set moved 0
-set travel 0.0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < $::env(CLOCK_GATE_MIN_SINKS)} {
-    continue
-  }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  lassign [$inst getLocation] x0 y0
-  set travel [expr {$travel + (abs($x - $x0) + abs($y - $y0)) / double($micron)}]
-  $inst setLocation $x $y
-  incr moved
-}
-detailed_placement
-puts [format "clock gates moved to their registers' median: %d, %.0f um in all" $moved $travel]
-
 utl::teeStringBegin
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
