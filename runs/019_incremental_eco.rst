@@ -213,7 +213,36 @@ figures cross between such regions is not measured in this run, since it
 reached no sign-off; the worst paths of runs 016 and 017 ran from the
 derotator's side outputs into the correlator.
 
-8 Not done or not checked
+8 Tree-stage trial with the delay-buffer limit
+==============================================
+
+After the ECO route was stopped, the tree stage of ``388bea8`` ran once
+more on this run's scan database (``4_1_scan.odb``), eight threads, with
+the delay-buffer limit of ``a69bcaa`` (``CLOCK_DELAY_CHAIN_MAX = 3``) and
+the move of each clock gate to its registers' median of ``82d9778``. The
+move reported 223 gates and 5,163 um in all, but the gates' clock pins in
+the stage's database lie where this run's tree had them (2.9 um in all),
+and the tree builder gave the same 53 delay buffers, so the move had no
+effect; its cause was not found, and ``1df29a7`` takes the step out. The
+differences below therefore come from the limit:
+
+=========================================  ===============  ===============
+figure (SS, ps)                            run 019 tree     trial
+=========================================  ===============  ===============
+insertion, ``core_clk`` registers          326.7 to 498.0   293.1 to 467.8
+SRAM lead over lane flops                  54.2 to 79.9     41.8 to 70.8
+delay-buffer chains, longest               4                3
+delay buffers left (trimmed)               46 (7)           35 (18)
+register groups' mean arrival              347.2 to 490.3   338.6 to 433.4
+spread of the groups (standard deviation)  26.3             20.5
+setup, hold after the stage                -1.8, +7.0       -0.1, +6.8
+hold buffers                               2,181            2,026
+=========================================  ===============  ===============
+
+The limit meets the tree target and narrows the register groups. The SRAM
+lead of lane 4's antenna 0 comes within 2 ps of its 40 ps floor.
+
+9 Not done or not checked
 =========================
 
 * The incremental ECO route did not finish; its convergence, the routed
@@ -221,8 +250,7 @@ derotator's side outputs into the correlator.
 * No sign-off, so no flow figure, power, IR drop or port skew for this
   build; run 017 stays the latest signed-off run.
 * The tree's chain of four delay buffers misses the specification's tree
-  target (section 7.1); the trim of ``a69bcaa`` was tried on this run's
-  tree database alone (deepest path from six to three delay buffers, 11
-  removed), not in a tree stage.
+  target (section 7.1); the limit of ``a69bcaa`` meets it in the trial of
+  section 8, which ran the tree stage alone, not the stages after it.
 * Setup after the tree (-1.8 ps) missed its 40 ps margin on a clock-gate
   enable path; global route repaired it to +8.0 ps.

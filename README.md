@@ -41,9 +41,9 @@ the layers' own resistance, resumed at f7a87f2 for the new incremental ECO
 route. It routed with no violation and stopped in the ECO route, whose
 stepped incremental route had not converged when the session ended, so it
 has no sign-off. Commits after f7a87f2 add a clock model from the gates'
-leaf depth (49103e3), a limit of three delay buffers in series
-(a69bcaa) and clock gates at their registers' median (82d9778); they are
-judged on run 019's databases only and have not run through a whole flow.
+leaf depth (49103e3) and a limit of three delay buffers in series
+(a69bcaa); they are judged on run 019's databases only (the limit in a
+trial of the tree stage) and have not run through a whole flow.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | setup and hold after the clock tree | met | +42.0 and +8.2 (run 017); -1.8 and +7.0 with hold at the layers' own resistance (run 019, on a clock-gate enable path clocked 250 ps before its launching register) | run 017 and run 019 tree reports |
 | clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3); 326.7 to 498.0 ps in run 019 | run 017 and run 019 tree reports |
 | SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps; 54.2 to 79.9 ps in run 019 | run 017 and run 019 tree reports |
-| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019; trimmed to three from a69bcaa, not yet run) | run 017 and run 019 tree reports |
+| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019); longest 3, 35 delay buffers, with the limit of a69bcaa in a tree-stage trial on run 019's scan database | run 017 and run 019 tree reports |
 | hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route (run 017); 2,181 and 203 with hold at the layers' own resistance (run 019) | run 017, run 019 |
 | SRAM clock-pin slew | at most 60 ps | 44.3 to 45.0 ps at SS | run 017 tree report |
 | global-route overflow | none | 0 (setup +2.6, TNS 0, hold +9.9, run 017); 0 (setup +8.0, TNS 0, hold +10.0, run 019) | run 017, run 019 |
@@ -161,9 +161,11 @@ every commit.
   the fitted resistance (runs 018 and 019), the clock model from leaf depth
   (judged on run 019 only).
 - Clock tree: run 019's tree kept a chain of four delay buffers against
-  three; a69bcaa trims every delay buffer beyond three in series, which
-  brought the deepest path of run 019's tree database from six to three
-  in a test of the trim alone.
+  three; a69bcaa trims every delay buffer beyond three in series, and a
+  trial of the tree stage on run 019's scan database met the target
+  (longest chain 3, insertion 293.1 to 467.8 ps, SRAM lead 41.8 to 70.8
+  ps, register groups' spread 20.5 ps against 26.3), not yet followed by
+  the later stages.
 - Routed ECO: the incremental route (3687399) keeps every wire outside the
   changed cells and their neighbours and never unroutes a clock net, and
   raised no DRT-1231 in run 019. Each of its steps still builds every
