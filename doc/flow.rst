@@ -101,7 +101,7 @@ four to seven cores, so its times are not comparable.
      - ``4_cts.odb``, ``4_cts.sdc``
      - ``CTS_SETUP_MARGIN_PS``, ``HOLD_MARGIN_PS``, ``CLOCK_GATE_CELL``,
        ``CLOCK_GATE_MIN_SINKS``, ``CLOCK_MAX_WIRE_UM``,
-       ``CLOCK_LEAF_SLEW_PS``, ``PORT_CLOCK_BAND_PS``,
+       ``CLOCK_DELAY_CHAIN_MAX``, ``CLOCK_LEAF_SLEW_PS``, ``PORT_CLOCK_BAND_PS``,
        ``PORT_REGISTER_PORTS``, ``SRAM_CLOCK_LEAD_PS``,
        ``SRAM_CLOCK_GATE_CELL``, ``SRAM_CLOCK_GATE_DELAY_PS``
      - 18.0 min
@@ -177,7 +177,12 @@ branches with delay buffers. A delay buffer is removed again where the
 mean arrival of the registers below it lies more than half its own delay
 after the latest branch that no delay buffer precedes, because the builder
 counts each at the root buffer's delay and the wire between them adds to
-it. Clock wires longer than ``CLOCK_MAX_WIRE_UM`` are buffered. The scan
+it. Every delay buffer with ``CLOCK_DELAY_CHAIN_MAX`` or more delay buffers
+above it is removed as well, the specification's limit of three in series
+(section 7.1); in a trial on run 019's scan database this met the limit
+and narrowed the spread of the register groups from 26.3 to 20.5 ps
+(``runs/019_incremental_eco.rst``, section 8). Clock wires longer than
+``CLOCK_MAX_WIRE_UM`` are buffered. The scan
 chains are reordered by clock leaf, leaf nets with too much slew are split,
 and the port registers of the main clock are brought within
 ``PORT_CLOCK_BAND_PS`` of its mean arrival. Each SRAM is then clocked by its
