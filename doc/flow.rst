@@ -357,7 +357,7 @@ which is optimistic for hold: with it, run 018 gave hold +5.5 ps after
 the tree against +8.2 ps without, and 372 hold buffers at global route
 against 313. The tree stage therefore repairs and reports hold with the
 layers' own resistance, the set-up's line divided by ``SIGNAL_R_SCALE``
-(``flow/wire_rc.tcl``, from the commit after ``e25c102``), and setup with
+(``flow/wire_rc.tcl``, from commit ``f4bedcc``), and setup with
 the fitted one. ``tests/checks/wire_rc.tcl`` checks the division on the
 set-up's own line and fails on a line without a number. Placement reports
 hold with the fitted resistance, and repairs none; global route and the ECO
