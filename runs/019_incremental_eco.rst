@@ -205,6 +205,12 @@ lane 3 derotator            274 / 292 / 315     106 / 119 / 129
 lane 3 correlator           237 / 273 / 318     126 / 144 / 158
 ==========================  ==================  ==================
 
+The picture below is this run's detailed route (``5_route.odb``) drawn by
+``flow/picture.py`` with cells coloured by unit, since the run wrote no
+final database; it was generated from the route database after the run.
+
+.. image:: ../doc/images/prd_run019_route.png
+
 Lane 1's derotator sits in the south-west corner, west of lane 0's SRAM
 slice, and its correlator in the north band, so the derotator's side
 outputs to the correlator cross about 100 um, and lane 1's SRAM slice lies

@@ -13,7 +13,8 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 The picture is the final layout of run 017: the ten SRAMs along the south
 edge, standard cells coloured by unit, and the clock nets and tree cells in
-black.
+black. Run 019, which stopped in the ECO route, has its detailed route
+drawn the same way in doc/images/prd_run019_route.png (runs/019_incremental_eco.rst, section 7).
 
 **Status: release 1.0 at commit 0d33df4; SIGNOFF PASS, with the endpoint correlation target not met.** Run 017 is
 `make signoff` on a clean checkout of 0d33df4 (runs/017_release.rst). Its
