@@ -14,6 +14,12 @@
 # so that a positive data or skew value is time that sign-off sees and the
 # stage does not. The optimistic endpoints are then counted by unit, the
 # lane submodule or the top-level instance of the pin.
+#
+# With --reach (the ENDPOINT_REACH list of endpoint_paths.tcl, written on
+# sign-off's timing) it also gives, for the optimistic and for all listed
+# endpoints, the Manhattan distance from startpoint to endpoint cell and
+# the path's length through its cells, and counts the paths that reach
+# further than --far um, by the units of their startpoint and endpoint.
 
 import argparse
 import collections
@@ -57,15 +63,31 @@ def unit(pin):
     return match.group(1) if match else pin.split("/")[0]
 
 
+def read_reach(path):
+    rows = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) != 8:
+            raise Unreadable(f"{path}:{number}: cannot read '{line.strip()}'")
+        distance, length = map(float, words[6:8])
+        rows[words[0]] = dict(start=words[1], distance=distance, length=length)
+    if not rows:
+        raise Unreadable(f"{path} lists no endpoint")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="stage against sign-off slack, in parts")
     parser.add_argument("stage", help="endpoint_paths.tcl list of the stage")
     parser.add_argument("signoff", help="endpoint_paths.tcl list of sign-off")
     parser.add_argument("--margin", type=float, required=True, help="the stage's setup margin in ps")
+    parser.add_argument("--reach", help="endpoint_paths.tcl reach list (ENDPOINT_REACH) of sign-off")
+    parser.add_argument("--far", type=float, default=50.0, help="distance in um that counts as far (50)")
     arguments = parser.parse_args()
     try:
         stage = read(arguments.stage)
         signoff = read(arguments.signoff)
+        reach = read_reach(arguments.reach) if arguments.reach else None
     except (Unreadable, OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 1
@@ -92,6 +114,27 @@ def main():
     print("optimistic endpoints by unit:")
     for name, count in collections.Counter(unit(pin) for pin in optimistic).most_common():
         print(f"  {name:<32} {count:>5}")
+    if reach is not None:
+        missing = [pin for pin in signoff if pin not in reach]
+        if missing:
+            print(f"ERROR: the reach list lacks {len(missing)} endpoints, {missing[0]} first")
+            return 1
+        print(f"{'endpoints':<12} {'count':>6}  {'start to end, um':>31}  {'path length, um':>31}  "
+              f"{'far':>5}")
+        for label, pins in (("optimistic", optimistic), ("all listed", list(signoff))):
+            far = [p for p in pins if reach[p]["distance"] >= arguments.far]
+            print(f"{label:<12} {len(pins):>6}  {spread([reach[p]['distance'] for p in pins]):>31}  "
+                  f"{spread([reach[p]['length'] for p in pins]):>31}  {len(far):>5}")
+        print(f"optimistic endpoints by units of startpoint and endpoint (far: at least {arguments.far:g} um apart):")
+        pairs = collections.Counter()
+        far_pairs = collections.Counter()
+        for pin in optimistic:
+            pair = f"{unit(reach[pin]['start'])} -> {unit(pin)}"
+            pairs[pair] += 1
+            if reach[pin]["distance"] >= arguments.far:
+                far_pairs[pair] += 1
+        for pair, count in pairs.most_common():
+            print(f"  {pair:<64} {count:>5} {far_pairs[pair]:>5}")
     return 0
 
 

@@ -16,6 +16,12 @@
 #   cts    propagated clocks, estimated wires
 #   grt    propagated clocks, global-route wires
 #   final  propagated clocks, ENDPOINT_SPEF (sign-off's SPEF of the slow corner)
+#
+# With ENDPOINT_REACH set to a file name, the script also writes where each
+# path runs: the endpoint pin, the startpoint pin, the cell centres of the
+# startpoint and the endpoint (x and y in um), their Manhattan distance and
+# the Manhattan length of the path through the centres of its cells, in um.
+# scripts/endpoint_delta.py --reach reads it.
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
@@ -86,6 +92,28 @@ if {![llength $pins]} {
   fail "no endpoint listed"
 }
 
+# Centre of a pin's cell, or of a port's shape, in um
+set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+proc pin_centre {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "" && $iterm ne "NULL"} {
+    set box [[$iterm getInst] getBBox]
+  } else {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL"} {
+      fail "no cell or port for pin [get_full_name $pin]"
+    }
+    set box [$bterm getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]]
+}
+
+set reach ""
+if {[info exists ::env(ENDPOINT_REACH)] && $::env(ENDPOINT_REACH) ne ""} {
+  set reach [open $::env(ENDPOINT_REACH) w]
+}
+
 set output [open $::env(ENDPOINT_OUTPUT) w]
 set untimed 0
 foreach pin $pins {
@@ -109,6 +137,32 @@ foreach pin $pins {
     lappend values [format %.1f [expr {[$end $method] * 1e12}]]
   }
   puts $output "$pin $values"
+
+  if {$reach ne ""} {
+    set start [get_property $end startpoint]
+    set points [get_property $end points]
+    if {![llength $points]} {
+      fail "the path to $pin has no points"
+    }
+    set length 0.0
+    set previous ""
+    foreach point $points {
+      set here [pin_centre [get_property $point pin]]
+      if {$previous ne ""} {
+        set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0])
+                          + abs([lindex $here 1] - [lindex $previous 1])}]
+      }
+      set previous $here
+    }
+    set from [pin_centre $start]
+    set to   [pin_centre [lindex [get_pins $pin] 0]]
+    set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    puts $reach [format "%s %s %.1f %.1f %.1f %.1f %.1f %.1f" $pin [get_full_name $start] \
+                   {*}$from {*}$to $distance $length]
+  }
 }
 close $output
+if {$reach ne ""} {
+  close $reach
+}
 puts "endpoint_paths: [llength $pins] endpoints, $untimed untimed, written to $::env(ENDPOINT_OUTPUT)"

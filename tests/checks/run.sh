@@ -67,6 +67,23 @@ fi
 expect_fail tree_delay_chain "TARGET tree_delay_chain 4 3 FAIL" $work/tree_chain.log \
   python3 scripts/targets.py --only tree --tree-report tests/cases/targets/cts_tree_chain4.txt
 
+# ---- Endpoint split with path reach: the hand-written lists give one far
+# optimistic path from the derotator into the correlator; a reach list that
+# lacks an endpoint fails
+cases=tests/cases/endpoint_delta
+python3 scripts/endpoint_delta.py $cases/stage.txt $cases/signoff.txt --margin 10 --reach $cases/reach.txt \
+  > $work/endpoint_delta.log 2>&1
+if [ $? -eq 0 ] && grep -q "^1 of 3 endpoints optimistic" $work/endpoint_delta.log \
+   && grep -Eq "g_lane\[1\]\.lane/derot -> g_lane\[1\]\.lane/corr +1 +1$" $work/endpoint_delta.log; then
+  echo "PASS  endpoint_delta: one far optimistic path from the derotator into the correlator"
+  passed=$((passed + 1))
+else
+  echo "FAIL  endpoint_delta: see $work/endpoint_delta.log"
+  failed=$((failed + 1))
+fi
+expect_fail endpoint_delta_reach "the reach list lacks 1 endpoints" $work/endpoint_delta_short.log \
+  python3 scripts/endpoint_delta.py $cases/stage.txt $cases/signoff.txt --margin 10 --reach $cases/reach_short.txt
+
 # ---- Floorplan and scan targets
 odb=$build/3_1_global_place.odb
 [ -f $odb ] || odb=$build/2_floorplan.odb
