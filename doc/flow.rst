@@ -222,6 +222,21 @@ the default: it routes every signal net but the clock nets again, as
 releases up to 1.0 did (124 minutes in run 017), with the same checks on
 the nets it frees.
 
+In ripup mode INCR each step rips up and routes again every freed net in
+each worker box (the router's source, ``FlexDR``'s worker set-up, leaves
+out only the nets that it read with wires), so a violation between a freed
+net and a kept wire can only be cleared by the freed net. A kept wire of
+another net that crosses a new or resized cell on M1 or M2 blocks that
+cell's pin access and stays. With incremental scope the stage therefore
+also frees every non-clock net with a wire or via on routing level
+``ECO_OVER_CELL_LEVEL`` (2, M2) or below inside a changed cell's outline,
+marks it, and accepts it in the check of the freed set; clock nets there
+keep their wires and are reported. ``tests/checks/eco_checks.tcl`` (case
+``over_cell``) shows an M2 wire across a changed flop freed and an M4 wire
+and a clock wire kept, and fails with the level set to 1. This selection
+has not been run on the block: whether it clears the violations that run
+019's stepped route left is untried.
+
 Global route and the ECO repair slew and capacitance 10% below their
 limits. Nets driven by a cell of drive x1 whose pins span 20 um or more are
 held 35% below the slew limit instead (``flow/weak_drivers.tcl``): the

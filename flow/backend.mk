@@ -110,6 +110,13 @@ export ECO_NEIGHBOUR_SITES = 4
 export ECO_ROUTE_SCOPE = full
 export ECO_ROUTE_STEPS = 8
 
+# With incremental scope, the nets whose wires cross a changed cell's
+# outline on this routing level and below (vias by their lower layer) are
+# freed too: the cells' pins are on M1 and reached from M2, and in ripup
+# mode INCR the router moves no kept wire off them. Clock nets are never
+# freed. Untried on the block: the freed set of run 019 did not have it.
+export ECO_OVER_CELL_LEVEL = 2
+
 # Routing rounds in new sessions. A round that stops with DRT-1231 on a
 # cell of the set frees that cell's nets for the next.
 export ECO_ROUTE_ROUNDS = 3

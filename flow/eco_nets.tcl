@@ -26,6 +26,10 @@ proc is_clock_net {net} {
   return 0
 }
 
+proc has_mark {object mark} {
+  expr {[odb::dbBoolProperty_find $object $mark] ne "NULL"}
+}
+
 proc is_routable_signal {net} {
   expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
@@ -68,19 +72,103 @@ proc changed_kept_wires {block signatures} {
 }
 
 # -----------------------------------------------------------------------------
+# Wires over changed cells
+# -----------------------------------------------------------------------------
+
+# A changed cell's pins lie on the lowest layers, and a kept wire of another
+# net that runs there across the cell's outline blocks their access, which
+# the router cannot clear when it moves no kept wire (ripup mode INCR). The
+# signal nets with a wire or via on a routing layer at level max_level or
+# below (the via's lower layer) inside the outline of a cell marked
+# eco_changed therefore lose their wires too, and are marked eco_over.
+# Clock nets keep theirs (the ECO never unroutes a clock net), and are
+# returned in the second list so that the stage reports them.
+proc free_nets_over_changed {block max_level} {
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![has_mark $inst eco_changed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend boxes $x,$y $outline
+      }
+    }
+  }
+
+  set freed  {}
+  set clocks {}
+  set itr    [odb::new_dbWirePathItr]
+  set path   [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {![is_routable_signal $net] || [$net getWire] eq "NULL" || [has_mark $net eco_over]} {
+      continue
+    }
+    set over ""
+    $itr begin [$net getWire]
+    while {$over eq "" && [$itr getNextPath $path]} {
+      while {$over eq "" && [$itr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {[$shape isVia]} {
+          set layer [[$shape getTechVia] getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $max_level} {
+          continue
+        }
+        set xlo [$shape xMin]
+        set ylo [$shape yMin]
+        set xhi [$shape xMax]
+        set yhi [$shape yMax]
+        for {set x [expr {$xlo / $bin}]} {$over eq "" && $x <= $xhi / $bin} {incr x} {
+          for {set y [expr {$ylo / $bin}]} {$over eq "" && $y <= $yhi / $bin} {incr y} {
+            if {![dict exists $boxes $x,$y]} {
+              continue
+            }
+            foreach outline [dict get $boxes $x,$y] {
+              lassign $outline bxlo bylo bxhi byhi name
+              if {$xlo < $bxhi && $xhi > $bxlo && $ylo < $byhi && $yhi > $bylo} {
+                set over $name
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over eq ""} {
+      continue
+    }
+    if {[is_clock_net $net]} {
+      lappend clocks [$net getName]
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    odb::dbBoolProperty_create $net eco_over 1
+    lappend freed [$net getName]
+  }
+  return [list $freed $clocks]
+}
+
+# -----------------------------------------------------------------------------
 # Checks of the ECO route
 # -----------------------------------------------------------------------------
 
-proc has_mark {inst mark} {
-  expr {[odb::dbBoolProperty_find $inst $mark] ne "NULL"}
-}
-
 # Each net to route, with whether it is a clock net and the cells of the
-# set (marked eco_changed or eco_scope) that it reaches
+# set (marked eco_changed or eco_scope) that it reaches, or the mark of a
+# net over a changed cell (eco_over)
 proc nets_to_route {nets} {
   set result [dict create]
   foreach net $nets {
     set reached {}
+    if {[has_mark $net eco_over]} {
+      lappend reached "(wire over a changed cell)"
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[has_mark $inst eco_changed]} {

@@ -64,8 +64,9 @@ set block [ord::get_db_block]
 # The set is found once, in the first round, and kept as a mark on each
 # cell: the cells that the ECO placed, moved or resized (marked
 # eco_changed by flow/eco.tcl), and every cell within one row and
-# ECO_NEIGHBOUR_SITES sites of one of them. Only nets of these cells may be
-# routed again.
+# ECO_NEIGHBOUR_SITES sites of one of them. Only nets of these cells, and
+# with incremental scope nets whose wires cross a changed cell on
+# ECO_OVER_CELL_LEVEL and below, may be routed again.
 if {$round == 1} {
   remove_unloaded_buffers $block
 
@@ -122,6 +123,19 @@ if {$round == 1} {
     incr destroyed [llength [destroy_inst_wires $inst]]
   }
   puts "ECO: [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_SITES) sites and one row of them, wires of $destroyed nets freed"
+
+  # With incremental scope, the nets whose wires cross a changed cell on
+  # its pin layers are freed as well (flow/eco_nets.tcl)
+  if {$::env(ECO_ROUTE_SCOPE) eq "incremental"} {
+    set start [clock seconds]
+    lassign [free_nets_over_changed $block $::env(ECO_OVER_CELL_LEVEL)] over over_clocks
+    set level_name [[[ord::get_db] getTech] findRoutingLayer $::env(ECO_OVER_CELL_LEVEL)]
+    puts "ECO: wires of [llength $over] more nets over changed cells on [$level_name getName] and below freed\
+          ([expr {[clock seconds] - $start}] s); [llength $over_clocks] clock nets there keep theirs"
+    if {[llength $over_clocks] > 0} {
+      puts "ECO: clock nets over changed cells: [lrange $over_clocks 0 9]"
+    }
+  }
 
   # With ECO_ROUTE_SCOPE = full every signal net but the clock nets is
   # routed again along the ECO's global route.

@@ -100,7 +100,7 @@ expect_fail check_floorplan_die_area "FAIL  die_area" $work/check_floorplan_die_
 # ---- Routed ECO: clock nets and pins, nets outside the set, kept wires
 eco_check() {
   env BUILD_DIR=$PWD/$build ORFS_VARS=$PWD/$build/objects/vars.tcl SDC_FILE=$PWD/constraints/func.sdc \
-    ECO_CHECK_ODB=$odb ECO_CHECK_CASE=$1 openroad -exit -no_init -threads 1 tests/checks/eco_checks.tcl
+    ECO_CHECK_ODB=$odb ECO_CHECK_CASE=$1 ECO_CHECK_LEVEL=${2:-2} openroad -exit -no_init -threads 1 tests/checks/eco_checks.tcl
 }
 if eco_check good > $work/eco_good.log 2>&1 && grep -q "^PASS  ECO checks" $work/eco_good.log; then
   echo "PASS  eco_checks: a changed flop's data net and pin are accepted"
@@ -109,6 +109,16 @@ else
   echo "FAIL  eco_checks: the good case fails, see $work/eco_good.log"
   failed=$((failed + 1))
 fi
+# Wires over a changed cell: at level 2 (M2) the M2 net is freed; with the
+# level set to 1 it is missed, which the case must report
+if eco_check over_cell > $work/eco_over_cell.log 2>&1 && grep -q "^PASS  ECO checks" $work/eco_over_cell.log; then
+  echo "PASS  eco_over_cell: the M2 net over a changed flop is freed, M4 and clock wires kept"
+  passed=$((passed + 1))
+else
+  echo "FAIL  eco_over_cell: see $work/eco_over_cell.log"
+  failed=$((failed + 1))
+fi
+expect_fail eco_over_cell_level "over_cell: freed ''" $work/eco_over_cell_level.log eco_check over_cell 1
 expect_fail eco_clock_net "clock nets without wires before the ECO route" $work/eco_clock_net.log eco_check clock_net
 expect_fail eco_outside_net "reach no changed or neighbouring cell" $work/eco_outside_net.log eco_check outside_net
 expect_fail eco_clock_pin "on a clock net, which the ECO never unroutes" $work/eco_clock_pin.log eco_check clock_pin
