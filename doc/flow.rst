@@ -125,7 +125,8 @@ four to seven cores, so its times are not comparable.
      - ``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``,
        ``ECO_SLEW_MARGIN_PCT``, ``WEAK_DRIVER_SLEW_MARGIN_PCT``,
        ``WEAK_DRIVER_SPAN_UM``, ``ECO_ROUTE_SCOPE``, ``ECO_ROUTE_STEPS``,
-       ``ECO_NEIGHBOUR_SITES``, ``ECO_ROUTE_ROUNDS``, ``CORES_eco``
+       ``ECO_NEIGHBOUR_SITES``, ``ECO_OVER_CELL_LEVEL``, ``ECO_ROUTE_ROUNDS``,
+       ``CORES_eco``
      - run 017 (full route): 128.3 min, peak 41.1 GB
    * - final (``final.tcl``)
      - ``5_eco.odb``
