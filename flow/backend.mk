@@ -1,6 +1,15 @@
 # =============================================================================
-# backend.mk: clock tree and routing stage settings
+# backend.mk: placement start, clock tree and routing stage settings
 # =============================================================================
+
+# -----------------------------------------------------------------------------
+# Placement start
+# -----------------------------------------------------------------------------
+
+# 1 starts global placement from each lane's cells over its SRAM slice
+# (flow/lane_seed.tcl) instead of the placer's own initial placement; a
+# block sets it in its own settings
+export PLACE_LANE_SEED ?= 0
 
 # -----------------------------------------------------------------------------
 # Clock tree

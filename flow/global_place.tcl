@@ -31,8 +31,19 @@ apply_clock_model
 # CI places without timing to stay within its time budget; the checks it
 # needs (constraints, macros, supplies) do not depend on timing.
 set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
-global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
+
+# With PLACE_LANE_SEED = 1 the main placement starts from the initial
+# placement with each lane's cells moved over its SRAM slice
+# (flow/lane_seed.tcl)
+set start_args {}
+if {[info exists ::env(PLACE_LANE_SEED)] && $::env(PLACE_LANE_SEED)} {
+  global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  source $flow_dir/lane_seed.tcl
+  lane_seed
+  set start_args -skip_initial_place
+}
+global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] {*}$start_args \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 
