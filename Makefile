@@ -124,7 +124,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan.md5 | $(BUI
 # Placement
 # -----------------------------------------------------------------------------
 
-HASH_place = flow/common.tcl flow/global_place.tcl flow/place.tcl flow/clock_model.tcl flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
+VARS_place = PLACE_LANE_SEED
+HASH_place = flow/common.tcl flow/global_place.tcl flow/lane_seed.tcl flow/place.tcl flow/clock_model.tcl flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(wildcard $(TECH)/layer_rc.tcl)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/hash/place.md5
 	$(STAGE) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
