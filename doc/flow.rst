@@ -206,8 +206,11 @@ cell within ``ECO_NEIGHBOUR_SITES`` sites and one row of them, and with
 clock net or on a net that reaches no cell of the set. The router is
 stepped in ripup mode INCR (``ECO_ROUTE_SCOPE = incremental``), in which it
 routes only the nets that had no wires when it read the design and never
-rips up the others, on worker boxes at the offset of its first iteration,
-for at most ``ECO_ROUTE_STEPS`` steps. The stage fails when a kept wire
+rips up the others, for at most ``ECO_ROUTE_STEPS`` steps: the first on
+boxes of 7 gcells at the offset of its first iteration, the later ones on
+boxes of 14 gcells at offsets 0 and -7 in turn, so that every edge of one
+step lies inside a box of the next, and every edge lies on the first
+step's grid. The stage fails when a kept wire
 changed or a violation is left. With the router's own schedule the
 incremental route had stopped with DRT-1231 in each of three rounds in run
 013, in its second iteration at the offset of -2 gcells, on scan pins of
@@ -234,9 +237,12 @@ also frees every non-clock net with a wire or via on routing level
 marks it, and accepts it in the check of the freed set; clock nets there
 keep their wires and are reported. ``tests/checks/eco_checks.tcl`` (case
 ``over_cell``) shows an M2 wire across a changed flop freed and an M4 wire
-and a clock wire kept, and fails with the level set to 1. This selection
-has not been run on the block: whether it clears the violations that run
-019's stepped route left is untried.
+and a clock wire kept, and fails with the level set to 1. Run 019's later steps all used boxes of 7 and 14 gcells at offset 0,
+whose edges at every 14th gcell were edges in each step; a worker sees the
+wires beyond its box as fixed, so a violation on such an edge could not be
+cleared, which fits the slow fall of its count. Neither the wider freed set
+nor the alternating offsets has been run on the block: whether they clear
+the violations that run 019's stepped route left is untried.
 
 Global route and the ECO repair slew and capacitance 10% below their
 limits. Nets driven by a cell of drive x1 whose pins span 20 um or more are

@@ -183,9 +183,15 @@ check_nets_to_route $unrouted $::env(ECO_ROUTE_SCOPE)
 
 # The incremental route keeps every wire that it did not free. In ripup
 # mode INCR the router routes only nets that had no wires when it read the
-# design, and never rips up the others. Every step uses worker boxes at
-# offset 0, the boxes of the router's first iteration, and window sizes of
-# 7 and 14 gcells, whose box edges lie on the same grid.
+# design, and never rips up the others. The first step uses worker boxes of
+# 7 gcells at offset 0, the boxes of the router's first iteration. A worker
+# sees the wires beyond its box as fixed, so a violation on a box edge can
+# only be cleared by a step in which that edge lies inside a box: the later
+# steps use boxes of 14 gcells at offsets 0 and -7 in turn, whose edges lie
+# on the first step's grid (edges that the first step showed free of
+# DRT-1231) and each of which has inside it the edges of the other. Run 019
+# kept every step on the grid of 14 at offset 0, so violations on those
+# edges could never be cleared.
 proc logged {command} {
   utl::teeStringBegin
   set failed [catch {uplevel 1 $command} message]
@@ -210,8 +216,8 @@ proc route_incremental {} {
     if {$step == 0} {
       logged {drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1}
     } else {
-      set size [expr {$step % 2 ? 14 : 7}]
-      logged {drt::step_dr $size 0 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 3 0}
+      set offset [expr {$step % 2 ? 0 : -7}]
+      logged {drt::step_dr 14 $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 3 0}
     }
     set log [string range $::route_log $start end]
     set counts [regexp -all -inline {Number of violations = (\d+)} $log]
