@@ -84,7 +84,7 @@ four to seven cores, so its times are not comparable.
      - ``3_1_global_place.odb``
      - ``PLACE_DENSITY``, ``CLOCK_LEAF_*``, ``CLOCK_INSERTION_PS``,
        ``CLOCK_COMMON_PS``, ``CLOCK_DERATE_PCT``, ``SRAM_CLOCK_LEAD_PS``,
-       ``GPL_TIMING_DRIVEN``
+       ``GPL_TIMING_DRIVEN``, ``PLACE_LANE_SEED``
      - 26.7 min
    * - placement (``place.tcl``)
      - ``3_1_global_place.odb``
@@ -527,6 +527,11 @@ their values for ``prd``.
    * - ``PLACE_DENSITY``
      - 0.62
      - global placement density
+   * - ``PLACE_LANE_SEED``
+     - 0 (``flow/backend.mk``)
+     - 1 moves each lane's cells onto its SRAM column between the initial
+       and the main global placement (``flow/lane_seed.tcl``); off, since
+       in run 020's trial setup after placement fell from -23.3 to -75.0 ps
    * - ``CLOCK_LEAF_BASE_PS``, ``CLOCK_LEAF_DOUBLING_PS``,
        ``CLOCK_LEAF_WIRE_PS_PER_UM``
      - 66, 4.8, 0.23
