@@ -84,6 +84,22 @@ fi
 expect_fail endpoint_delta_reach "the reach list lacks 1 endpoints" $work/endpoint_delta_short.log \
   python3 scripts/endpoint_delta.py $cases/stage.txt $cases/signoff.txt --margin 10 --reach $cases/reach_short.txt
 
+# ---- ECO route violations by their nets: one of each kind in the
+# hand-written report; a box line without its layer fails
+cases=tests/cases/eco_violations
+python3 scripts/eco_violations.py $cases/report.rpt $cases/freed.txt > $work/eco_violations.log 2>&1
+if [ $? -eq 0 ] && grep -Eq "^  kept only +1$" $work/eco_violations.log \
+   && grep -Eq "^  freed and kept +1$" $work/eco_violations.log \
+   && grep -Eq "^  freed and fixed +1$" $work/eco_violations.log; then
+  echo "PASS  eco_violations: each violation counted by its kind of sources"
+  passed=$((passed + 1))
+else
+  echo "FAIL  eco_violations: see $work/eco_violations.log"
+  failed=$((failed + 1))
+fi
+expect_fail eco_violations_bad "cannot read" $work/eco_violations_bad.log \
+  python3 scripts/eco_violations.py $cases/report_bad.rpt $cases/freed.txt
+
 # ---- Floorplan and scan targets
 odb=$build/3_1_global_place.odb
 [ -f $odb ] || odb=$build/2_floorplan.odb
