@@ -262,15 +262,18 @@ D2     On run 016's worst path 48.3 of the 123.8 ps of     Fixed in the flow (br
 D3     The ECO's +10 ps hold at FF is its own repair       Fixed in the flow: hold at the tree is      run 019: tree report (hold +7.0 ps with
        target read before the route; the factor of 1.46    repaired and timed with the layers' own     the layers' resistance), 203 hold
        makes short nets long, which is optimistic for      resistance (``f4bedcc``); after the ECO     buffers at global route (run 017: 313,
-       hold                                                route the stage times setup at SS and       run 018: 372); the routed check of the
-                                                           hold at FF on the routed extraction,        ECO not yet reached in a run;
-                                                           repairs again below the ECO's margins and   ``tests/checks/wire_rc.tcl``
-                                                           fails on a violation left (``3687399``)
+       hold                                                route the stage times setup at SS and       run 018: 372); run 020: hold +6.1 ps
+                                                           hold at FF on the routed extraction,        after the tree, 367 hold buffers at
+                                                           repairs again below the ECO's margins and   global route; the routed check of the
+                                                           fails on a violation left (``3687399``)     ECO not yet reached in a run;
+                                                                                                       ``tests/checks/wire_rc.tcl``
 D4     On DRT-1231 the ECO's retry unroutes every net of   Fixed in the flow (``3687399``): no clock   ``tests/checks/eco_checks.tcl`` (planted
        the named cell, its clock leaf included; the        net is freed, DRT-1231 on a clock pin or    clock net, clock pin, net and pin
        bound "changed cells and neighbours" is never       outside the set fails the stage, the        outside the set, changed kept wire),
        counted                                             routed nets are listed, and a net outside   each seen failing; run 019's ECO route
-                                                           the set or a changed kept wire fails it     (2,571 nets listed, none outside)
+                                                           the set or a changed kept wire fails it     (2,571 nets listed, none outside); run
+                                                                                                       020's (2,657 listed, none outside, 48
+                                                                                                       clock nets over changed cells kept)
 D5     The revision's first text said the factor costs     Premise corrected: hold at FF after the     run 019's record, sections 2 to 4
        repair; run 018 shows less repair, and its cost is  tree, at global route and after the ECO,
        hold                                                and the hold-buffer count join every

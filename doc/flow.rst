@@ -240,9 +240,17 @@ keep their wires and are reported. ``tests/checks/eco_checks.tcl`` (case
 and a clock wire kept, and fails with the level set to 1. Run 019's later steps all used boxes of 7 and 14 gcells at offset 0,
 whose edges at every 14th gcell were edges in each step; a worker sees the
 wires beyond its box as fixed, so a violation on such an edge could not be
-cleared, which fits the slow fall of its count. Neither the wider freed set
-nor the alternating offsets has been run on the block: whether they clear
-the violations that run 019's stepped route left is untried.
+cleared, which fits the slow fall of its count. Run 020 ran both
+(runs/020_release_1_1.rst, section 5): 145 more nets were freed, and the
+count fell from 6,323 to 1,451 in three steps and then stayed near 1,370
+for five more, after 124 minutes in all. ``scripts/eco_violations.py``
+shows 1,319 of the 1,378 left naming only kept clock wires, and
+``drt::check_drc`` reports 1,149 violations of its own on the clean
+routed database of the same run read back into a new session, none of
+them the same: the router's count on re-read wires is not the count that
+ended its route with none, and the stage's rule of no violation left
+cannot be met with every kept wire in place. ``ECO_ROUTE_SCOPE = full``
+therefore stays the default.
 
 Global route and the ECO repair slew and capacitance 10% below their
 limits. Nets driven by a cell of drive x1 whose pins span 20 um or more are

@@ -114,8 +114,11 @@ export ECO_NEIGHBOUR_SITES = 4
 # (flow/eco_route.tcl); run 013's incremental route with the router's own
 # schedule stopped with DRT-1231 in its second iteration each time. In run
 # 019 the stepped route raised no DRT-1231 but left 6,503 and then 2,875
-# violations after its first two steps of 34 and 24 minutes, so the full
-# route, which has finished in every run since 012, stays the default.
+# violations after its first two steps of 34 and 24 minutes; in run 020,
+# with boxes at alternating offsets and the nets over changed cells freed,
+# the count stayed near 1,370 after the third step, 1,319 of them naming
+# only kept clock wires. So the full route, which has finished in every
+# run since 012, stays the default.
 export ECO_ROUTE_SCOPE = full
 export ECO_ROUTE_STEPS = 8
 
@@ -123,7 +126,7 @@ export ECO_ROUTE_STEPS = 8
 # outline on this routing level and below (vias by their lower layer) are
 # freed too: the cells' pins are on M1 and reached from M2, and in ripup
 # mode INCR the router moves no kept wire off them. Clock nets are never
-# freed. Untried on the block: the freed set of run 019 did not have it.
+# freed. Run 020 freed 145 more nets by it (runs/020_release_1_1.rst).
 export ECO_OVER_CELL_LEVEL = 2
 
 # Routing rounds in new sessions. A round that stops with DRT-1231 on a

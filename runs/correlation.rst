@@ -116,6 +116,8 @@ run      build                                                 figures
          ``e00cd1d``
 017      ``make signoff`` on a clean checkout of commit        measured after its sign-off
          ``0d33df4`` (release 1.0)
+020      ``make signoff`` on a clean checkout of commit        not measured (stopped in the
+         ``daa6aaf``, resumed at ``0d8abd8`` for the ECO       ECO route, no sign-off)
 =======  ====================================================  ==============================
 
 4 Layer capacitance

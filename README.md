@@ -36,15 +36,18 @@ repair hold at the tree with the unscaled wire resistance (f4bedcc), add
 scripts and update the records; the release's figures are those of
 0d33df4.
 
-Run 019 (runs/019_incremental_eco.rst) is `make signoff` on a clean
-checkout of the flow with the fitted wire estimate and hold repaired at
-the layers' own resistance, resumed at f7a87f2 for the new incremental ECO
-route. It routed with no violation and stopped in the ECO route, whose
-stepped incremental route had not converged when the session ended, so it
-has no sign-off. Commits after f7a87f2 add a clock model from the gates'
-leaf depth (49103e3) and a limit of three delay buffers in series
-(a69bcaa); they are judged on run 019's databases only (the limit in a
-trial of the tree stage) and have not run through a whole flow.
+Run 020 (runs/020_release_1_1.rst) is `make signoff` on a clean checkout
+of daa6aaf, with every change of the release 1.1 work: the fitted wire
+estimate, hold at the layers' own resistance, the clock model from the
+gates' leaf depth (49103e3) and the limit of three delay buffers in series
+(a69bcaa). It met every tree target of the specification (longest chain
+3, insertion 302.4 to 469.6 ps, SRAM lead 45.2 to 68.6 ps) and routed with
+no violation. It was stopped in the ECO route and resumed with the
+incremental ECO route of 0d8abd8, which failed: 1,319 of the 1,378
+violations left name only kept clock wires, violations that the router
+also reports when it checks the clean routed database read back into a new
+session. So the run has no sign-off, and release 1.0 stands. Run 019 (runs/019_incremental_eco.rst)
+stopped in its ECO route as well.
 
 ## Targets and results
 
@@ -62,12 +65,12 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
 | starting utilization | 53% | 52.87% on the fixed outline | run 017 floorplan report (as run 016) |
 | die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 017 sign-off `size` |
-| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin); +51.2 with the fitted wire resistance of d9ad0da (run 018); +37.6 with it from a clean checkout (run 019) | run 017, runs/018_estimate_resistance.rst, run 019 |
-| setup and hold after the clock tree | met | +42.0 and +8.2 (run 017); -1.8 and +7.0 with hold at the layers' own resistance (run 019, on a clock-gate enable path clocked 250 ps before its launching register) | run 017 and run 019 tree reports |
-| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3); 326.7 to 498.0 ps in run 019 | run 017 and run 019 tree reports |
-| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps; 54.2 to 79.9 ps in run 019 | run 017 and run 019 tree reports |
-| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019); longest 3, 35 delay buffers, with the limit of a69bcaa in a tree-stage trial on run 019's scan database | run 017 and run 019 tree reports |
-| hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route (run 017); 2,181 and 203 with hold at the layers' own resistance (run 019) | run 017, run 019 |
+| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin); +51.2 with the fitted wire resistance of d9ad0da (run 018); +37.6 with it from a clean checkout (run 019); -23.3 with the clock model of 49103e3, which leads each gate by its leaf depth (run 020) | run 017, runs/018_estimate_resistance.rst, runs 019 and 020 |
+| setup and hold after the clock tree | met | +42.0 and +8.2 (run 017); -1.8 and +7.0 with hold at the layers' own resistance (run 019, on a clock-gate enable path clocked 250 ps before its launching register); -0.6 and +6.1 (run 020, on the same kind of path) | run 017, run 019 and run 020 tree reports |
+| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3); 326.7 to 498.0 ps in run 019; 302.4 to 469.6 ps in run 020 | run 017, run 019 and run 020 tree reports |
+| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps; 54.2 to 79.9 ps in run 019; 45.2 to 68.6 ps in run 020 | run 017, run 019 and run 020 tree reports |
+| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019); longest 3, 35 delay buffers, with the limit of a69bcaa in a tree-stage trial on run 019's scan database; longest 3, 30 delay buffers (met, run 020) | run 017, run 019 and run 020 tree reports |
+| hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route (run 017); 2,181 and 203 with hold at the layers' own resistance (run 019); 2,281 and 367 (run 020) | runs 017, 019 and 020 |
 | SRAM clock-pin slew | at most 60 ps | 44.3 to 45.0 ps at SS | run 017 tree report |
 | global-route overflow | none | 0 (setup +2.6, TNS 0, hold +9.9, run 017); 0 (setup +8.0, TNS 0, hold +10.0, run 019) | run 017, run 019 |
 | router violations | none | 0 after five iterations (77 minutes); the ECO's full route 0 after seven (124 minutes) (run 017). Run 019: 0 after five iterations (96 minutes); the incremental ECO route left 2,875 after its second step (55 minutes) and did not finish | run 017, run 019 |
@@ -161,19 +164,27 @@ every commit.
   (run 014), the 80 ps margin (run 016), the delay-buffer fix (run 017),
   the fitted resistance (runs 018 and 019), the clock model from leaf depth
   (judged on run 019 only).
-- Clock tree: run 019's tree kept a chain of four delay buffers against
-  three; a69bcaa trims every delay buffer beyond three in series, and a
-  trial of the tree stage on run 019's scan database met the target
-  (longest chain 3, insertion 293.1 to 467.8 ps, SRAM lead 41.8 to 70.8
-  ps, register groups' spread 20.5 ps against 26.3), not yet followed by
-  the later stages.
-- Routed ECO: the incremental route (3687399) keeps every wire outside the
-  changed cells and their neighbours and never unroutes a clock net, and
-  raised no DRT-1231 in run 019. Each of its steps still builds every
-  worker of the die (24 to 34 minutes), and with only the freed nets
-  movable the violations fell from 6,503 to 2,875 in two steps, so it did
-  not finish, and the timing check on the routed result was not reached.
-  The full route (124 minutes in run 017) therefore stays the default.
+- Clock tree: run 020 met every tree target with the limit of a69bcaa
+  (longest chain 3, 30 delay buffers, 24 trimmed). The clock model gives
+  the gates' leaf depth within 6.0 ps rms on its tree, but not the spread
+  of the register groups (sd 21.4 ps), and setup missed its stage margins
+  on clock-gate enable paths at placement (-23.3 ps) and global route
+  (+3.3 ps against 20), where global route also put in 367 hold buffers
+  (run 019: 203). A placement started with each lane over its SRAMs
+  (PLACE_LANE_SEED) was worse on every figure and stays off.
+- Routed ECO: the incremental route keeps every wire outside the changed
+  cells, their neighbours and the nets over them, and never unroutes a
+  clock net; it raised no DRT-1231 in runs 019 and 020. It cannot pass its
+  own rule on this block: in run 020, after eight steps (124 minutes, as
+  long as a full route), 1,319 of the 1,378 violations left named only
+  kept clock wires (mostly the gated subtrees' roots against the supply
+  rails), and `drt::check_drc` reports 1,149 violations of its own on the
+  clean routed database of the same run read back, none of them the same
+  (runs/020_release_1_1.rst, section 5). The next attempt is a pass rule
+  on the violations that name a freed net, with the rest listed and left
+  to the sign-off deck. The full route (124 minutes in run 017) stays the
+  default, and its routed timing check and second round have not yet run
+  to the end.
 - Hold at FF is +0.7 ps at sign-off (run 017): met, with no margin. The ECO
   read +10.0 ps on the first route's extraction before its full re-route.
 - The flow, the targets, the routed picture, the views and CI's flow steps
@@ -211,7 +222,8 @@ ASAP7 platform of the flow.
 | `bash tests/checks/run_gate.sh NETLIST` | scan shift and four-state runs on a netlist, and on planted faults |
 | `BLOCK=prd python3 scripts/targets.py` | the flow targets that the sign-off command does not measure |
 | `python3 scripts/wire_fit.py` | estimated against extracted wire delay of every sink on the final database, by fanout (sets the estimate's resistance factor, doc/flow.rst 2.3) |
-| `scripts/endpoint_paths.tcl`, `scripts/endpoint_delta.py` | a stage's slack against sign-off's, split into data path and clock skew (runs/correlation.rst 6.4) |
+| `scripts/endpoint_paths.tcl`, `scripts/endpoint_delta.py` | a stage's slack against sign-off's, split into data path and clock skew (runs/correlation.rst 6.4); with `ENDPOINT_REACH` and `--reach`, where the optimistic paths run |
+| `python3 scripts/eco_violations.py REPORT FREED` | the ECO route's violations by type, layer and whether they name freed or kept nets |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` |
 | `signoff run signoff/prd.toml --only lock,design,bench` | the testbench under sign-off |
 
