@@ -244,7 +244,7 @@ cleared, which fits the slow fall of its count. Run 020 ran both
 (runs/020_release_1_1.rst, section 5): 145 more nets were freed, and the
 count fell from 6,323 to 1,451 in three steps and then stayed near 1,370
 for five more, after 124 minutes in all. ``scripts/eco_violations.py``
-shows 1,319 of the 1,378 left naming only kept clock wires, and
+shows 1,319 of the 1,378 left naming only kept wires (all but one with a clock net), and
 ``drt::check_drc`` reports 1,149 violations of its own on the clean
 routed database of the same run read back into a new session, none of
 them the same: the router's count on re-read wires is not the count that

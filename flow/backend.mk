@@ -117,7 +117,7 @@ export ECO_NEIGHBOUR_SITES = 4
 # violations after its first two steps of 34 and 24 minutes; in run 020,
 # with boxes at alternating offsets and the nets over changed cells freed,
 # the count stayed near 1,370 after the third step, 1,319 of them naming
-# only kept clock wires. So the full route, which has finished in every
+# only kept wires, all but one with a clock net. So the full route, which has finished in every
 # run since 012, stays the default.
 export ECO_ROUTE_SCOPE = full
 export ECO_ROUTE_STEPS = 8

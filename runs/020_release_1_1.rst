@@ -205,14 +205,15 @@ violation report when the route ended (``reports/5_eco_drc.rpt``), and
      M3                                           28
      M4                                            4
 
-Every one of the 1,319 violations that name no freed net involves a clock
-net whose wires the route kept: 1,181 are spacing between a clock net and
+All but one of the 1,319 violations that name no freed net involve a
+clock net whose wires the route kept: 1,181 are spacing between a clock net and
 a supply rail, 66 a clock net and a signal net, 43 a clock net and a cell,
-28 clock nets alone or with each other; 518 clock nets in all, mostly the
+28 clock nets alone or with each other, and one is a signal net against
+a rail; 518 clock nets in all, mostly the
 roots of the gated subtrees (``clknet_0_*``), which the tree builder gives
 a non-default rule of double spacing. The 53 violations of freed nets alone
 are the router's ``Recheck`` marks. Six violations pair a freed net with a
-kept one.
+kept one (three spacing, three end-of-line keep-out).
 
 The first route had ended with no violation on the same clock wires. To
 see whether the router judges wires read back from the database as it
@@ -222,10 +223,11 @@ about 39 GB): it reports 1,149 violations (773 ``Lef58EolKeepOut``, 207
 metal spacing, 91 corner spacing, 62 end-of-line spacing, 16 minimum
 width; 677 on M2 and 420 on M3), none of which is among the 1,378 left by
 the ECO route. The router's check of a routed database read into a new
-session is therefore not the check that ended its own route with none,
-and the violations that name only kept wires are of that kind: the
-stepped route re-counts them in every step and cannot clear them, since
-it moves no kept wire. Which of them a sign-off deck would flag was not
+session is therefore not the check that ended its own route with none.
+That the violations naming only kept wires are of this kind is inferred
+from it, not shown violation by violation; either way the stepped route
+re-counts them in every step and cannot clear them, since it moves no
+kept wire. Which of them a sign-off deck would flag was not
 checked here; run 017's sign-off DRC of a full route found none.
 
 With the stage's rule (no violation left in the router's count) the

@@ -44,9 +44,9 @@ gates' leaf depth (49103e3) and the limit of three delay buffers in series
 3, insertion 302.4 to 469.6 ps, SRAM lead 45.2 to 68.6 ps) and routed with
 no violation. It was stopped in the ECO route and resumed with the
 incremental ECO route of 0d8abd8, which failed: 1,319 of the 1,378
-violations left name only kept clock wires, violations that the router
-also reports when it checks the clean routed database read back into a new
-session. So the run has no sign-off, and release 1.0 stands. Run 019 (runs/019_incremental_eco.rst)
+violations left name only kept wires (all but one with a clock net),
+and the router reports 1,149 other violations when it checks the clean
+routed database read back into a new session. So the run has no sign-off, and release 1.0 stands. Run 019 (runs/019_incremental_eco.rst)
 stopped in its ECO route as well.
 
 ## Targets and results
@@ -177,8 +177,8 @@ every commit.
   clock net; it raised no DRT-1231 in runs 019 and 020. It cannot pass its
   own rule on this block: in run 020, after eight steps (124 minutes, as
   long as a full route), 1,319 of the 1,378 violations left named only
-  kept clock wires (mostly the gated subtrees' roots against the supply
-  rails), and `drt::check_drc` reports 1,149 violations of its own on the
+  kept wires, all but one with a clock net (mostly the gated subtrees'
+  roots against the supply rails), and `drt::check_drc` reports 1,149 violations of its own on the
   clean routed database of the same run read back, none of them the same
   (runs/020_release_1_1.rst, section 5). The next attempt is a pass rule
   on the violations that name a freed net, with the rest listed and left
