@@ -254,10 +254,10 @@ D2     On run 016's worst path 48.3 of the 123.8 ps of     Fixed in the flow (br
        adverse skew lie above the gates' clock pins,       ``49103e3``): each gate's clock pin leads   model against its tree (50 to 21
        74.2 ps below them, and about 25 ps is the 5%       its registers by its leaf depth from their  optimistic endpoints of 2,598,
        derate on unshared path; a model from cell delay    count and spread, and every latency         ``runs/correlation.rst``, 6.7); not yet
-       and leaf depth alone misses the first               carries 5% of its unshared insertion. Run   judged against a sign-off nor run
-                                                           019's tree shows the gates' own arrivals    through a whole flow
-                                                           set by the balancing delay buffers, not by
-                                                           their distance from the clock port, so the
+       and leaf depth alone misses the first               carries 5% of its unshared insertion. Run   judged against a sign-off; run 020 ran
+                                                           019's tree shows the gates' own arrivals    it to the routed ECO (gates' leaf depth
+                                                           set by the balancing delay buffers, not by  within 6.0 ps rms on its tree, run
+                                                           their distance from the clock port, so the  020's record, section 6)
                                                            tree is to balance the rest
 D3     The ECO's +10 ps hold at FF is its own repair       Fixed in the flow: hold at the tree is      run 019: tree report (hold +7.0 ps with
        target read before the route; the factor of 1.46    repaired and timed with the layers' own     the layers' resistance), 203 hold

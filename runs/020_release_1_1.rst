@@ -103,6 +103,13 @@ of wire and 1,218,591 vias, in 80.9 minutes in the router at a peak of
 through its first iteration: 4.6 GB when it starts, 17 GB at 10% of the
 workers, 32 GB at 30% and 41.6 GB at the end of it, and it stays there.
 
+The picture below is this run's detailed route (``5_route.odb``) drawn by
+``flow/picture.py`` with cells coloured by unit (``units``), generated
+from the route database after the run (DEF written by ``write_def``), since
+the run wrote no final database. It shows the lane layout of run 019.
+
+.. image:: ../doc/images/prd_run020_route.png
+
 4 ECO
 =====
 

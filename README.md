@@ -13,8 +13,10 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 The picture is the final layout of run 017: the ten SRAMs along the south
 edge, standard cells coloured by unit, and the clock nets and tree cells in
-black. Run 019, which stopped in the ECO route, has its detailed route
-drawn the same way in doc/images/prd_run019_route.png (runs/019_incremental_eco.rst, section 7).
+black. Runs 019 and 020, which stopped in the ECO route, have their detailed
+routes drawn the same way in doc/images/prd_run019_route.png
+(runs/019_incremental_eco.rst, section 7) and doc/images/prd_run020_route.png
+(runs/020_release_1_1.rst, section 3).
 
 **Status: release 1.0 at commit 0d33df4; SIGNOFF PASS, with the endpoint correlation target not met.** Run 017 is
 `make signoff` on a clean checkout of 0d33df4 (runs/017_release.rst). Its
@@ -142,6 +144,11 @@ every commit.
 - Control mutants 107 and 109 (a lane's estimate loading in every cycle)
   are caught by the bench case `estimate_gap` (889c93b): 18 of 20 in
   control, the two survivors explained in the verification plan.
+- Every tree target of the specification (section 7.1), the limit of
+  three delay buffers in series included, met from a clean checkout with
+  the clock model and the fitted estimate (run 020's tree report); the
+  block routes with no violation with them (run 020's detailed route).
+  Not yet carried to a sign-off.
 - The tree targets of the specification (section 7.1) are checked by
   `scripts/targets.py` from the tree report, and the ECO route's checks
   (no clock net freed, no net outside the set, every kept wire unchanged)
