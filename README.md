@@ -161,7 +161,7 @@ every commit.
   (17.3%) against 5% in run 017 (`signoff/pending`, row `targets`), the
   latest run with a sign-off. After the tree the whole miss is the
   placement estimate's wire delay on many-sink nets (51.7 ps median), which
-  the fitted resistance of d9ad0da corrects; run 019 carries it but
+  the fitted resistance of d9ad0da corrects; runs 019 and 020 carry it but
   reached no sign-off. At placement the rest is clock skew between gated
   branches (83.3 ps median in run 017). The clock model of 49103e3 gives
   each gate its leaf depth and every latency the 5% derate; on run 019's
