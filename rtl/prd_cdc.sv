@@ -57,15 +57,24 @@ module prd_cdc
 
   // ---- Capture side
   // setup_data is the committed set, which stays unchanged from request to
-  // acknowledge, so it is sampled here without a synchronizer.
-  assign setup_capture = setup_req_core & ~setup_ack & ~core_rst;
+  // acknowledge, so it is sampled here without a synchronizer. After its
+  // reset the capture side takes a request only once it has seen the
+  // request low. A request that it finds high may have been withdrawn by an
+  // APB reset, or raised before the core reset, so it is acknowledged
+  // without a capture; the APB side then sends its committed set again, if
+  // it holds one, because the core holds no setup.
+  logic setup_armed;
+
+  assign setup_capture = setup_req_core & ~setup_ack & setup_armed & ~core_rst;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       setup_ack     <= 1'b0;
+      setup_armed   <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
       setup_ack     <= setup_req_core;
+      setup_armed   <= setup_armed | ~setup_req_core;
       pending_valid <= pending_valid | setup_capture;
     end
   end
@@ -98,17 +107,38 @@ module prd_cdc
   logic status_ack;
   logic status_ack_core;
   logic snapshot_take;
+  logic core_reset_back;
+  logic reset_seen;
+  logic status_hold;
 
   // ---- Snapshot side
-  assign snapshot_take = ~status_req & ~status_ack_core & ~core_rst;
+  // A core reset may withdraw a request that apb_clk has already sampled,
+  // and the copy side may still copy it. So after a core reset no snapshot
+  // is taken until the APB side has seen the reset (core_reset_apb) and its
+  // end has crossed back: until then status_data stays as the copy side may
+  // read it. reset_seen follows core_reset_back while the reset lasts, so
+  // it holds only what was seen of this reset.
+  prd_sync core_reset_back_sync (
+    .clk (core_clk),
+    .d   (core_reset_apb),
+    .q   (core_reset_back)
+  );
+
+  assign snapshot_take = ~status_req & ~status_ack_core & ~status_hold & ~core_rst;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      status_req <= 1'b0;
-    end else if (snapshot_take) begin
-      status_req <= 1'b1;
-    end else if (status_ack_core) begin
-      status_req <= 1'b0;
+      status_req  <= 1'b0;
+      status_hold <= 1'b1;
+      reset_seen  <= core_reset_back;
+    end else begin
+      if (snapshot_take) begin
+        status_req <= 1'b1;
+      end else if (status_ack_core) begin
+        status_req <= 1'b0;
+      end
+      reset_seen  <= reset_seen | core_reset_back;
+      status_hold <= status_hold & ~(reset_seen & ~core_reset_back);
     end
   end
 
@@ -132,13 +162,23 @@ module prd_cdc
   );
 
   // ---- Copy side
-  assign status_strobe = status_req_apb & ~status_ack & ~apb_rst;
+  // After an APB reset the copy side copies a request only once it has seen
+  // the request low. A request that it finds high carries a snapshot taken
+  // before or during the reset, so it is acknowledged without a copy, and
+  // the first copy after the reset is of a snapshot taken after it. While
+  // the core reset is seen here a request is neither copied nor
+  // acknowledged, since the reset may have withdrawn it.
+  logic status_armed;
+
+  assign status_strobe = status_req_apb & ~status_ack & status_armed & ~core_reset_apb & ~apb_rst;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      status_ack <= 1'b0;
+      status_ack   <= 1'b0;
+      status_armed <= 1'b0;
     end else begin
-      status_ack <= status_req_apb;
+      status_ack   <= status_req_apb & ~core_reset_apb;
+      status_armed <= status_armed | ~status_req_apb;
     end
   end
 

@@ -64,8 +64,9 @@ reason = "the core reset level reaches apb_clk through a prd_sync, so that the r
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["cdc.setup_req", "cdc.setup_ack", "cdc.status_req", "cdc.status_ack", "cdc.pending_valid"]
-reason = "request and acknowledge levels of the setup and status handshakes and the configured level, each through a two-stage prd_sync"
+from   = ["cdc.setup_req", "cdc.setup_ack", "cdc.status_req", "cdc.status_ack", "cdc.pending_valid",
+          "cdc.core_reset_sync.q"]
+reason = "request and acknowledge levels of the setup and status handshakes, the configured level, and the core reset level seen on apb_clk back on core_clk (the snapshot side waits for it after a core reset), each through a two-stage prd_sync"
 
 [[crossing]]
 scheme = "qualified"
