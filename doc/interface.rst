@@ -150,12 +150,17 @@ cycle n:
   presented in that cycle does not carry ``re_occ_start``, the occasion ends as
   terminated (cause 1). From cycle n + 3 no new subcarrier of it is accepted;
   an antenna 1 RE whose antenna 0 RE was accepted in cycle n + 2 is still
-  accepted, and its pair is output. The order also ends the occasion when
-  no RE is presented in cycle n + 3, and takes precedence over a grid fault
-  of the RE in that cycle.
+  accepted, and its pair is output. If that RE ends a repetition, the
+  repetition counts in ``REPS`` and its attempt ends with ``sym_last``; if
+  it also carries ``re_occ_end``, the occasion ends complete (cause 0). An
+  antenna 1 RE that breaks a marker rule in cycle n + 3 is not accepted, and
+  its pair is not output. The order also ends the occasion when no RE is
+  presented in cycle n + 3, and takes precedence over a grid fault of the RE
+  in that cycle.
 * If no occasion is open in cycle n + 3, or its tag differs, or a start is
-  presented in that cycle, the order is discarded. A pass for an occasion that
-  has already ended never drops the next one.
+  presented in that cycle, the order is discarded. The order is matched by
+  tag alone, so the replay must not give an occasion a tag whose CRC result
+  may still arrive for an earlier occasion.
 
 A pass counts in ``PASS_COUNT`` and a fail in ``FAIL_COUNT``; a fail has no
 other effect. A terminated occasion counts in ``END_COUNT`` but not in
@@ -233,8 +238,12 @@ offset   name            access  reset         fields
 ``ALLOC`` is 0 for LTE-M with 6 PRB and 1 for NB-IoT with six 12-tone units.
 Every field value is legal; the formulas of spec 2.2 hold for all of them.
 Counters are 16 bits and wrap. ``REPS`` counts the repetitions whose last RE
-was accepted and saturates at 4,095. ``LEADER``, ``LANE_EN`` and ``RANK``
-hold the state after the latest ranking or occasion start.
+was accepted and saturates at 4,095. ``LANE_EN`` and ``RANK`` hold the state after
+the latest ranking or occasion start. An occasion start sets ``RANK`` to
+the lanes in number order, lane 0 first (0x00FAC688). ``LEADER`` is the
+lane that streams. It takes the ranking's first lane at the first RE of the
+next repetition, and ``LANES / 2`` at an occasion start. Bits outside the
+fields read as 0, and writes to them are ignored.
 
 6.3 State and setup transfer
 ----------------------------
@@ -250,14 +259,19 @@ set and sends it to the core. The core captures the set in one cycle into its
 pending copy. An occasion that opens in a later cycle uses it; one that opens
 earlier keeps the previous set. Software that needs a setup to apply to a
 given occasion commits it at least 1 us before that occasion starts. After a
-core reset the committed set is sent again without a new commit.
+core reset the committed set is sent again without a new commit. A
+transfer, a resend included, ends within 1 us of its commit or of the end of
+the core reset that delays it, and ``STATE.BUSY`` is then low.
 
 6.4 Status and interrupt
 ------------------------
 
 The core sends a snapshot of ``COUNT0`` to ``RANK`` whenever the previous one
 has been acknowledged, about every 30 ns. A read returns one snapshot's value
-of that register; two reads can come from different snapshots.
+of that register; two reads can come from different snapshots. A read
+returns the core's state of at most 100 ns earlier. While the core is in
+reset and for 100 ns after, it may return the last snapshot before that
+reset, and for 100 ns after an APB reset it may return 0.
 ``IRQ_STATUS.END``, ``PASS`` and ``DROP`` are set when a new snapshot's
 ``END_COUNT``, ``PASS_COUNT`` or ``DROP_COUNT`` differs from the previous
 snapshot's; the first snapshot after an APB reset sets none. A bit set in
@@ -307,5 +321,8 @@ core reset and setup transfer          the transfer completes or is repeated; th
                                        with the committed set
 APB reset and setup transfer           a captured set stays in the core; an uncaptured one
                                        is lost with the committed set
+both resets and setup transfer         the core holds no setup until the next commit, and
+                                       occasions are rejected as unconfigured (cause 4)
 APB reset and status transfer          the snapshot is taken again after the reset
+core reset and status transfer         the snapshot is taken again after the reset
 =====================================  ======================================================

@@ -435,6 +435,18 @@ unconfigured. Status crosses back to ``apb_clk`` with the same handshake in
 the other direction; the core takes a new snapshot whenever the previous one
 has been acknowledged.
 
+A reset clears the request of the side that it resets, and the other side
+must never act on a request so withdrawn. After its own reset the receiving
+side of each handshake takes a request only once it has seen it low, and a
+request that it finds high is acknowledged without being taken. The APB
+side then sends its committed set again, if it holds one, because the core
+holds no setup. A status request found high by the APB side after its reset
+carries a snapshot taken before the reset and is dropped. While the APB side
+sees a core reset it neither copies nor acknowledges a status request, and
+after a core reset the core takes its first snapshot only once the end of
+that reset, as seen on ``apb_clk``, has crossed back, so that no snapshot
+moves under a copy of a withdrawn request.
+
 5.2 Reset of one domain
 -----------------------
 
@@ -443,9 +455,12 @@ lasts, clears the core's setup copies and its status counters, and leaves the
 APB registers unchanged. The APB side sees the core reset in
 ``STATE.CORE_RESET`` and resends the committed set after it.
 
-An APB reset alone clears the staging and committed sets, the APB status
-copy and the interrupt registers. ``apb_pready`` is low while it lasts. The
-core keeps its shadow and pending copies and goes on processing occasions.
+An APB reset alone clears the staging set, the APB status copy and the
+interrupt registers, and withdraws the committed set, which is not sent
+again before the next commit. ``apb_pready`` is low while it lasts. The core
+keeps its shadow and pending copies, a set that it captured before the
+reset included, and goes on processing occasions. After both resets
+together the core holds no setup until the next commit.
 
 6 Test and clock gating
 =======================
