@@ -168,7 +168,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/hash/route.md5
 	$(STAGE_ENV) openroad -exit -no_init -threads $(CORES_route) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 HASH_eco = flow/common.tcl flow/extract.tcl flow/eco.sh flow/eco.tcl flow/eco_nets.tcl flow/weak_drivers.tcl flow/eco_route.tcl flow/routing.tcl flow/config.mk $(BLOCK_MK) $(SDC_FILE) $(TECH_MK)
-VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT WEAK_DRIVER_SLEW_MARGIN_PCT WEAK_DRIVER_SPAN_UM ECO_NEIGHBOUR_SITES ECO_OVER_CELL_LEVEL ECO_ROUTE_ROUNDS ECO_ROUTE_SCOPE ECO_ROUTE_STEPS DRT_ITERATIONS ANTENNA_ITERATIONS
+VARS_eco = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_ROUNDS ECO_SLEW_MARGIN_PCT WEAK_DRIVER_SLEW_MARGIN_PCT WEAK_DRIVER_SPAN_UM ECO_NEIGHBOUR_SITES ECO_OVER_CELL_LEVEL ECO_ROUTE_ROUNDS ECO_ROUTE_SCOPE ECO_ROUTE_STEPS DRT_ITERATIONS ANTENNA_ITERATIONS
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/hash/eco.md5
 	$(STAGE_ENV) ECO_CORES=$(CORES_eco) bash flow/eco.sh

@@ -126,7 +126,7 @@ four to seven cores, so its times are not comparable.
        ``ECO_SLEW_MARGIN_PCT``, ``WEAK_DRIVER_SLEW_MARGIN_PCT``,
        ``WEAK_DRIVER_SPAN_UM``, ``ECO_ROUTE_SCOPE``, ``ECO_ROUTE_STEPS``,
        ``ECO_NEIGHBOUR_SITES``, ``ECO_OVER_CELL_LEVEL``, ``ECO_ROUTE_ROUNDS``,
-       ``CORES_eco``
+       ``ECO_REPAIR_ROUNDS``, ``CORES_eco``
      - run 017 (full route): 128.3 min, peak 41.1 GB
    * - final (``final.tcl``)
      - ``5_eco.odb``
@@ -217,8 +217,9 @@ incremental route had stopped with DRT-1231 in each of three rounds in run
 flops that the ECO had not touched; a DRT-1231 on a clock pin or outside
 the set still fails the stage. After the route the design is extracted and
 timed again. Where setup at SS or hold at FF falls below the ECO's margin, a
-second round repairs and routes in the same way, and a violation left after
-it fails the stage (``reports/eco_routed.txt``). In run 019 the stepped
+second round repairs and routes in the same way (``ECO_REPAIR_ROUNDS = 2``,
+the default; with 1 the first ECO route's result goes to the routed check),
+and a violation left after it fails the stage (``reports/eco_routed.txt``). In run 019 the stepped
 route raised no DRT-1231 but left 6,503 and then 2,875 violations after
 its first two steps (33.6 and 24.2 minutes, each step building every
 worker of the die), and was stopped, so ``ECO_ROUTE_SCOPE = full`` stays

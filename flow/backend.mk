@@ -97,6 +97,12 @@ CORES_eco = $(CORES_route)
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS  = 10
 
+# Repair rounds: 2 repairs and routes again where the first ECO route
+# misses a margin, 1 leaves that result to the routed check, which fails
+# only on a violation. Each full-scope round is a full route of about two
+# hours on eight threads.
+export ECO_REPAIR_ROUNDS = 2
+
 # Slew and capacitance are repaired to this share below their limits; run
 # 011 repaired to 5% and missed the slew limit on two pins at sign-off
 export ECO_SLEW_MARGIN_PCT = 10

@@ -12,11 +12,16 @@ stage() {
   openroad -exit -no_init -threads $ECO_CORES "$@"
 }
 
+case ${ECO_REPAIR_ROUNDS:-} in
+  1|2) ;;
+  *) echo "eco.sh: ECO_REPAIR_ROUNDS is '${ECO_REPAIR_ROUNDS:-}', not 1 or 2"; exit 1 ;;
+esac
+
 rm -f $build/5_eco.odb $build/5_eco_grt.odb $build/5_eco2_grt.odb
 
 # Round 1 on the first route, round 2 on the ECO route where a margin is
 # missed there. Status 10 of eco.tcl means that the margins are met.
-for round in 1 2; do
+for round in $(seq 1 $ECO_REPAIR_ROUNDS); do
   input=$([ $round = 1 ] && echo 5_route || echo 5_eco)
   prefix=$([ $round = 1 ] && echo 5_eco || echo 5_eco2)
   EXTRACT_INPUT=$input.odb stage $flow/extract.tcl 2>&1 | tee $logs/5_extract_$input.log
