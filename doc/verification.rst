@@ -38,6 +38,14 @@ code  command          operands
 5     ``IDLE``         [31:0] ``core_clk`` cycles with inputs low; every stream
                        output must stay low
 6     ``APB_RESET``    [31:0] ``apb_clk`` cycles of ``apb_rst_n`` low
+7     ``RESET``        [15:0] ``core_clk`` edges of ``core_rst_n`` low,
+                       [31:16] ``apb_clk`` edges of ``apb_rst_n`` low, 0 for
+                       a reset left alone; [47:32] delay in ``core_clk``
+                       cycles; [48] overlap; [49] no directed read
+8     ``RESET_WAIT``   none; waits for the end of an overlapped ``RESET``
+9     ``APB_EITHER``   [107:96] address, [31:0] first and [63:32] second
+                       accepted data, [95:64] mask, [108] expected
+                       ``apb_pslverr``, [109] start of a group
 ====  ===============  ======================================================
 
 A ``STEP`` word holds the inputs in bits 55 to 0 and the expected outputs in
@@ -68,6 +76,23 @@ that cycle are not judged. Bit 121 holds ``core_rst_n`` low in that cycle.
 Inputs change just after a rising edge and outputs are sampled just before
 the next one, so the outputs of a ``STEP`` are those that appear in that
 cycle.
+
+The resets named in a ``RESET`` fall in one instant, and each is released
+after its own number of rising edges of its own clock. Without bit 48 they
+fall in the ``core_clk`` cycle that follows the delay, counted from the end
+of the previous command, and the command ends in the last cycle of both
+release windows. With bit 48 the command returns at once and the resets
+fall the given number of ``core_clk`` cycles after the next rising edge of
+``apb_clk``, so that the next command runs into them. This is either an
+``APB_WRITE``, whose access the reset meets, or a series of ``STEP``
+commands, during which only ``apb_rst_n`` may be low. ``RESET_WAIT`` then
+returns in the last cycle of both windows, so the command after it starts
+an access in the first cycle after the APB reset.
+
+``APB_EITHER`` is a read whose value may be one of two where the interface
+specification leaves the outcome of a race open (section 8). Within a group
+the read may return the first value until it has returned the second, and
+only the second from then on.
 
 3 Runs
 ======
@@ -108,9 +133,16 @@ reset_core     ``+case=reset_core,reset_retired +seed=9``           core reset a
                                                                     attempt and 0 to 40 cycles after a commit;
                                                                     a core reset while lanes are retired, then an
                                                                     occasion on the resent setup led by one of
-                                                                    them
+                                                                    them; both resets in one instant in each
+                                                                    cycle of a setup and of a status transfer,
+                                                                    released in either order, and the core
+                                                                    reset alone in each cycle of a status
+                                                                    transfer (section 3.1)
 reset_apb      ``+case=reset_apb +seed=10 +apb_period_ns=4.9969``   APB reset in an occasion, an access in the      S3
-               ``+apb_phase_ns=3.1416``                             first cycle after it, both resets together
+               ``+apb_phase_ns=3.1416``                             first cycle after it, both resets in one
+                                                                    instant; a long APB reset while the counts
+                                                                    move; the APB reset alone in each cycle of a
+                                                                    status and of a setup transfer (section 3.1)
 regs           ``+case=regs +seed=11 +apb_phase_ns=0.5772``         register map, masks, unmapped addresses,
                                                                     counters, ``IRQ_STATUS`` and ``irq``
 corners        ``+case=corners +seed=12``                           tied lanes, phase products on the normalizer's  M2
@@ -137,6 +169,101 @@ plusarg             default          effect
 ``apb_period_ns``   5.0              ``apb_clk`` period
 ``apb_phase_ns``    1.7320508        delay of the first ``apb_clk`` edge
 ==================  ===============  ============================================================
+
+3.1 Resets
+----------
+
+Each reset below is held for the minimum length of the specification
+(eight rising edges of its own clock) unless a length is given, and the
+resets of one line fall in one instant. A commit completes two ``apb_clk``
+edges after the edge that starts its setup phase, and its request rises at
+the next edge. An APB reset acts from the third ``apb_clk`` edge after it
+falls and a core reset from the third ``core_clk`` edge. Delays of 0 to 45
+``core_clk`` cycles after the edge that starts the setup phase therefore
+put the APB reset's action on every ``apb_clk`` edge from the one that
+would raise the request until after the acknowledge has fallen, and the
+core reset's action on every ``core_clk`` edge of the transfer. The core
+takes a new status snapshot about every 30 cycles, so 45 consecutive delays
+put either reset on every cycle of a status transfer. Delays are in
+``core_clk`` cycles.
+
+======================  ==============  ==========================  ====================================
+sequence                run             resets                      placement
+======================  ==============  ==========================  ====================================
+boot, first part        every case      both, core 8 to 15 edges    from the start state (section 6)
+                                        and released first, APB 8
+                                        to 11 edges
+boot, second part       every case      both, APB 8 to 11 edges     after the first part
+                                        and released first
+setup, both             ``reset_core``  both, core released first   0 to 45 after the setup phase of a
+                                        (8 edges) or last (64)      commit that replaces a configured
+                                                                    setup
+status, both            ``reset_core``  both, core released first   1 to 45 after CRC results and a
+                                        (8 edges) or last (64)      drain
+status, core alone      ``reset_core``  core                        0 to 44 after CRC results, a drain
+                                                                    and 200 idle cycles
+long APB reset          ``reset_apb``   APB, 100 edges              at the first of 300 cycles with a
+                                                                    CRC result every third cycle and
+                                                                    a rejected start every 30
+status, APB alone       ``reset_apb``   APB                         0 to 44 after the first ``apb_clk``
+                                                                    edge of CRC results
+setup, APB alone        ``reset_apb``   APB                         0 to 45 after the setup phase of a
+                                                                    commit that changes cell 0 from
+                                                                    LTE-M to NB-IoT
+commit, core alone      ``reset_core``  core                        0 to 40 after a commit
+end of case             every case      core, 8 to 15 edges         after the last command
+======================  ==============  ==========================  ====================================
+
+The checks that follow each sequence are listed below. Both resets clear
+the committed set and every setup copy of the core, so after them the core
+holds no setup, whatever the transfer was doing. After an APB reset alone
+the status copy is either still cleared or holds a snapshot taken after
+the reset, and the first snapshot sets no interrupt.
+
+======================  ==============================================================================
+sequence                checks
+======================  ==============================================================================
+boot, first part        ``ID`` in the first cycle after the APB window; ``STATE`` read until 0x0,
+                        with ``CORE_RESET``, ``COMMITTED`` and ``CORE_CONFIGURED`` clear in every
+                        read; starts on cells 0, 1 and 2, 40 cycles apart, with every stream output
+                        low; ``COUNT0`` 0x0003_0000, ``DROP_COUNT`` 3 and ``LAST`` cause 4 with cell 2
+setup, both             ``ID`` in the first cycle after the APB window; ``STATE`` 0x0 after 200 idle
+                        cycles; the three starts of the boot, rejected as unconfigured
+status, both            ``COUNT1`` 0 in the first access after both windows; ``IRQ_STATUS`` 0 with
+                        ``IRQ_ENABLE`` 7 and ``COUNT1`` 0 after 200 idle cycles
+status, core alone      four reads of ``COUNT1`` after a drain, each the counts before the reset or
+                        0 and never the counts before after 0; ``COUNT1`` 0 and ``IRQ_STATUS`` after
+                        200 idle cycles
+long APB reset          eight reads of ``COUNT1`` from the first cycle after the window, each 0 or
+                        the final counts and never 0 after the final counts; ``IRQ_STATUS`` 0 after
+                        1,000 idle cycles with ``IRQ_ENABLE`` 7; every status register
+status, APB alone       four reads of ``COUNT1`` as above; ``IRQ_STATUS`` 0 with ``IRQ_ENABLE`` 7 and
+                        the final ``COUNT1`` after 200 idle cycles
+setup, APB alone        ``ID`` in the first cycle after the window; ``STATE`` 0x8; an NB-IoT start
+                        and 24 RE on cell 0, which break only the LTE-M grid of the old set; then
+                        ``COUNT0`` 0x0001_0001 if the core kept the old set or 0x0000_0001 if it
+                        captured the new one, with no stream output under either
+======================  ==============================================================================
+
+For the last sequence the generator runs a second core model that holds
+the new set, and it fails when the two models part on the stream. A core
+reset after the read brings both to one state again.
+
+Only the first part of the boot runs from a random start state, on the
+netlists (section 6). Every other reset starts from the state that its run
+has reached.
+
+One hazard is not checked by any case. A core reset can withdraw a status
+request in the cycle after it was raised while ``apb_clk`` samples it. The
+copy side would then copy the snapshot as the core reloads it after a
+minimum reset, and complete the first handshake after the reset with a late
+acknowledge, if the handshake did not prevent it (specification 5.1: no
+copy or acknowledge while the APB side sees the core reset, and no snapshot
+until the reset's end has crossed back). The core reset sweep of a status
+transfer passes through these cycles, but every value that the copy side
+can take there is a snapshot that the core held, and a simulation without
+delays copies it whole. No port shows the hazard, so no case can fail on
+it, and its absence rests on the design of the handshake alone.
 
 4 Checks of the bench
 =====================
@@ -176,14 +303,22 @@ command            execution
                    output compared with zero
 ``APB_RESET``      ``apb_rst_n`` low for the given cycles, at least eight,
                    then the directed access of section 4.4
+``RESET``          the resets of section 2; without bit 48, an access held
+                   open through the APB reset and, unless bit 49 is set,
+                   the directed access of section 4.4 after it
+``RESET_WAIT``     waits for both release windows of an overlapped
+                   ``RESET``
+``APB_EITHER``     an APB3 read, ``apb_prdata`` compared under the mask with
+                   the values that the group still accepts
 ``END``            the directed core reset of section 4.4, then the next
                    case of the run, or the verdict after the last
 =================  ========================================================
 
 ``STEP`` and ``IDLE`` commands that follow each other form one unbroken run
-of cycles. Between other commands the stream inputs are low. An APB access
-that sees no ``apb_pready`` within 1,000 cycles, or a ``WAIT_CONFIG`` past
-its time-out, fails the run.
+of cycles, which an overlapped ``RESET`` does not break. Between other
+commands the stream inputs are low. A ``STEP`` while a ``RESET`` holds
+``core_rst_n`` fails the run. An APB access that sees no ``apb_pready``
+within 1,000 cycles, or a ``WAIT_CONFIG`` past its time-out, fails the run.
 
 4.3 Checks in every cycle
 -------------------------
@@ -229,13 +364,22 @@ them around every case.
 =====================  ======================================================
 sequence               checks
 =====================  ======================================================
-boot                   Both resets fall together. An access is held open
-                       during the APB reset and must not complete. The APB
-                       reset is released first, ``ID`` is read in the first
-                       cycle after the four release edges, and ``STATE``
-                       must read 0x1 while the core is still in reset.
-                       After the core reset is released, ``STATE`` must
-                       read 0x0.
+boot                   Both resets fall together twice, and each time an
+                       access is held open during the APB reset and must
+                       not complete. The first time each is held for its
+                       minimum length (core 8 to 15 edges, APB 8 to 11), so
+                       the core is released first. ``ID`` is read in the
+                       first cycle after the four release edges, ``STATE``
+                       is read until 0x0 and no read may show
+                       ``CORE_RESET``, ``COMMITTED`` or
+                       ``CORE_CONFIGURED``. Starts on cells 0, 1 and 2, 40
+                       cycles apart, must then leave every stream output
+                       low and be rejected as unconfigured (section 3.1).
+                       The second time the APB reset is released first,
+                       ``ID`` is read in the first cycle after the four
+                       release edges, and ``STATE`` must read 0x1 while the
+                       core is still in reset. After the core reset is
+                       released, ``STATE`` must read 0x0.
 ``APB_RESET``          An access held open must not complete, and ``ID``
                        is read in the first cycle after the four release
                        edges.
@@ -369,12 +513,14 @@ description of the gate-level check, ``signoff help function``, reads:
    reset has acted.
 
 Every run begins with the boot sequence of section 4.4, so on the two
-netlists the boot reset (both resets together, the APB reset released
-first, then the core reset) is the one reset that runs from a random start
-state and from all ones. The later resets of a run start from the state
-that the run has reached, not from a random one: the core resets of
-``reset_core`` and ``reset_retired``, the APB resets of ``reset_apb``, the
-boot that precedes the second case of a run, and the directed core reset
+netlists the first part of the boot (both resets in one instant at their
+minimum length, the core released first) is the one reset that runs from a
+random start state and from all ones. The starts that follow it must be
+rejected as unconfigured, so a start state that the resets leave with a
+setup in the core fails the run. The later resets of a run start from the
+state that the run has reached, not from a random one: the second part of
+the boot, the resets of ``reset_core``, ``reset_retired`` and ``reset_apb``,
+the boot that precedes the second case of a run, and the directed core reset
 at the end of every case. The gate-level check needs the synthesized and
 final netlists, so it runs with ``make signoff`` and not in CI. Run with the
 bench of commit ``fcbdadc`` on the two netlists of run 012 (frozen RTL), it
@@ -679,3 +825,19 @@ fault left 200 bits unproven, and its search stopped in its second step
 (15.4 million clauses) at the 6 GB limit after 453 s, so it reported
 undecided. The bench under sign-off, coverage and mutants were not run on
 24bfc03 or e9bd270 as part of this comparison.
+
+8.6 Reset handshakes
+--------------------
+
+Commit 82a01e3 changed the reset handshakes of ``prd_cdc`` (specification
+5.1), which is a change of function, so ``make check-frozen`` no longer
+passes and is not a check for it. Run on 82a01e3 with that commit's cases,
+it reported ``prd_cdc`` not equivalent (``status_data`` differs at step 4
+from a common zero state), ``prd`` undecided (the 6 GB limit after 979 s)
+and the seven other modules proved. In lockstep 18 of 24 runs were equal,
+and ``regs``, ``reset_apb`` and ``reset_core`` differed from both start
+states: ``irq`` at cycle 5,201 of ``regs`` and a read at the first
+difference of each reset run. The reset cases of section 3.1 judge the
+changed handshakes instead. The script still serves a later change that
+must leave the function unchanged, with ``EQUIV_COMMIT`` set to a commit
+after 82a01e3.

@@ -2,9 +2,11 @@
 # case_file.py: command words of a PRD case file
 # ===========================================================================
 
+import copy
+
 from prd_model import (ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_CTRL, ADDR_IRQ_STATUS,
-                       ADDR_LANE, ADDR_LAST, ADDR_RANK, ADDR_STATE, Core, Inputs, Registers,
-                       registers_from_setup)
+                       ADDR_LANE, ADDR_LAST, ADDR_RANK, ADDR_STATE, TERM_DELAY, Core, Inputs,
+                       Registers, registers_from_setup)
 
 END = 0
 STEP = 1
@@ -13,10 +15,16 @@ APB_READ = 3
 WAIT_CONFIG = 4
 IDLE = 5
 APB_RESET = 6
+RESET = 7
+RESET_WAIT = 8
+APB_EITHER = 9
 
 DRAIN_STEPS = 40
 STATUS_SETTLE = 200
 WAIT_TIMEOUT = 4000
+
+# Shortest apb_clk period of any run, in core_clk cycles
+APB_PERIOD_MIN = 4.99
 
 STATUS_REGISTERS = (ADDR_STATE, ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_LAST,
                     ADDR_LANE, ADDR_RANK, ADDR_IRQ_STATUS)
@@ -45,7 +53,8 @@ class Case:
         self.words = []
         self.quiet_steps = DRAIN_STEPS
         self.outputs = []
-        self.irq_known = True
+        self.held = None
+        self.alternate = None
 
     @property
     def cycles(self):
@@ -56,6 +65,8 @@ class Case:
     def step(self, inputs=None):
         inputs = inputs or Inputs()
         outputs = self.core.step(inputs)
+        if self.alternate is not None:
+            assert self.alternate.step(inputs) == outputs, f"{self.name}: outcomes part"
         self.registers.update_irq()
         self.outputs.append(outputs)
         word = STEP << 124 | inputs.core_reset << 121 | int(outputs.judged) << 120
@@ -89,6 +100,7 @@ class Case:
     def check_quiet(self):
         assert self.quiet_steps >= DRAIN_STEPS, f"{self.name}: APB command before drain"
         assert not self.core.outputs
+        assert self.held is None, f"{self.name}: APB command in an overlapped reset"
 
     def apb_write(self, address, data):
         self.check_quiet()
@@ -98,8 +110,6 @@ class Case:
     def apb_read(self, address, mask=None):
         self.check_quiet()
         data, model_mask, error = self.registers.read(address)
-        if address == ADDR_IRQ_STATUS and not self.irq_known:
-            model_mask = 0
         if mask is not None:
             model_mask &= mask
         data &= model_mask
@@ -115,11 +125,73 @@ class Case:
 
     def apb_reset(self, cycles=8):
         self.check_quiet()
-        status = self.core.status
-        if status.end_count or status.pass_count or status.drop_count:
-            self.irq_known = False
         self.registers.reset()
         self.words.append(APB_RESET << 124 | cycles)
+
+    def reset(self, core_edges=8, apb_edges=8, delay=0, read_id=True):
+        """Resets falling in one instant, delay core_clk cycles after the last command."""
+        self.check_quiet()
+        if core_edges:
+            self.core.reset_idle()
+        if apb_edges:
+            self.registers.reset()
+        self.words.append(RESET << 124 | int(not read_id) << 49 | delay << 32
+                          | apb_edges << 16 | core_edges)
+
+    def reset_overlapped(self, core_edges=0, apb_edges=8, delay=0):
+        """Resets falling delay core_clk cycles after the next apb_clk edge, while
+        the following commands run on until reset_wait."""
+        assert self.held is None
+        self.held = (core_edges, apb_edges, delay, self.cycles)
+        self.words.append(RESET << 124 | 1 << 48 | delay << 32 | apb_edges << 16 | core_edges)
+
+    def apb_write_in_reset(self, address, data):
+        """The APB write that an overlapped reset meets, right after it."""
+        assert self.held is not None and self.words[-1] >> 124 == RESET
+        assert self.quiet_steps >= DRAIN_STEPS and not self.core.outputs
+        error = self.registers.write(address, data)
+        self.words.append(APB_WRITE << 124 | error << 44 | address << 32 | data)
+
+    def reset_wait(self):
+        core_edges, apb_edges, delay, start = self.held
+        stepped = self.cycles - start
+        if core_edges:
+            assert stepped == 0, f"{self.name}: STEP in an overlapped core reset"
+            self.core.reset_idle()
+        if stepped:
+            assert stepped < delay + (apb_edges - 1) * APB_PERIOD_MIN - 1, \
+                f"{self.name}: the stream outlasts the APB reset"
+            assert self.quiet_steps > TERM_DELAY and not self.core.outputs
+        if apb_edges:
+            self.registers.reset()
+        self.held = None
+        self.words.append(RESET_WAIT << 124)
+        self.quiet_steps = max(self.quiet_steps, DRAIN_STEPS)
+
+    def apb_read_either(self, address, first, restart=True):
+        """A read that returns first, or the model's value from then on."""
+        self.check_quiet()
+        data, mask, error = self.registers.read(address)
+        self.words.append(APB_EITHER << 124 | int(restart) << 109 | error << 108 | address << 96
+                          | mask << 64 | (data & mask) << 32 | (first & mask))
+
+    # ---- Outcomes of a race -----------------------------------------------
+
+    def fork(self):
+        """A second core that takes the other outcome and must give the same stream."""
+        self.alternate = copy.deepcopy(self.core)
+        return self.alternate
+
+    def alternate_read(self, address):
+        view = copy.copy(self.registers)
+        view.core = self.alternate
+        data, mask, _ = view.read(address)
+        return data & mask
+
+    def join(self):
+        assert self.alternate.status == self.core.status
+        assert self.alternate.pending_setup == self.core.pending_setup
+        self.alternate = None
 
     def program(self, setup):
         for address, value in registers_from_setup(setup).items():

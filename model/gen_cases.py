@@ -11,7 +11,7 @@ from dataclasses import replace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from case_file import Case  # noqa: E402
+from case_file import STATUS_SETTLE, Case  # noqa: E402
 from prd_model import (LANES, ADDR_ATTEMPT, ADDR_CELL, ADDR_COUNT0, ADDR_COUNT1,  # noqa: E402
                        ADDR_COUNT2, ADDR_CTRL, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS,
                        ADDR_LANE, ADDR_LAST, ADDR_LOOP, ADDR_OFFSET, ADDR_RANK, ADDR_STATE,
@@ -34,6 +34,16 @@ CELL_NBIOT_PLAIN = Cell(n_id=450, alloc=NB_IOT, delta_ss=29, cs_base=5)
 
 SETUP_BASE = Setup(cells=(CELL_GROUP, CELL_SEQUENCE, CELL_NBIOT), half_spacing=768,
                    loop_shift=4, retire_shift=1, retire_en=1, first=1, period=1)
+
+# No attempt, so that two setups can give the same stream
+SETUP_QUIET = replace(SETUP_BASE, first=0)
+SETUP_QUIET_NBIOT = replace(SETUP_QUIET, cells=(CELL_NBIOT, CELL_SEQUENCE, CELL_NBIOT))
+
+# Reset delays in core_clk cycles. From the edge that starts the setup
+# phase of a commit, 46 delays put the APB reset's action on every apb_clk
+# edge of the transfer, and 45 delays span more than one status transfer.
+SETUP_SWEEP = 46
+STATUS_SWEEP = 45
 
 
 def with_crc(inputs, passed, tag):
@@ -83,6 +93,27 @@ def subcarrier_gaps(transmitter, reps, seed, share=0.08, longest=3):
                 if chooser.random() < share and (rep, sym, sc) != (1, 0, 0):
                     gaps[(rep, sym, sc)] = chooser.randint(1, longest)
     return gaps
+
+
+def crc_traffic(case, cycles, tag, starts=()):
+    """A CRC result every third cycle, pass and fail in turn, and rejected starts."""
+    for n in range(cycles):
+        inputs = Inputs()
+        if n % 3 == 0:
+            inputs = with_crc(inputs, n // 3 % 2 == 0, tag)
+        elif n in starts:
+            inputs = Inputs(valid=1, occ_start=1, cell=3, tag=tag + 1 + n % 64, slot=1)
+        case.step(inputs)
+
+
+def probe_unconfigured(case, tag):
+    """Starts on cells 0 to 2, 40 cycles apart, all rejected as unconfigured."""
+    for cell_index in range(3):
+        case.step(Inputs(valid=1, occ_start=1, cell=cell_index, tag=tag + cell_index,
+                         slot=cell_index))
+        gap(case, 39)
+    assert case.core.status.last_cause == 4 and case.core.status.end_count == 3
+    case.check_status((ADDR_COUNT0, ADDR_COUNT2, ADDR_LAST))
 
 
 def retired_lanes(ranking):
@@ -380,6 +411,50 @@ def case_reset_core():
     case.wait_config()
     occasion(case, nbiot_user(150, offset=-780 / 65536, slot=5), 1, 2, 0x70)
     case.check_status()
+
+    # both resets in one instant in each cycle of a setup transfer, with the
+    # core held for its minimum length and released first, or held until
+    # after the APB window and released last
+    for core_edges in (8, 64):
+        for k in range(SETUP_SWEEP):
+            case.program(sweep_setup(k))
+            case.apb_read(ADDR_STATE)
+            case.apb_write(ADDR_CELL[2], sweep_setup(k + 1).cells[2].word())
+            case.reset_overlapped(core_edges=core_edges, apb_edges=8, delay=k)
+            case.apb_write_in_reset(ADDR_CTRL, 1)
+            case.reset_wait()
+            case.apb_read(ADDR_ID)
+            case.idle(STATUS_SETTLE)
+            case.apb_read(ADDR_STATE)
+            probe_unconfigured(case, 0x80 + k)
+
+    # both resets in each cycle of a status transfer, with counts to clear
+    for core_edges in (8, 64):
+        for k in range(STATUS_SWEEP):
+            crc_traffic(case, 18, 0x20 + k)
+            case.drain()
+            case.reset(core_edges=core_edges, apb_edges=8, delay=k, read_id=False)
+            case.apb_read(ADDR_COUNT1)
+            case.apb_write(ADDR_IRQ_ENABLE, 0x7)
+            case.idle(STATUS_SETTLE)
+            case.apb_read(ADDR_IRQ_STATUS)
+            case.apb_read(ADDR_COUNT1)
+
+    # core reset alone in each cycle of a status transfer. Reads may return
+    # the last snapshot before the reset until the first one after it.
+    for k in range(STATUS_SWEEP):
+        crc_traffic(case, 18, 0x60 + k)
+        case.drain()
+        case.idle(STATUS_SETTLE)
+        before = case.registers.read(ADDR_COUNT1)[0]
+        gap(case, k)
+        case.core_reset(8)
+        case.drain()
+        for read in range(4):
+            case.apb_read_either(ADDR_COUNT1, before, restart=read == 0)
+        case.idle(STATUS_SETTLE)
+        case.apb_read(ADDR_COUNT1)
+        case.apb_read(ADDR_IRQ_STATUS)
     return case
 
 
@@ -408,9 +483,8 @@ def case_reset_apb():
     occasion(case, nbiot_user(112, offset=0.015), 1, 2, 0x52)
     case.drain()
 
-    # both resets together, then a fresh setup
-    case.apb_reset(8)
-    case.core_reset(8)
+    # both resets in one instant at their minimum length, then a fresh setup
+    case.reset(core_edges=8, apb_edges=8)
     case.idle(100)
     case.apb_read(ADDR_STATE)
     setup = replace(SETUP_BASE, cells=(CELL_PLAIN, CELL_SEQUENCE, CELL_NBIOT_PLAIN),
@@ -419,6 +493,61 @@ def case_reset_apb():
     occasion(case, nbiot_user(113, cell=CELL_NBIOT_PLAIN, slot=17), 2, 2, 0x53)
     case.check_status((ADDR_STATE, ADDR_COUNT0, ADDR_COUNT1, ADDR_COUNT2, ADDR_LAST,
                        ADDR_LANE, ADDR_RANK))
+
+    # a long APB reset while the counts move, then reads from the first
+    # cycle after it: the copy is either cleared or a snapshot taken after
+    # the reset, and no interrupt follows
+    case.program(SETUP_BASE)
+    case.apb_write(ADDR_IRQ_ENABLE, 0x7)
+    crc_traffic(case, 18, 0x54)
+    case.drain()
+    case.idle(260)
+    case.reset_overlapped(apb_edges=100)
+    crc_traffic(case, 300, 0x55, starts=range(1, 300, 30))
+    case.drain()
+    case.reset_wait()
+    for read in range(8):
+        case.apb_read_either(ADDR_COUNT1, 0, restart=read == 0)
+    case.apb_write(ADDR_IRQ_ENABLE, 0x7)
+    case.idle(1000)
+    case.apb_read(ADDR_IRQ_STATUS)
+    case.check_status()
+
+    # APB reset alone at its minimum length in each cycle of a status
+    # transfer, with CRC results before and during it
+    for k in range(STATUS_SWEEP):
+        case.reset_overlapped(apb_edges=8, delay=k)
+        crc_traffic(case, k + 24, 0x56)
+        gap(case, 4)
+        case.reset_wait()
+        for read in range(4):
+            case.apb_read_either(ADDR_COUNT1, 0, restart=read == 0)
+        case.apb_write(ADDR_IRQ_ENABLE, 0x7)
+        case.idle(STATUS_SETTLE)
+        case.apb_read(ADDR_IRQ_STATUS)
+        case.apb_read(ADDR_COUNT1)
+
+    # APB reset alone at its minimum length in each cycle of a setup
+    # transfer. The core keeps the set that it holds, the old one or the
+    # new one if it was captured, and the two differ in the allocation of
+    # cell 0, so an NB-IoT start on it breaks only under the old one.
+    for k in range(SETUP_SWEEP):
+        case.program(SETUP_QUIET)
+        case.apb_read(ADDR_STATE)
+        case.apb_write(ADDR_CELL[0], CELL_NBIOT.word())
+        case.reset_overlapped(apb_edges=8, delay=k)
+        case.apb_write_in_reset(ADDR_CTRL, 1)
+        case.reset_wait()
+        case.fork().receive_setup(SETUP_QUIET_NBIOT)
+        case.apb_read(ADDR_ID)
+        case.apb_read(ADDR_STATE)
+        case.stream(occasion_inputs(nbiot_user(300 + k), 1, 0, 0x57)[:24])
+        case.drain()
+        case.idle(STATUS_SETTLE)
+        case.apb_read_either(ADDR_COUNT0, case.alternate_read(ADDR_COUNT0))
+        case.core_reset(8)
+        case.drain()
+        case.join()
     return case
 
 

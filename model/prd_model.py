@@ -481,10 +481,13 @@ class Core:
         return self.emit(n)
 
     def enter_reset(self, n):
+        self.reset_idle()
+        self.unjudged = {n, n + 1, n + 2}
+
+    def reset_idle(self):
         self.clear_datapath()
         self.pending_setup = None
         self.status = Status()
-        self.unjudged = {n, n + 1, n + 2}
 
     def emit(self, n):
         if self.in_reset or n < self.blocked_until:

@@ -21,10 +21,14 @@ module prd_tb;
   localparam logic [3:0] CMD_WAIT_CONFIG = 4'd4;
   localparam logic [3:0] CMD_IDLE        = 4'd5;
   localparam logic [3:0] CMD_APB_RESET   = 4'd6;
+  localparam logic [3:0] CMD_RESET       = 4'd7;
+  localparam logic [3:0] CMD_RESET_WAIT  = 4'd8;
+  localparam logic [3:0] CMD_APB_EITHER  = 4'd9;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_STATE      = 12'h008;
   localparam logic [11:0] ADDR_COUNT0     = 12'h040;
+  localparam logic [11:0] ADDR_COUNT1     = 12'h044;
   localparam logic [11:0] ADDR_COUNT2     = 12'h048;
   localparam logic [11:0] ADDR_LAST       = 12'h04C;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h060;
@@ -33,6 +37,7 @@ module prd_tb;
   localparam int APB_TIMEOUT   = 1000;
   localparam int STATUS_POLLS  = 200;
   localparam int NBIOT_SYMBOL  = 24;
+  localparam int PROBE_SPACING = 40;
   localparam logic [7:0] PROBE_TAG = 8'hA5;
 
   // ===========================================================================
@@ -610,51 +615,197 @@ module prd_tb;
     crc_tag      = '0;
   endtask
 
-  // An access is held open through the APB reset and must not complete,
-  // then the first access after the four release edges must.
-  task automatic apb_reset(input int cycles);
-    int length;
+  // ---- Reset processes
+  // Each reset is held and released by a process of its own, so that both
+  // can fall in one instant and end in either order while the main
+  // sequence goes on. An access is held open through the APB reset and
+  // must not complete.
+  event core_hold_start;
+  event apb_hold_start;
+  event reset_timer_start;
+  int   core_hold_length = 0;
+  int   apb_hold_length  = 0;
+  bit   apb_hold_access  = 1'b0;
+  bit   core_hold_done   = 1'b1;
+  bit   apb_hold_done    = 1'b1;
+  bit   reset_timer_done = 1'b1;
 
-    length = cycles < 8 ? 8 : cycles;
-    @(posedge apb_clk);
-    #(apb_drive_ns + random_fraction() * (apb_sample_ns - apb_drive_ns));
-    apb_rst_n = 1'b0;
-    repeat (3) @(posedge apb_clk);
-
-    #(apb_drive_ns);
-    apb_psel  = 1'b1;
-    apb_paddr = ADDR_ID;
-    @(posedge apb_clk);
-    #(apb_drive_ns);
-    apb_penable = 1'b1;
-    repeat (length - 4) @(posedge apb_clk);
-
-    #(apb_drive_ns);
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
-    apb_paddr   = '0;
-    #(random_fraction() * (apb_sample_ns - apb_drive_ns));
-    apb_rst_n  = 1'b1;
-    irq_enable = '0;
-
-    repeat (3) @(posedge apb_clk);
-    check_id();
-  endtask
+  logic [127:0] reset_timer_word;
 
   task automatic core_reset_edge(input logic level);
     #(random_fraction() * (core_sample_ns - core_drive_ns) * 0.8);
     core_rst_n = level;
   endtask
 
-  // Boot with the APB side first, then the core, as software will.
-  task automatic boot();
-    apb_reset(8 + random_below(4));
+  task automatic apb_hold(input int length, input bit hold_access);
+    repeat (3) @(posedge apb_clk);
+    #(apb_drive_ns);
+    if (hold_access) begin
+      apb_psel  = 1'b1;
+      apb_paddr = ADDR_ID;
+    end
+    @(posedge apb_clk);
+    #(apb_drive_ns);
+    if (hold_access)
+      apb_penable = 1'b1;
+    repeat (length - 4) @(posedge apb_clk);
+
+    #(apb_drive_ns);
+    if (hold_access) begin
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_paddr   = '0;
+    end
+    #(random_fraction() * (apb_sample_ns - apb_drive_ns));
+    apb_rst_n  = 1'b1;
+    irq_enable = '0;
+    repeat (3) @(posedge apb_clk);
+  endtask
+
+  initial begin
+    forever begin
+      @(core_hold_start);
+      do begin
+        @(posedge core_clk);
+        #(core_drive_ns);
+      end while (core_reset_edges < core_hold_length);
+      core_reset_edge(1'b1);
+      do begin
+        @(posedge core_clk);
+        #(core_drive_ns);
+      end while (core_release_edges < 4);
+      core_hold_done = 1'b1;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(apb_hold_start);
+      apb_hold(apb_hold_length, apb_hold_access);
+      apb_hold_done = 1'b1;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(reset_timer_start);
+      @(posedge apb_clk);
+      repeat (int'(reset_timer_word[47:32])) @(posedge core_clk);
+      #(core_drive_ns + random_fraction() * (core_sample_ns - core_drive_ns) * 0.8);
+      resets_fall(int'(reset_timer_word[15:0]), int'(reset_timer_word[31:16]), 1'b0);
+      reset_timer_done = 1'b1;
+    end
+  end
+
+  // Lengths are in rising edges of each reset's own clock, and 0 leaves
+  // that reset as it is. Each process ends in the last cycle of its window.
+  task automatic resets_fall(input int core_length, input int apb_length, input bit hold_access);
+    if (core_length > 0) begin
+      core_rst_n       = 1'b0;
+      core_hold_done   = 1'b0;
+      core_hold_length = core_length < 8 ? 8 : core_length;
+      -> core_hold_start;
+    end
+    if (apb_length > 0) begin
+      apb_rst_n       = 1'b0;
+      apb_hold_done   = 1'b0;
+      apb_hold_length = apb_length < 8 ? 8 : apb_length;
+      apb_hold_access = hold_access;
+      -> apb_hold_start;
+    end
+  endtask
+
+  task automatic reset_instant();
+    @(posedge core_clk);
+    #(core_drive_ns);
+    core_inputs_low();
+    #(random_fraction() * (core_sample_ns - core_drive_ns) * 0.8);
+  endtask
+
+  // The first access after the four release edges must complete.
+  task automatic apb_reset(input int cycles);
+    @(posedge apb_clk);
+    #(apb_drive_ns + random_fraction() * (apb_sample_ns - apb_drive_ns));
+    resets_fall(0, cycles, 1'b1);
+    wait (apb_hold_done);
+    check_id();
+  endtask
+
+  // ---- Boot
+  // Both resets fall in one instant, twice. The first time each is held for
+  // its minimum length, so the core leaves reset while the APB side is
+  // still in it, from whatever state power-up left. No read may then show
+  // a setup, and starts on all three cells must be rejected as
+  // unconfigured. The second time the APB side is released first, as
+  // software will boot, which also clears the counts of the probe.
+  task automatic boot(input bit power_up);
+    // At power-up both fall after time 0, so that the asynchronous clears
+    // see an edge.
+    if (power_up)
+      #(core_drive_ns * 0.5);
+    else
+      reset_instant();
+    resets_fall(8 + random_below(8), 8 + random_below(4), 1'b1);
+    wait (apb_hold_done);
+    check_id();
+    wait (core_hold_done);
+    state_settles(32'h0, 32'hD, "STATE after both resets at their minimum length");
+    probe_unconfigured();
+
+    reset_instant();
+    core_rst_n = 1'b0;
+    resets_fall(0, 8 + random_below(4), 1'b1);
+    wait (apb_hold_done);
+    check_id();
     apb_check(ADDR_STATE, 32'h1, 32'hF, 1'b0);
 
     @(posedge core_clk);
     #(core_drive_ns);
     core_reset_edge(1'b1);
     apb_poll(ADDR_STATE, 32'h0, 32'hF, STATUS_POLLS, "STATE after core reset release at boot");
+  endtask
+
+  // STATE is read until its low bits equal expected, and no read may show
+  // a bit of forbidden.
+  task automatic state_settles(input logic [31:0] expected, input logic [31:0] forbidden, input string what);
+    logic [31:0] rdata;
+    logic        slverr;
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      apb_read(ADDR_STATE, rdata, slverr);
+      if (((rdata & forbidden) != '0) || $isunknown(rdata[3:0]) || slverr !== 1'b0) begin
+        report_error($sformatf("%s: reads 0x%08h pslverr %b, bits 0x%0h must stay clear",
+                               what, rdata, slverr, forbidden));
+        return;
+      end
+      if (rdata[3:0] == expected[3:0])
+        return;
+    end
+    report_error($sformatf("%s: reads 0x%08h, expected 0x%08h", what, rdata, expected));
+  endtask
+
+  // Starts on cells 0 to 2 with the markers of the first RE of an occasion,
+  // one every PROBE_SPACING cycles.
+  task automatic probe_unconfigured();
+    for (int setup_cell = 0; setup_cell < 3; setup_cell++) begin
+      @(posedge core_clk);
+      #(core_drive_ns);
+      re_valid     = 1'b1;
+      re_occ_start = 1'b1;
+      re_cell      = 2'(setup_cell);
+      re_tag       = PROBE_TAG + 8'(setup_cell + 1);
+      re_slot      = 5'(setup_cell);
+      expect_on    = 1'b1;
+      expect_out   = '0;
+      do_idle(PROBE_SPACING - 1);
+    end
+    @(posedge core_clk);
+    #(core_drive_ns);
+    expect_on = 1'b0;
+
+    apb_poll(ADDR_COUNT0, 32'h0003_0000, 32'hFFFF_FFFF, STATUS_POLLS, "COUNT0 after three starts without a setup");
+    apb_poll(ADDR_COUNT2, 32'h0000_0003, 32'h0000_FFFF, STATUS_POLLS, "COUNT2 after three starts without a setup");
+    apb_poll(ADDR_LAST, {7'd0, 3'd4, 12'd0, 2'd2, PROBE_TAG + 8'd3}, 32'h01C0_03FF, STATUS_POLLS,
+             "LAST after three starts without a setup");
   endtask
 
   // A core reset alone with a start and a CRC pass presented_cycle inside it,
@@ -740,6 +891,10 @@ module prd_tb;
     expect_on    = word[120];
     expect_out   = word[116:56];
     expect_line  = case_line;
+    if (!core_hold_done || (!reset_timer_done && reset_timer_word[15:0] != '0)) begin
+      report_error("STEP while a RESET holds core_rst_n");
+      finish_fail();
+    end
     if (core_rst_n !== !word[121])
       core_reset_edge(!word[121]);
   endtask
@@ -780,6 +935,62 @@ module prd_tb;
     end
   endtask
 
+  // A RESET with bit 48 set returns at once, and the resets fall delay
+  // core_clk cycles after the next rising edge of apb_clk, while the
+  // commands that follow run on until RESET_WAIT. Otherwise they fall delay
+  // cycles after the command starts, and the command ends in the last cycle
+  // of both windows, with ID read in the first cycle after the APB window
+  // unless bit 49 is set.
+  task automatic do_reset(input logic [127:0] word);
+    if (word[48]) begin
+      reset_timer_word = word;
+      reset_timer_done = 1'b0;
+      -> reset_timer_start;
+      return;
+    end
+    repeat (int'(word[47:32]) + 1) @(posedge core_clk);
+    #(core_drive_ns + random_fraction() * (core_sample_ns - core_drive_ns) * 0.8);
+    resets_fall(int'(word[15:0]), int'(word[31:16]), 1'b1);
+    if (word[31:16] != '0) begin
+      wait (apb_hold_done);
+      if (!word[49])
+        check_id();
+    end
+    wait (core_hold_done);
+  endtask
+
+  task automatic reset_wait();
+    wait (reset_timer_done);
+    wait (apb_hold_done);
+    wait (core_hold_done);
+  endtask
+
+  // A read that may return either of two values. Once it has returned the
+  // second, the first is no longer accepted until a read with bit 109 set.
+  bit either_second = 1'b0;
+
+  task automatic apb_either(input logic [127:0] word);
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [31:0] mask;
+    bit          matches_first;
+    bit          matches_second;
+
+    mask = word[95:64];
+    if (word[109])
+      either_second = 1'b0;
+    apb_read(word[107:96], rdata, slverr);
+    matches_first  = ((rdata ^ word[31:0]) & mask) == '0 && !either_second;
+    matches_second = ((rdata ^ word[63:32]) & mask) == '0;
+    if ((!matches_first && !matches_second) || $isunknown(rdata & mask) || slverr !== word[108])
+      report_error($sformatf("APB read of 0x%03h: 0x%08h pslverr %b, expected %s0x%08h under mask 0x%08h pslverr %b",
+                             word[107:96], rdata, slverr,
+                             either_second ? "" : $sformatf("0x%08h or ", word[31:0]),
+                             word[63:32], mask, word[108]));
+    if (matches_second && ((word[31:0] ^ word[63:32]) & mask) != '0)
+      either_second = 1'b1;
+  endtask
+
   function automatic real case_budget_ns();
     real budget;
     budget = 100000.0;
@@ -789,6 +1000,9 @@ module prd_tb;
         CMD_IDLE:        budget += core_period_ns * (real'(case_words[index][31:0]) + 2.0);
         CMD_WAIT_CONFIG: budget += apb_period_ns * (real'(case_words[index][31:0]) + 8.0);
         CMD_APB_RESET:   budget += apb_period_ns * (real'(case_words[index][31:0]) + 16.0);
+        CMD_RESET:       budget += core_period_ns * (real'(case_words[index][47:32]) + 16.0)
+                                   + core_period_ns * real'(case_words[index][15:0])
+                                   + apb_period_ns * (real'(case_words[index][31:16]) + 16.0);
         default:         budget += apb_period_ns * 16.0;
       endcase
     end
@@ -878,7 +1092,8 @@ module prd_tb;
     stepping = 1'b0;
     for (case_line = 1; case_line <= case_length + 1; case_line++) begin
       command = case_words[case_line - 1][127:124];
-      if (stepping && command != CMD_STEP && command != CMD_IDLE) begin
+      if (stepping && command != CMD_STEP && command != CMD_IDLE
+          && !(command == CMD_RESET && case_words[case_line - 1][48])) begin
         leave_steps();
         stepping = 1'b0;
       end
@@ -902,6 +1117,12 @@ module prd_tb;
         end
         CMD_APB_RESET:
           apb_reset(case_words[case_line - 1][31:0]);
+        CMD_RESET:
+          do_reset(case_words[case_line - 1]);
+        CMD_RESET_WAIT:
+          reset_wait();
+        CMD_APB_EITHER:
+          apb_either(case_words[case_line - 1]);
         default: begin
           report_error($sformatf("unknown command %0d", command));
           finish_fail();
@@ -963,19 +1184,7 @@ module prd_tb;
       load_case();
       watchdog_deadline_ns = $realtime + case_budget_ns();
 
-      if (index == 0) begin
-        // Both resets fall after time 0 so that the asynchronous clears see an edge.
-        #(core_drive_ns * 0.5);
-        core_rst_n = 1'b0;
-        apb_rst_n  = 1'b0;
-      end
-      else begin
-        @(posedge core_clk);
-        #(core_drive_ns);
-        core_inputs_low();
-        core_reset_edge(1'b0);
-      end
-      boot();
+      boot(index == 0);
       run_commands();
 
       // Workload acceptance

@@ -191,5 +191,19 @@ class Tracking(unittest.TestCase):
         self.assertEqual(sum(out.sym_last for out in outputs), 3)
 
 
+class Resets(unittest.TestCase):
+    def test_idle_core_reset_drops_setup_and_counts(self):
+        core = Core()
+        core.receive_setup(Setup())
+        core.step(Inputs(crc_valid=1))
+        core.reset_idle()
+        self.assertFalse(core.configured)
+        self.assertEqual(core.status.fail_count, 0)
+        core.step(Inputs(valid=1, occ_start=1, tag=7))
+        status = core.status
+        self.assertEqual((status.end_count, status.drop_count, status.last_cause, status.last_tag),
+                         (1, 1, 4, 7))
+
+
 if __name__ == "__main__":
     unittest.main()
