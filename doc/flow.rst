@@ -217,9 +217,12 @@ incremental route had stopped with DRT-1231 in each of three rounds in run
 flops that the ECO had not touched; a DRT-1231 on a clock pin or outside
 the set still fails the stage. After the route the design is extracted and
 timed again. Where setup at SS or hold at FF falls below the ECO's margin, a
-second round repairs and routes in the same way (``ECO_REPAIR_ROUNDS = 2``,
-the default; with 1 the first ECO route's result goes to the routed check),
-and a violation left after it fails the stage (``reports/eco_routed.txt``). In run 019 the stepped
+second round can repair and route in the same way (``ECO_REPAIR_ROUNDS =
+2``), and a violation left after the last round fails the stage
+(``reports/eco_routed.txt``). The default is one round: a full-scope ECO
+route moves hold by about as much as the repair margin (run 017: +10.0 ps
+after the repair, +0.7 ps at sign-off), so a second full route of about
+two hours cannot secure the margin either. In run 019 the stepped
 route raised no DRT-1231 but left 6,503 and then 2,875 violations after
 its first two steps (33.6 and 24.2 minutes, each step building every
 worker of the die), and was stopped, so ``ECO_ROUTE_SCOPE = full`` stays

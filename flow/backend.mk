@@ -97,11 +97,13 @@ CORES_eco = $(CORES_route)
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS  = 10
 
-# Repair rounds: 2 repairs and routes again where the first ECO route
-# misses a margin, 1 leaves that result to the routed check, which fails
-# only on a violation. Each full-scope round is a full route of about two
-# hours on eight threads.
-export ECO_REPAIR_ROUNDS = 2
+# Repair rounds. A full-scope ECO route routes every signal net again and
+# moves hold by about as much as the repair margin (run 017: +10.0 ps after
+# the repair, +0.7 ps at sign-off after the route), so a second round of
+# another two hours cannot secure the margin either. With 1 the ECO route's
+# result goes to the routed check, which fails on any violation; 2 repairs
+# and routes once more where a margin is missed there.
+export ECO_REPAIR_ROUNDS = 1
 
 # Slew and capacitance are repaired to this share below their limits; run
 # 011 repaired to 5% and missed the slew limit on two pins at sign-off
