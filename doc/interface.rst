@@ -270,8 +270,8 @@ The core sends a snapshot of ``COUNT0`` to ``RANK`` whenever the previous one
 has been acknowledged, about every 30 ns. A read returns one snapshot's value
 of that register; two reads can come from different snapshots. A read
 returns the core's state of at most 100 ns earlier. While the core is in
-reset and for 100 ns after, it may return the last snapshot before that
-reset, and for 100 ns after an APB reset it may return 0.
+reset and for 100 ns after, it may return the last snapshot copied before
+that reset, and for 100 ns after an APB reset it may return 0.
 ``IRQ_STATUS.END``, ``PASS`` and ``DROP`` are set when a new snapshot's
 ``END_COUNT``, ``PASS_COUNT`` or ``DROP_COUNT`` differs from the previous
 snapshot's; the first snapshot after an APB reset sets none. A bit set in

@@ -263,7 +263,31 @@ until the reset's end has crossed back). The core reset sweep of a status
 transfer passes through these cycles, but every value that the copy side
 can take there is a snapshot that the core held, and a simulation without
 delays copies it whole. No port shows the hazard, so no case can fail on
-it, and its absence rests on the design of the handshake alone.
+it.
+
+The rule of the copy side is checked inside the RTL instead, by
+``tb/prd_cdc_probe.sv``. ``tests/checks/run_track.sh`` binds it into the
+testbench together with the tracking probe of section 5.1 and executes
+every run of ``design.json``. The probe samples the signals below shortly
+before each rising edge of ``apb_clk``. At every edge before which the copy
+side sees the core reset (``core_reset_apb`` high and the APB reset low),
+each rule must hold, or the run fails.
+
+=========================  ============================================
+signal                     rule at that edge
+=========================  ============================================
+``cdc.status_strobe``      low before the edge
+``cdc.status_ack``         low after the edge
+``regs.status_copy``       unchanged by the edge
+=========================  ============================================
+
+The probe names signals inside the design, so it stays out of the sign-off
+bench (section 7). The script also builds a copy of the RTL in which
+``tests/cases/copy_in_reset.sed`` removes the ``~core_reset_apb`` term from
+``status_strobe``, and the ``reset_core`` run must then fail on a strobe in
+core reset. The other two rules were each seen to fail the ``reset_core``
+run once, by hand, on a copy of the RTL whose acknowledge ignores the core
+reset and on one whose status copy is cleared by the core reset.
 
 4 Checks of the bench
 =====================
@@ -452,9 +476,9 @@ The loop itself is measured by a separate build of the bench (section 5.1).
 -----------------
 
 ``tests/checks/run_track.sh`` builds the testbench with
-``tb/prd_track_probe.sv`` bound into it and executes every run of
-``design.json``. The probe reads these registers of each lane ``k`` by
-name.
+``tb/prd_track_probe.sv`` bound into it, together with the status probe of
+section 3.1, and executes every run of ``design.json``. The probe reads
+these registers of each lane ``k`` by name.
 
 ===============================================  ================================
 name                                             register
@@ -532,25 +556,28 @@ passes all twelve runs on both from every start.
 Sign-off's mutant check runs every bench run against mutated copies of the
 RTL. The results below come from ``signoff run signoff/prd.toml --only
 lock,design,bench,mutants,coverage -j 4`` on two commits, before and after
-the case ``estimate_gap`` was added. ``lock`` was not applicable in either
-run, because the worktree holds no lock to compare with.
+the case ``estimate_gap`` was added, and on the working tree of commit
+``4a90d86`` with the status probe of section 3.1, which is not part of the
+sign-off bench. ``lock`` was not applicable in the first two runs, because
+the worktree held no lock to compare with, and passed in the third.
 
-==============================  ===============  ===============
-figure                          ``f4bedcc``      ``889c93b``
-==============================  ===============  ===============
-mutants caught, all modules     30 of 30         30 of 30
-proved equivalent, replaced     3                3
-mutants caught, control logic   16 of 20         18 of 20
-control survivors               94, 97, 107,     94, 97
+==============================  ===============  ===============  ===============
+figure                          ``f4bedcc``      ``889c93b``      ``4a90d86``,
+                                                                  working tree
+==============================  ===============  ===============  ===============
+mutants caught, all modules     30 of 30         30 of 30         29 of 30
+proved equivalent, replaced     3                3                3
+mutants caught, control logic   16 of 20         18 of 20         18 of 20
+control survivors               94, 97, 107,     94, 97           94, 97
                                 109
-line coverage                   99.64%           99.64%
-                                (1,114 of        (1,114 of
-                                1,118)           1,118)
-branch coverage                 98.50%           98.50%
-                                (393 of 399)     (393 of 399)
-bench simulation, twelve runs   9.2 s            10.9 s
-mutant check                    454 s            362 s
-==============================  ===============  ===============
+line coverage                   99.64%           99.64%           99.65%
+                                (1,114 of        (1,114 of        (1,123 of
+                                1,118)           1,118)           1,127)
+branch coverage                 98.50%           98.50%           98.50%
+                                (393 of 399)     (393 of 399)     (394 of 400)
+bench simulation, twelve runs   9.2 s            10.9 s           15.6 s
+mutant check                    454 s            362 s            424 s
+==============================  ===============  ===============  ===============
 
 Mutants 107 and 109 were drawn after the move of every clock gate to the
 root clock. Each makes the estimate registers of one lane load in every
@@ -582,9 +609,43 @@ the same case with two idle cycles or none passes with both.
 ``mutants/runs/107.log.cmd`` and ``109.log.cmd`` of the run on ``889c93b``
 repeat these failures.
 
+Mutant 12 removes the ``~core_reset_apb`` term, added by commit
+``82a01e3``, from ``status_strobe`` in ``rtl/prd_cdc.sv``, so the status copy
+side may copy a request while it sees the core reset. It is the one
+survivor of all modules on the working tree. The copy can only happen in
+one case. The status request and the internal core reset must both rise
+between the same two ``apb_clk`` edges, and the second edge must come less
+than one ``core_clk`` cycle after the reset, before the reset has withdrawn
+the request. The request and the reset then reach the copy side at one
+edge, and the mutant copies the snapshot of that request, which the core
+took before the reset. Without the mutant the same snapshot is copied when
+that edge falls a little earlier, between the request and the reset, so
+the mutant gives an outcome at the ports that the design also gives for
+another phase of the clocks. No case can therefore fail on it.
+
+The status probe of section 3.1 catches the mutant, because it judges the
+rule of specification 5.1 inside the RTL. ``tests/checks/run_track.sh``
+applies the same change (``tests/cases/copy_in_reset.sed``) to a copy of
+the RTL, and the ``reset_core`` run then fails at 21,088.877 ns (case line
+16,296) with three strobes in core reset. Each strobe copied a snapshot
+equal to the copy that it replaced, so no port differed. On the working
+tree every run passes with 812 ``apb_clk`` edges judged in core reset.
+
+The probe cannot be added to the sign-off bench, and the sign-off figure
+above keeps mutant 12 as a survivor. With ``tb/prd_cdc_probe.sv`` added to
+the bench files of ``design.json`` in a scratch copy, ``signoff run
+signoff/prd.toml --only lock,design,bench`` passes every bench run on the
+RTL and fails the ``reset_core`` run on the mutant, but the design check
+fails on both with six places where the bench reaches inside the design
+(``bench/inside``). The mutant runs simulate a flattened netlist of the
+mutated RTL, in which ``prd_cdc`` is no instance, and the gate-level runs
+simulate the synthesized and final netlists, so the probe could judge
+neither.
+
 The two control mutants that survive on ``889c93b`` are described below,
 and no run within the bench's time budget reaches either. Both are the
-mutants of the same numbers on ``f4bedcc``.
+mutants of the same numbers on ``f4bedcc`` and on the working tree of
+``4a90d86``.
 
 ``rtl/prd_ingress.sv``, ``scale_k[0]`` inverted on the hold path of
 ``if (rep_inc)``. That path is taken only at the last RE of a repetition once

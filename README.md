@@ -225,7 +225,7 @@ ASAP7 platform of the flow.
 | `make views` | hand-off views of the final database into `build/prd/views`, each read back |
 | `make check-frozen` | the frozen RTL against the current one: equivalence run per module and lockstep bench |
 | `make lane-density` | placement density over each lane column of the final database (`ODB=` for another) |
-| `bash tests/checks/run_track.sh` | the tracking loop measured at the lanes' registers, and on a planted late stage |
+| `bash tests/checks/run_track.sh` | the tracking loop measured at the lanes' registers and the status crossing's rule in core reset, each also on a planted fault |
 | `bash tests/checks/run_gate.sh NETLIST` | scan shift and four-state runs on a netlist, and on planted faults |
 | `BLOCK=prd python3 scripts/targets.py` | the flow targets that the sign-off command does not measure |
 | `python3 scripts/wire_fit.py` | estimated against extracted wire delay of every sink on the final database, by fanout (sets the estimate's resistance factor, doc/flow.rst 2.3) |
