@@ -182,6 +182,20 @@ V7     On the south edge the clock port's driver, the      Fixed in the floorpla
        of wire over the SRAM row to the first row, and     (commit e00cd1d); the plan put it on the    earlier; run 017's model port timing
        every insertion delay carries 73 to 101 ps of it    south edge with the scan and reset ports    (the port driver adds 7.5 ps to input
                                                                                                        hold, 83 ps in run 014)
+V8     With both resets at their minimum length the core   Fixed in the RTL after release 1.0 (commit  ``run:reset_core`` (both resets in each
+       leaves reset while the APB reset's withdrawal of    82a01e3): after its reset the core takes a  cycle of a setup transfer, either
+       the setup request is still in its synchronizer,     request only once it has seen it low, and   release order); the boot of every run,
+       captures the set and reports ``CORE_CONFIGURED``    acknowledges one found high without         from random start states on the
+       without ``COMMITTED`` (STATE 0x8); occasions open   capturing it                                netlists
+       with a set that the APB reset withdrew, at
+       power-up a random one
+V9     An APB reset leaves the core's status request       Fixed in the RTL (commit 82a01e3): after    ``run:reset_apb`` (a 100-edge APB reset
+       standing, so the first copy after it is the         its reset the copy side copies only once    during CRC results, and the APB reset
+       snapshot taken before it, and the next snapshot     it has seen the request low; it neither     in each cycle of a status transfer);
+       sets an ``IRQ_STATUS`` bit for every count that     copies nor acknowledges while it sees a     ``run:reset_core``; the status probe of
+       moved during the reset                              core reset, and the core's first snapshot   ``tests/checks/run_track.sh``
+                                                           after a core reset waits for the reset's
+                                                           end to cross back
 =====  ==================================================  ==========================================  =======================================
 
 

@@ -248,7 +248,8 @@ Either reset may be applied alone. A core reset
 alone keeps the APB registers, and the APB side sends the committed setup
 again after it. Until that setup arrives, occasions are rejected as
 unconfigured. An APB reset alone leaves the core running on its own copy of
-the setup. The block specification, section 5.2, gives the full behaviour
+the setup. After both resets together the core holds no setup until the
+next commit. The block specification, section 5.2, gives the full behaviour
 and the interface specification, section 7, the windows in which the ports
 are held. With ``scan_mode`` high the reset ports reach the registers
 directly, bypassing the synchronizers.
@@ -263,7 +264,10 @@ held stable from request to acknowledge (block specification, sections 5.1
 and 8.5).
 
 The following table lists the crossings that sign-off's ``crossings`` check
-found in run 017's final netlist, 312 in all, each with its scheme.
+found in run 017's final netlist, 312 in all, each with its scheme. Commit
+82a01e3 adds one two-flop synchronizer, which brings the core reset level
+seen on ``apb_clk`` back to ``core_clk`` (block specification, section
+5.1).
 
 ======================  ==========================================  ====================================  =========
 scheme                  from                                        to                                    crossings

@@ -18,7 +18,14 @@ routes drawn the same way in doc/images/prd_run019_route.png
 (runs/019_incremental_eco.rst, section 7) and doc/images/prd_run020_route.png
 (runs/020_release_1_1.rst, section 3).
 
-**Status: release 1.0 at commit 0d33df4; SIGNOFF PASS, with the endpoint correlation target not met.** Run 017 is
+**Status: release 1.0 at commit 0d33df4; SIGNOFF PASS, with the endpoint correlation target not met, and with two reset faults in its clock-domain crossings that commit 82a01e3 mends.** With both resets at their minimum length,
+release 1.0 can leave the core a setup that was never committed, and an APB
+reset delivers the status snapshot taken before it. The mended RTL passes
+the bench, whose new reset cases fail on release 1.0's `prd_cdc.sv`
+(50d43db). Its layout is run 021 (runs/021_reset_handshakes.rst), `make
+signoff` from a clean checkout, which had reached the detailed route when
+this was written; until it signs off, release 1.0 is the latest signed-off
+layout, with the faults. Run 017 is
 `make signoff` on a clean checkout of 0d33df4 (runs/017_release.rst). Its
 sign-off gives **SIGNOFF PASS** with 27 checks passed, and the same build
 run with the release bars (`signoff run --release`) gives SIGNOFF PASS
@@ -58,23 +65,23 @@ that produced it. Setup is at SS and hold at FF, in ps.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only lock,design,bench`, commit deedcbe |
+| throughput, cycles per repetition | 2,016 | 2,016 | `signoff --only lock,design,bench,mutants,coverage`, commit 50d43db (CI) |
 | gap between occasions, cycles | 32 | 32 | same run |
 | latency, west port to east port, cycles | at most 16, fixed | 16 | same run |
 | tracking loop, cycles | at most 24 | 24 at every step load and retirement, measured at the lanes' registers | `tests/checks/run_track.sh`, commit 154fda0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (survivors 94 and 97, verification plan section 7) | `signoff --only lock,design,bench,mutants,coverage`, commit 889c93b |
-| line and branch coverage | 90% | 99.64% lines, 98.50% branches | same run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control (survivors 12, 94 and 97, verification plan section 7; 12 is caught by the status probe of `tests/checks/run_track.sh`, which the sign-off bench cannot hold) | `signoff --only lock,design,bench,mutants,coverage`, commit 50d43db (CI) |
+| line and branch coverage | 90% | 99.65% lines, 98.50% branches | same run |
 | standard cells | about 50,000 (the first estimate, six lanes; corrected to about 116,000 with five lanes, specification section 1.1) | 115,507 with five lanes (run 013); 116,313 for the frozen RTL (run 012), one lane 19,353, of which the DMRS correlator 11,486 | runs/013_one_level_gating.rst; specification section 1.1 |
 | starting utilization | 53% | 52.87% on the fixed outline | run 017 floorplan report (as run 016) |
 | die area | at most 58,421 um2 | 58,420.5 um2 (341.82 x 170.91 um) | run 017 sign-off `size` |
-| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin); +51.2 with the fitted wire resistance of d9ad0da (run 018); +37.6 with it from a clean checkout (run 019); -23.3 with the clock model of 49103e3, which leads each gate by its leaf depth (run 020) | run 017, runs/018_estimate_resistance.rst, runs 019 and 020 |
-| setup and hold after the clock tree | met | +42.0 and +8.2 (run 017); -1.8 and +7.0 with hold at the layers' own resistance (run 019, on a clock-gate enable path clocked 250 ps before its launching register); -0.6 and +6.1 (run 020, on the same kind of path) | run 017, run 019 and run 020 tree reports |
-| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3); 326.7 to 498.0 ps in run 019; 302.4 to 469.6 ps in run 020 | run 017, run 019 and run 020 tree reports |
-| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps; 54.2 to 79.9 ps in run 019; 45.2 to 68.6 ps in run 020 | run 017, run 019 and run 020 tree reports |
-| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019); longest 3, 35 delay buffers, with the limit of a69bcaa in a tree-stage trial on run 019's scan database; longest 3, 30 delay buffers (met, run 020) | run 017, run 019 and run 020 tree reports |
-| hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route (run 017); 2,181 and 203 with hold at the layers' own resistance (run 019); 2,281 and 367 (run 020) | runs 017, 019 and 020 |
-| SRAM clock-pin slew | at most 60 ps | 44.3 to 45.0 ps at SS | run 017 tree report |
-| global-route overflow | none | 0 (setup +2.6, TNS 0, hold +9.9, run 017); 0 (setup +8.0, TNS 0, hold +10.0, run 019) | run 017, run 019 |
+| setup after placement | WNS within 50 ps | +39.5 (estimated wires, ideal clocks with the gate and SRAM clock model, 80 ps margin); +51.2 with the fitted wire resistance of d9ad0da (run 018); +37.6 with it from a clean checkout (run 019); -23.3 with the clock model of 49103e3, which leads each gate by its leaf depth (run 020); +23.9 with the mended RTL (run 021) | run 017, runs/018_estimate_resistance.rst, runs 019 and 020, run 021 |
+| setup and hold after the clock tree | met | +42.0 and +8.2 (run 017); -1.8 and +7.0 with hold at the layers' own resistance (run 019, on a clock-gate enable path clocked 250 ps before its launching register); -0.6 and +6.1 (run 020, on the same kind of path); +43.1 and +6.5 (run 021) | run 017, run 019 and run 020 tree reports, run 021 |
+| clock insertion at SS, rising edge | at most 500 ps | 278.7 to 474.7 ps (met; run 016: 318.3 to 518.3); 326.7 to 498.0 ps in run 019; 302.4 to 469.6 ps in run 020; 307.9 to 469.5 ps in run 021 | run 017, run 019 and run 020 tree reports, run 021 |
+| SRAM clock lead over the lane flops | 40 to 90 ps | 43.5 to 83.5 ps; 54.2 to 79.9 ps in run 019; 45.2 to 68.6 ps in run 020; 41.7 to 78.4 ps in run 021 | run 017, run 019 and run 020 tree reports, run 021 |
+| delay-buffer chains after the tree | at most three in series (specification section 7.1) | longest 3, 40 delay buffers in 21 groups (met, run 017); longest 4, 46 in 22 groups (miss, run 019); longest 3, 35 delay buffers, with the limit of a69bcaa in a tree-stage trial on run 019's scan database; longest 3, 30 delay buffers (met, run 020); longest 3, 33 delay buffers (met, run 021) | run 017, run 019 and run 020 tree reports, run 021 |
+| hold buffers after the tree | well below 8,333 | 2,180 at the tree and 313 at global route (run 017); 2,181 and 203 with hold at the layers' own resistance (run 019); 2,281 and 367 (run 020); 2,741 and 221 (run 021) | runs 017, 019 and 020, run 021 |
+| SRAM clock-pin slew | at most 60 ps | 44.3 to 45.0 ps at SS; 44.6 to 45.5 ps in run 021 | run 017 tree report, run 021 tree report |
+| global-route overflow | none | 0 (setup +2.6, TNS 0, hold +9.9, run 017); 0 (setup +8.0, TNS 0, hold +10.0, run 019); 0 (setup +20.0, TNS 0, hold +10.0, run 021) | run 017, run 019, run 021 |
 | router violations | none | 0 after five iterations (77 minutes); the ECO's full route 0 after seven (124 minutes) (run 017). Run 019: 0 after five iterations (96 minutes); the incremental ECO route left 2,875 after its second step (55 minutes) and did not finish | run 017, run 019 |
 | setup and hold, routed and extracted | met | +16.2 and +3.3 before the ECO; +16.2 and +10.0 after its repair (270 cells) (run 017); +15.9 and +0.8 before, +15.9 and +10.0 after its repair (294 cells) (run 019) | run 017 and run 019, `flow/eco.tcl` |
 | sign-off, `make signoff` on a clean checkout | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed (28 with `--release`): setup +21.4 / +238.5 / +346.1 ps and hold +17.1 / +7.7 / +0.7 ps at SS / TT / FF, shift setup +645.3 ps at SS, power 90.94 mW, IR drop 0.71% (VDD) and 0.71% (VSS), slew worst 298.5 of 320 ps, DRC, LVS and routing clean; `lock` N/A in the clone | run 017, commit 0d33df4 (release 1.0) |
@@ -101,10 +108,31 @@ clock gating (24bfc03, design review V3) with the repeated product and
 Booth rows moved into package functions (e9bd270). `make check-frozen`
 compares the frozen RTL with the current one by a sequential equivalence
 run of each changed module and a lockstep run of both on every bench case
-(verification plan, section 8). CI runs the bench, mutants and coverage on
+(verification plan, section 8). A second change, of function, mends the
+reset handshakes of the clock-domain crossings (82a01e3), after bench
+cases of both resets at their minimum length and of either reset inside a
+transfer failed on the frozen handshakes; `make check-frozen` therefore
+reports `prd_cdc` not equivalent (verification plan, section 8.6). CI runs the bench, mutants and coverage on
 every commit.
 
 ## What is closed
+
+- Reset handshakes of the setup and status crossings (82a01e3): after its
+  own reset each receiving side takes a request only once it has seen it
+  low, the APB side neither copies nor acknowledges a status request while
+  it sees the core reset, and the core's first snapshot after a core reset
+  waits for the reset's end to cross back (specification 5.1). The bench
+  lowers both resets in one instant at their minimum length, from its
+  reset state and from random start states at boot, and either reset in
+  each cycle of a setup and a status transfer (verification plan, section
+  3.1); these cases fail on release 1.0's `prd_cdc.sv` and pass on
+  82a01e3. The copy side's rule in core reset is checked inside the RTL
+  by `tests/checks/run_track.sh`, and fails on a planted fault.
+- The interface specification gives every outcome that it had left open
+  or stated twice: `LEADER` and `RANK` at a ranking and an occasion start,
+  bits outside the fields, the drop order by tag, the antenna 1 RE in the
+  cycle of a drop order, the age of a status read and the time of a
+  transfer.
 
 - Specification, interface, model, full RTL, testbench and constraints; the
   bench passes with its four figures, and mutants and coverage pass. The
@@ -156,6 +184,12 @@ every commit.
   (`tests/checks/run.sh`).
 
 ## What is open
+
+- The layout of the mended reset handshakes (run 021) has no sign-off
+  yet; release 1.0's layout, the latest signed off, carries the faults.
+- A core reset that withdraws a status request in the cycle after it was
+  raised cannot be shown at the ports in a simulation without delays; the
+  handshake is designed against it (verification plan, section 3.1).
 
 - Endpoint correlation misses at placement (25.9%) and after the tree
   (17.3%) against 5% in run 017 (`signoff/pending`, row `targets`), the
