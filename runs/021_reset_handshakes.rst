@@ -126,20 +126,29 @@ within four sites and one row of the changed ones, and 122,374 more signal
 nets, 124,435 in all (``reports/5_eco_unrouted_round1.txt``), with the
 1,879 clock nets kept.
 
-5 Stages still running
-======================
+5 Stop in the ECO route
+=======================
 
-At the last update of this record the ECO route was running, and the
-routed check of the ECO (setup at SS and hold at FF on the routed
+The full ECO route needed longer than the first route: its first
+iteration ended at about 05:09 with 27,953 violations and its second at
+about 06:14 with 3,533, against 26,916 and 2,722 after iterations of 45
+and 45 minutes in the first route. The run was stopped at 06:30 in the
+third iteration (3,093 violations at half of it), after 133 minutes of
+ECO route, because the rest of the route, the routed check, the final
+stage and sign-off would have needed about another 90 minutes.
+
+So the routed check of the ECO (setup at SS and hold at FF on the routed
 extraction), the final stage, the GDS, the hand-off views, sign-off,
-``tests/checks/run_gate.sh`` and ``scripts/targets.py`` had not run. So
-the run gives no sign-off verdict yet, and neither flow figure (endpoint
-correlation, layer capacitance), power, IR drop nor port skew. The
+``tests/checks/run_gate.sh`` and ``scripts/targets.py`` did not run, and
+the run gives no sign-off verdict, neither flow figure (endpoint
+correlation, layer capacitance), no power, IR drop or port skew. The
 crossings of the new synchronizer, the gate-level runs of the new boot on
 the final netlist and the register comparison with the RTL are judged
 only by that sign-off; the gate-level bench passed on the synthesized
 netlist of this run (12 runs from three random start states and from all
-ones), outside ``make signoff``.
+ones), outside ``make signoff``. The databases up to ``5_route.odb`` and
+the ECO's ``5_eco_grt.odb`` remain in the run's build folder; the ECO stage
+starts again from ``5_route.odb``.
 
 6 Not done or not checked
 =========================

@@ -26,9 +26,9 @@ the bench, whose new reset cases fail on release 1.0's `prd_cdc.sv`
 signoff` from a clean checkout of 82a01e3: placement, tree and global
 route met their margins and every tree target, the detailed route ended
 with no violation, and the ECO repaired 228 cells; its full ECO route, the
-final stage and sign-off had not finished when this record was last
-updated. Until run 021 signs off, release 1.0 is the latest signed-off
-layout, with the faults. Run 017 is
+final stage and sign-off did not run, because the run was stopped in the
+third iteration of that route. Until a run of the mended RTL signs off,
+release 1.0 is the latest signed-off layout, with the faults. Run 017 is
 `make signoff` on a clean checkout of 0d33df4 (runs/017_release.rst). Its
 sign-off gives **SIGNOFF PASS** with 27 checks passed, and the same build
 run with the release bars (`signoff run --release`) gives SIGNOFF PASS
@@ -191,8 +191,9 @@ every commit.
 - The layout of the mended reset handshakes (run 021) has no sign-off
   yet; release 1.0's layout, the latest signed off, carries the faults.
   A whole `make signoff` takes about seven hours on eight threads (run
-  021: 3 hours 52 minutes to the end of the detailed route, then an ECO
-  route of about two hours, the final stage and the sign-off).
+  021: 3 hours 52 minutes to the end of the detailed route; its full ECO
+  route had run 133 minutes and two of its iterations when it was
+  stopped).
 - A core reset that withdraws a status request in the cycle after it was
   raised cannot be shown at the ports in a simulation without delays; the
   handshake is designed against it (verification plan, section 3.1).
