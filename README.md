@@ -13,10 +13,11 @@ each with two 256 x 128 SRAMs (`fakeram_256x128`). The specification is in
 
 The picture is the final layout of run 017: the ten SRAMs along the south
 edge, standard cells coloured by unit, and the clock nets and tree cells in
-black. Runs 019 and 020, which stopped in the ECO route, have their detailed
+black. Runs 019, 020 and 021, which stopped in the ECO route, have their detailed
 routes drawn the same way in doc/images/prd_run019_route.png
-(runs/019_incremental_eco.rst, section 7) and doc/images/prd_run020_route.png
-(runs/020_release_1_1.rst, section 3).
+(runs/019_incremental_eco.rst, section 7), doc/images/prd_run020_route.png
+(runs/020_release_1_1.rst, section 3) and doc/images/prd_run021_route.png
+(runs/021_reset_handshakes.rst, section 3, the mended RTL).
 
 **Status: release 1.0 at commit 0d33df4; SIGNOFF PASS, with the endpoint correlation target not met, and with two reset faults in its clock-domain crossings that commit 82a01e3 mends.** With both resets at their minimum length,
 release 1.0 can leave the core a setup that was never committed, and an APB
@@ -197,7 +198,10 @@ every commit.
 - A core reset that withdraws a status request in the cycle after it was
   raised cannot be shown at the ports in a simulation without delays; the
   handshake is designed against it (verification plan, section 3.1).
-
+- Sign-off's mutant check keeps mutant 12 (the core-reset term of the
+  status copy's strobe) as a survivor: no port shows it, and the probe of
+  `tests/checks/run_track.sh` that catches it reaches inside the RTL,
+  which the sign-off bench refuses (verification plan, section 7).
 - Endpoint correlation misses at placement (25.9%) and after the tree
   (17.3%) against 5% in run 017 (`signoff/pending`, row `targets`), the
   latest run with a sign-off. After the tree the whole miss is the
