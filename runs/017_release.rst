@@ -102,8 +102,10 @@ stage (119.5 in the router) at a peak of 41.1 GB (run 016: 119 minutes).
 The final database holds 124,502 netlist instances and 31,805 um2 of
 cells and SRAMs (57%). The GDS was written at 16:53.
 
-The README's picture, ``doc/images/prd_routed.png``, is this run's
-``reports/prd_routed.png`` from ``flow/picture.py``.
+The picture below is this run's ``reports/prd_routed.png`` from
+``flow/picture.py``.
+
+.. image:: ../doc/images/prd_run017_routed.png
 
 7 Sign-off
 ==========

@@ -35,5 +35,5 @@ run  record                           stage reached     WNS (ps)  TNS (ns)  hold
 018  018_estimate_resistance.rst      global route      -0.6      -0.0006   +6.2       0         n/a  31,791 with SRAM      57% at global route
 019  019_incremental_eco.rst          ECO route (stop)  +15.9     0         +0.8       0         0    31,803 with SRAM      57% after the ECO
 020  020_release_1_1.rst              ECO route (fail)  +5.7      0         +1.9       0         0    31,799 with SRAM      57% at global route
-021  021_reset_handshakes.rst         ECO route (stop)  +18.1     0         +2.1       0         0    31,828 with SRAM      57% after the ECO
+021  021_reset_handshakes.rst         sign-off          +16.2     0         +8.1       0         0    31,828 with SRAM      57% after the ECO
 ===  ===============================  ================  ========  ========  =========  ========  ===  ====================  ===================

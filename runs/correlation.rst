@@ -118,13 +118,31 @@ run      build                                                 figures
          ``0d33df4`` (release 1.0)
 020      ``make signoff`` on a clean checkout of commit        not measured (stopped in the
          ``daa6aaf``, resumed at ``0d8abd8`` for the ECO       ECO route, no sign-off)
+021      ``make signoff`` on a clean checkout of commit        measured after its sign-off
+         ``82a01e3``, ECO stage of ``4a90d86``
 =======  ====================================================  ==============================
 
 4 Layer capacitance
 ===================
 
+The following table gives the fit of run 021 over 10,617 of its 125,852
+routed nets, with the same estimate as runs 016 and 017. M4 is within
+0.1 points of the limit.
+
+=====  ==============  =====================  ======  =========  =========
+layer  estimate        extracted              nets    wire (um)  deviation
+       (fF/um)         (fF/um)
+=====  ==============  =====================  ======  =========  =========
+M2     0.1676          0.1635 +- 0.0016       10,617  62,516     +2.5%
+M3     0.1540          0.1457 +- 0.0008       10,616  146,891    +5.7%
+M4     0.1894          0.1724 +- 0.0007       9,998   121,214    +9.9%
+M5     0.1716          0.1701 +- 0.0007       4,161   87,408     +0.9%
+M6     0.1761          0.1739 +- 0.0010       1,895   48,203     +1.3%
+M7     0.1675          0.1612 +- 0.0018       270     12,471     +3.9%
+=====  ==============  =====================  ======  =========  =========
+
 The following table gives the fit of run 017 over 10,459 of its 125,416
-routed nets, with the same estimate as run 016.
+routed nets.
 
 =====  ==============  =====================  ======  =========  =========
 layer  estimate        extracted              nets    wire (um)  deviation
@@ -217,6 +235,12 @@ placement       70 ps (7%)  26.7%    not measured  37.0% (370)  not measured  11
 after the tree  40 ps (4%)  0.2%     not measured  1.8% (18)    not measured  0.1% (1)
 global route    20 ps (2%)  0%       not measured  0.1% (1)     not measured  0% (0)
 ==============  ==========  =======  ============  ===========  ============  ===========
+
+Run 021 (commit ``82a01e3``, margins as in run 016, the fitted wire
+resistance of ``d9ad0da`` and the clock model of ``49103e3``) gave 0.0%
+(0) at placement, 9.6% (96) after the tree and 0.0% (0) at global route.
+All 96 after the tree are registers of lane 1's accumulator. Section 6.8
+splits them.
 
 Run 017 (commit ``0d33df4``, the release, margins as in run 016) gave
 25.9% (259) at placement, 17.3% (173) after the tree and 0.0% (0) at
@@ -577,3 +601,47 @@ path.
 The tree's own figures for the model's terms are in ``doc/flow.rst``
 (clock model): the gates' leaf depth within 7 ps rms of the fit, their
 register groups 25 ps rms apart, which the tree is left to balance.
+
+6.8 Run 021, after the tree
+---------------------------
+
+Run 021 is the first sign-off with the fitted resistance and the clock
+model from leaf depth. Placement went from 25.9% in run 017 to 0.0%, and
+after the tree from 17.3% to 9.6%. ``scripts/endpoint_paths.tcl`` on
+``4_cts.odb`` and on the final database with sign-off's SS parasitics,
+split by ``scripts/endpoint_delta.py`` at the tree's 40 ps margin:
+
+.. code-block:: text
+
+   endpoints     count          slack, stage - sign-off           data, sign-off - stage           skew, sign-off - stage
+   optimistic       96        44.8 (   41.0 to    47.7)        49.6 (   45.8 to    52.4)       -11.4 (  -12.0 to    -9.6)
+   all timed      1000         5.6 (   -8.3 to    38.9)         8.6 (   -9.2 to    45.7)        -4.7 (  -11.4 to     7.3)
+   optimistic endpoints by unit:
+     g_lane[1].lane/accum                96
+
+Sign-off's skew is kinder than the tree's by 11.4 ps, so the miss is data
+path alone, about 50 ps on each of the 96 endpoints, and only in lane 1's
+accumulator. Over all 1,000 endpoints the data term is 8.6 ps (median).
+Lane 1's cells lie in a band along the north edge and in the south-west
+corner of the die, so the likely cause is long wires between the two
+regions, whose length or layer changes between the tree's estimate and
+the route. The paths were not traced to their wires.
+
+``scripts/wire_fit.py`` on the final database with sign-off's SS
+parasitics compares the placement estimate's Elmore wire delay, with the
+fitted resistance, against the extracted one at every sink:
+
+.. code-block:: text
+
+   sinks               count     estimated     extracted   ratio
+   all               301,612        296141        310718    1.05
+   fanout 1           64,882         50724         37562    0.74
+   fanout 2-3         93,914         22857         16689    0.73
+   fanout 4-7         47,830         21631         18048    0.83
+   fanout 8-15        52,222         68109         66883    0.98
+   fanout 16-31       22,954         58805         70217    1.19
+   fanout 32 and more   19,810         74015        101318    1.37
+
+The single factor of ``d9ad0da`` takes the whole from 1.47 (run 017) to
+1.05, but leaves nets of 32 sinks and more 1.37 short and nets of one to
+three sinks about 0.74 long.
