@@ -228,7 +228,9 @@ its first two steps (33.6 and 24.2 minutes, each step building every
 worker of the die), and was stopped, so ``ECO_ROUTE_SCOPE = full`` stays
 the default: it routes every signal net but the clock nets again, as
 releases up to 1.0 did (124 minutes in run 017), with the same checks on
-the nets it frees.
+the nets it frees. In run 021 it took 156.8 minutes, and hold at FF went
+from +10.0 ps after the repair to +8.1 ps on the routed extraction and at
+sign-off.
 
 In ripup mode INCR each step rips up and routes again every freed net in
 each worker box (the router's source, ``FlexDR``'s worker set-up, leaves

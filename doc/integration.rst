@@ -14,25 +14,33 @@ grant-free NB-IoT and LTE-M PUSCH occasions at 1.0 GHz. It takes the RE
 stream of the replay on its west edge, returns the leading hypothesis' soft
 symbols to the decoder on its east edge, and is set up over APB on its north
 edge. It holds five hypothesis lanes, each with two 256 x 128 SRAMs, and
-124,492 placed standard cells after routing (run 017). The function is given in the block
-specification and the ports and registers in the interface specification.
+124,929 placed standard cells after routing (run 021, sign-off
+``placement``). The function is given in the block specification and the
+ports and registers in the interface specification.
 
-Measured figures are those of run 017, the release run (``make signoff``
-on a clean checkout of commit ``0d33df4``, release 1.0), and each table
-names the report or script of that run that gave them. Its sign-off ended
-with SIGNOFF PASS (27 checks passed; 28 with the release bars). The open
+Measured figures are those of run 021, the layout of the mended reset
+handshakes (section 11). The run is ``make signoff`` on a clean checkout
+of commit ``82a01e3``, which was brought to ``4a90d86`` before its ECO
+stage and to ``afcf7cb`` before sign-off. No stage input differs from
+``afcf7cb``. Each table names the report or script of the run that gave
+it.
+
+Run 021's sign-off (``signoff run signoff/prd.toml --record``) ended with
+SIGNOFF PASS, with 27 checks passed, and the same build with the release
+bars, with the run's figures recorded, with SIGNOFF PASS and 28. The open
 items are listed in section 11.
 
 The figures read from the databases come from ``scripts/integration.tcl``,
 run once for each database and corner (``slow`` or ``fast``), with
-``INTEGRATION_SPEF`` left empty for placement parasitics. For run 017 it
-ran as follows, with ``R`` the run's build folder:
+``INTEGRATION_SPEF`` left empty for placement parasitics. For run 021 it
+ran as follows, with ``R`` the run's build folder and ``S`` the folder of
+a sign-off run of that build (``FF.spef`` for the fast corner):
 
 .. code-block:: text
 
    env BUILD_DIR=$R/prd TECH_DIR=$R/tech ORFS_VARS=$R/prd/objects/vars.tcl \
        SDC_FILE=constraints/func.sdc INTEGRATION_DATABASE=6_final.odb \
-       INTEGRATION_CORNER=slow INTEGRATION_SPEF=$R/signoff/prd/parasitics/SS.spef \
+       INTEGRATION_CORNER=slow INTEGRATION_SPEF=$S/parasitics/SS.spef \
        openroad -exit -no_init -threads 2 scripts/integration.tcl
 
 2 Pins
@@ -45,7 +53,7 @@ group the pins lie at a pitch of 0.096 um. A position is the pin's centre,
 measured along the edge from the die's lower-left corner (y on the west and
 east edges, x on the north and south edges).
 
-The following table lists the pin groups of run 017's final database, as
+The following table lists the pin groups of run 021's final database, as
 ``scripts/integration.tcl`` reads them.
 
 ======  ================  ======  ======  ======  =========  =======
@@ -128,14 +136,14 @@ scan, function mode   ``scan_in[7]``, ``scan_out[7]``      apb_clk   400 ps    4
 scan shift            every port                           both      4.0 ns    4.0 ns
 ====================  ===================================  ========  ========  ========
 
-In run 017's sign-off every port path meets its budget at SS, TT and FF in
+In run 021's sign-off every port path meets its budget at SS, TT and FF in
 both modes. Every output of the stream side comes from a register.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` do not. They depend on
 ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_paddr`` in the same
 cycle (``apb_pready`` also on ``apb_pwdata[0]``, for the wait on a commit),
 so the SoC's APB fabric and the block share the 5.0 ns period along that
-path. Run 017's sign-off gives it +415.5 ps of setup slack at SS in function
-mode, from ``apb_paddr[2]`` to ``apb_prdata[21]``.
+path. Run 021's sign-off gives it +409.8 ps of setup slack at SS in function
+mode, from ``apb_paddr[2]`` to ``apb_prdata[16]``.
 
 3.2 Clock at the port registers
 -------------------------------
@@ -143,49 +151,49 @@ mode, from ``apb_paddr[2]`` to ``apb_prdata[21]``.
 Because the budgets count from the port registers' clock, the SoC must
 balance its interface registers against the block's port registers, not
 against the clock pin. The following table gives the rising-edge clock
-arrival at the port registers of run 017, from the clock pin. The first two
+arrival at the port registers of run 021, from the clock pin. The first two
 columns come from ``scripts/targets.py`` (117 ``core_clk`` and 268
 ``apb_clk`` port registers), after the tree on placement parasitics and on
 the routed database with sign-off's extraction. The last two come from
 sign-off's ``clocks`` check in function mode, whose port registers also
-include the ends of the ``core_clk`` scan chains (124 and 268).
+include the ends of the ``core_clk`` scan chains (124 and 269).
 
 ========  ======  ================  ================  ============  ==================
 clock     corner  after the tree    routed            sign-off      sign-off, furthest
                   (ps)              (ps)              mean (ps)     from the mean (ps)
 ========  ======  ================  ================  ============  ==================
-core_clk  SS      360.2 to 402.4    343.1 to 390.6    347.9         29.3 (limit 50)
-core_clk  TT      not measured      not measured      264.8         19.3 (limit 50)
-core_clk  FF      224.2 to 253.9    215.4 to 246.7    217.9         15.6 (limit 50)
-apb_clk   SS      185.2 to 211.9    182.2 to 210.2    186.7         18.8 (limit 250)
-apb_clk   FF      103.7 to 121.8    102.8 to 124.0    109.2         13.9 (limit 250)
+core_clk  SS      395.4 to 425.2    377.8 to 404.7    362.5         24.9 (limit 50)
+core_clk  TT      not measured      not measured      274.7         20.3 (limit 50)
+core_clk  FF      249.7 to 268.0    237.4 to 259.0    225.4         19.8 (limit 50)
+apb_clk   SS      210.1 to 225.2    202.0 to 224.0    198.1         9.6 (limit 250)
+apb_clk   FF      119.5 to 129.0    117.0 to 136.0    116.2         8.7 (limit 250)
 ========  ======  ================  ================  ============  ==================
 
 At SS the furthest ``core_clk`` port register is
-``g_lane[4].lane/accum/antenna[1].word_slot[1].slot_data[4]``, at 377.2 ps
-against the mean of 347.9 ps. Every port register lies within the limit.
+``g_lane[0].lane/accum/antenna[1].write_word[6]``, at 337.6 ps against the
+mean of 362.5 ps. Every port register lies within the limit.
 
 The next table gives the rising-edge arrival at every clocked cell of run
-017, from ``scripts/integration.tcl``, after the tree (``4_cts.odb``,
+021, from ``scripts/integration.tcl``, after the tree (``4_cts.odb``,
 placement parasitics) and on the routed database (``6_final.odb`` with
 sign-off's extraction).
 
 ========  ==================  ======  ===========================  ===========================
 clock     sinks               corner  after the tree (ps)          routed (ps)
 ========  ==================  ======  ===========================  ===========================
-core_clk  11,657 registers    SS      317.2 to 474.7, mean 391.6   303.9 to 446.3, mean 374.5
-core_clk  10 SRAMs            SS      278.7 to 350.4, mean 317.9   269.3 to 333.3, mean 305.8
-core_clk  11,657 registers    FF      196.7 to 296.1, mean 240.8   190.1 to 282.0, mean 233.9
-core_clk  10 SRAMs            FF      165.0 to 211.6, mean 191.0   161.6 to 204.2, mean 186.0
-apb_clk   392 registers       SS      185.2 to 213.4, mean 205.3   182.2 to 214.2, mean 203.5
-apb_clk   392 registers       FF      103.7 to 124.1, mean 117.2   102.8 to 128.5, mean 118.4
+core_clk  11,662 registers    SS      329.1 to 469.5, mean 409.5   312.9 to 443.4, mean 390.0
+core_clk  10 SRAMs            SS      307.9 to 352.9, mean 335.8   294.6 to 335.6, mean 321.1
+core_clk  11,662 registers    FF      205.0 to 291.7, mean 251.2   196.2 to 277.8, mean 241.8
+core_clk  10 SRAMs            FF      185.0 to 214.3, mean 201.8   178.7 to 206.8, mean 194.7
+apb_clk   393 registers       SS      210.1 to 227.1, mean 222.4   202.0 to 224.0, mean 215.5
+apb_clk   393 registers       FF      119.5 to 131.8, mean 126.4   117.0 to 136.0, mean 125.8
 ========  ==================  ======  ===========================  ===========================
 
 Every clock gate takes the root clock of its own domain, so a register is
 never more than one gate from the clock pin. The clock tree stage's own
 report quotes falling-edge arrivals, which include the 500 ps half period
-of ``core_clk`` (892.7 to 944.5 ps for the stage's 131 port registers in
-run 017). Every figure in this section is a rising-edge arrival.
+of ``core_clk`` (913.7 to 962.5 ps for the stage's 131 port registers in
+run 021). Every figure in this section is a rising-edge arrival.
 
 3.3 Latency
 -----------
@@ -201,7 +209,7 @@ antenna 1 RE at the west port to its soft symbol         15      block specifica
 CRC pass at ``crc_*`` to ``term_valid``                  3       interface specification, section 4
 =======================================================  ======  =====================================
 
-In run 017's sign-off the testbench measured 16 cycles for every soft
+In run 021's sign-off the testbench measured 16 cycles for every soft
 symbol of its workload.
 
 4 Clocks and resets
@@ -222,9 +230,10 @@ clock         function     scan shift  uncertainty, setup     clocks
 ============  ===========  ==========  =====================  =================================
 
 Both are timed with 5% early and late derates on cells and nets. Clock-pin
-slew at TT is at most 53.9 ps against a limit of 60 ps (run 017, sign-off
-``clocks``). Run 017's final netlist holds 223 integrated clock gates, each
-with its test enable on ``scan_en``.
+slew at TT is at most 52.8 ps against a limit of 60 ps (run 021, sign-off
+``clocks``). Run 021's final netlist holds 233 integrated clock gates, each
+with its test enable on ``scan_en``. They are the 223 gates of the RTL and
+the ten copies that the clock tree stage adds to drive the SRAM clocks.
 
 4.2 Resets
 ----------
@@ -251,8 +260,10 @@ unconfigured. An APB reset alone leaves the core running on its own copy of
 the setup. After both resets together the core holds no setup until the
 next commit. The block specification, section 5.2, gives the full behaviour
 and the interface specification, section 7, the windows in which the ports
-are held. With ``scan_mode`` high the reset ports reach the registers
-directly, bypassing the synchronizers.
+are held. Where a reset meets a setup or status transfer, the interface
+specification, section 8, gives the outcome. After a reset of either domain
+the status snapshot is taken again. With ``scan_mode`` high the reset ports
+reach the registers directly, bypassing the synchronizers.
 
 5 Clock-domain crossings
 ========================
@@ -264,18 +275,20 @@ held stable from request to acknowledge (block specification, sections 5.1
 and 8.5).
 
 The following table lists the crossings that sign-off's ``crossings`` check
-found in run 017's final netlist, 312 in all, each with its scheme. Commit
-82a01e3 adds one two-flop synchronizer, which brings the core reset level
-seen on ``apb_clk`` back to ``core_clk`` (block specification, section
-5.1).
+found in run 021's final netlist, 313 in all, each with its scheme. The
+one crossing more than in release 1.0 (312) is the two-flop synchronizer
+``core_reset_back_sync`` of commit ``82a01e3``, which brings the core
+reset level seen on ``apb_clk`` back to ``core_clk`` (block specification,
+section 5.1).
 
 ======================  ==========================================  ====================================  =========
 scheme                  from                                        to                                    crossings
 ======================  ==========================================  ====================================  =========
 reset synchronizer      ``core_rst_n``, ``apb_rst_n``               ``prd_reset_sync`` of each domain     4
 reset level             core reset (``core_clk``)                   ``STATE.CORE_RESET`` (``apb_clk``)    1
-two-flop synchronizer   setup and status request and acknowledge,   the other domain                      5
-                        core configured level
+two-flop synchronizer   setup and status request and acknowledge,   the other domain                      6
+                        core configured level, core reset level
+                        seen on ``apb_clk``
 held data               committed setup (``apb_clk``)               core pending copy (``core_clk``)      114
 held data               status snapshot (``core_clk``)              status copy and ``IRQ_STATUS``        188
                                                                     (``apb_clk``)
@@ -302,29 +315,30 @@ port                 dir  function
 ===================  ===  ==============================================================
 
 In function mode ``scan_en`` and ``scan_mode`` must be held low. The
-following table gives the chains that ``tests/checks/run_gate.sh`` traced
-in run 017's final netlist, where 12,039 of the 12,049 flops lie on a chain.
-The stitching stage's report of the run gives the same lengths.
+following table gives the chains that ``scripts/scan_shift.sh``, the scan
+part of ``tests/checks/run_gate.sh``, traced in run 021's final netlist,
+where 12,044 of the 12,055 flops lie on a chain. The stitching stage's
+report of the run gives the same lengths.
 An inverted chain delivers the complement of the shifted data at its
 ``scan_out``.
 
 =====  ============  ======  ========
 chain  clock         flops   inverted
 =====  ============  ======  ========
-0      ``core_clk``  1,664   no
+0      ``core_clk``  1,665   yes
 1      ``core_clk``  1,665   yes
 2      ``core_clk``  1,665   yes
-3      ``core_clk``  1,664   no
+3      ``core_clk``  1,666   no
 4      ``core_clk``  1,665   yes
 5      ``core_clk``  1,665   yes
-6      ``core_clk``  1,665   yes
-7      ``apb_clk``   386     no
+6      ``core_clk``  1,666   no
+7      ``apb_clk``   387     yes
 =====  ============  ======  ========
 
 The tester drives and strobes the ports within 4.0 ns of the 10 ns shift
-cycle. In run 017 the shift mode has +645.3 ps of setup slack at SS, and
-its hold is met at every corner, at +0.7 ps at FF as in function mode. The
-shift simulation through every chain passed on the final netlist.
+cycle. In run 021 the shift mode has +679.3 ps of setup slack at SS, and
+its hold is met at every corner, at +8.1 ps at FF as in function mode.
+The shift simulation through every chain passed on the final netlist.
 
 7 Power
 =======
@@ -338,7 +352,7 @@ the SoC grid may connect to them anywhere along their length. M8 straps
 run east to west below them. Lower levels are M7 straps (0.544 um at a
 pitch of 10.8 um), M5 and M6 straps at 5.4 um, and the M1 and M2 rails.
 
-The following table gives the upper grid of run 017's final database, from
+The following table gives the upper grid of run 021's final database, from
 ``scripts/integration.tcl``. Centres are across the strap direction and the
 span along it.
 
@@ -356,14 +370,14 @@ net      layer  pin    straps  width (um)   pitch (um)   centres (um)         sp
 
 Sign-off's ``ir`` check computes the static drop at the workload's power
 (section 7.3) at TT, 0.70 V, with every M9 strap of a net held at the ideal
-supply. The following table gives its figures for run 017 against the
+supply. The following table gives its figures for run 021 against the
 specification's limit of 3% per rail.
 
 =======  =========  =============  =====  ==========================================
 rail     drop (mV)  drop (%)       limit  worst point (um)
 =======  =========  =============  =====  ==========================================
-``VDD``  4.98       0.71           3%     (49.41, 69.39), a clock delay buffer
-``VSS``  4.94       0.71           3%     (49.41, 69.66), the same buffer
+``VDD``  5.06       0.72           3%     (49.41, 70.47), a clock delay buffer
+``VSS``  5.20       0.74           3%     (49.41, 70.20), the same buffer
 =======  =========  =============  =====  ==========================================
 
 In the SoC the drop of the grid levels above the block's M9 straps adds to
@@ -375,22 +389,22 @@ power in these figures is an estimate (section 9).
 
 Sign-off's ``power`` check ran the final netlist with extracted parasitics
 at TT, with the activity of the testbench's sustained workload (case
-``workload``, seed 8, 17,001.7 ns, ``core_clk`` at 1.0 GHz and ``apb_clk``
-at 200 MHz). Glitches are not counted. The following table gives run 017's
+``workload``, seed 8, 17,251.7 ns, ``core_clk`` at 1.0 GHz and ``apb_clk``
+at 200 MHz). Glitches are not counted. The following table gives run 021's
 figures by group.
 
 =============  ==========  ==========================================================
 group          power (mW)  note
 =============  ==========  ==========================================================
-clock          8.5         clock network
-sequential     8.2
-combinational  28.6
-macro          45.6        25.6 from the SRAM Liberty, and 20.0 added as the
+clock          8.1         clock network
+sequential     8.1
+combinational  28.2
+macro          45.3        25.3 from the SRAM Liberty, and 20.0 added as the
                            specification's 2 mW for each of the ten SRAMs
-total          90.9
+total          89.7
 =============  ==========  ==========================================================
 
-The 70.9 mW that the Liberty views give split into 50.5 mW internal, 18.6 mW
+The 69.7 mW that the Liberty views give split into 49.5 mW internal, 18.4 mW
 switching and 1.8 mW leakage power.
 
 8 Outline and keep-outs
@@ -405,7 +419,7 @@ Inside the outline the SRAMs stand in one row along the south edge, from
 x = 52.488 um to 289.258 um and from y = 2.160 um to 86.160 um, one slice per
 lane from lane 0 in the west. The standard cells fill the rows beside that
 row and the logic band above it, from y = 88.320 um to the core's top edge.
-The following table lists the keep-outs of run 017's final database, from
+The following table lists the keep-outs of run 021's final database, from
 ``scripts/integration.tcl``.
 
 =====================  ======  ==============================================================
@@ -425,9 +439,9 @@ view, typical at 0.70 V and 25 C. The flow and sign-off use it unchanged at
 SS and FF, with the SRAM's own delays derated by 10% early and late. Every
 figure that rests on that view is an estimate:
 
-* timing of paths to and from the SRAMs, such as run 017's worst setup at an
-  SRAM input (+251.4 ps at SS, ``ce_in`` of lane 1, antenna 0) and its worst
-  hold (+10.3 ps at FF, ``wd_in[15]`` of lane 3, antenna 1),
+* timing of paths to and from the SRAMs, such as run 021's worst setup at an
+  SRAM input (+239.8 ps at SS, ``ce_in`` of lane 1, antenna 0) and its worst
+  hold (+9.7 ps at FF, ``wd_in[16]`` of lane 0, antenna 0),
 * the SRAM clock arrivals of section 3.2,
 * the SRAM power of section 7.3, and with it the total power and the IR
   drop of section 7.2.
@@ -439,7 +453,7 @@ figure that rests on that view is an estimate:
 ``build/prd/views``, and ``make signoff`` writes them before the sign-off
 command runs. Each view is read back by the tool that uses it, and the
 target fails on any error or warning of that read. The figures of this
-section are those of run 017, whose views ``make views`` wrote from its
+section are those of run 021, whose views ``make views`` wrote from its
 final database.
 
 The following table lists the views and the read that checks each one.
@@ -464,7 +478,7 @@ file                           content                                         r
 
 The reads are ``flow/views_check_lef.tcl`` (OpenROAD) and
 ``flow/views_check.tcl`` (OpenSTA), both run by ``make views-check``, which
-takes another folder as ``VIEWS=``. On run 017 every read passed. With one
+takes another folder as ``VIEWS=``. On run 021 every read passed. With one
 pin (``re_valid``) removed from a copy of the abstract, the check failed as
 follows, and it also failed on an SDC that sources a file and names a
 missing port, and on a model with a renamed pin.
@@ -497,16 +511,16 @@ The abstract is written by OpenROAD's ``write_abstract_lef`` with
 whose every occupied layer (M1 to M9 and the threshold-voltage implants) is
 one obstruction over the whole outline, so the SoC routes no wire over the
 block and reaches each pin from outside. It holds 223 pins, every port of
-``prd_pg.v``. The following table gives the signal pins as the check read
-them from the abstract. Section 2 gives their positions.
+``prd_pg.v``. The following table gives the signal pins as the check of run
+021 read them from the abstract. Section 2 gives their positions.
 
 ======  =====  =====  ====================================================
 edge    layer  pins   ports
 ======  =====  =====  ====================================================
 west    M4     55     ``re_*``, ``term_*``
 east    M4     62     ``crc_*``, ``sym_*``
-north   M5     84     ``apb_*``, ``irq``
-south   M5     20     ``core_clk``, ``core_rst_n``, ``scan_*``
+north   M5     85     ``apb_*``, ``core_clk``, ``irq``
+south   M5     19     ``core_rst_n``, ``scan_*``
 ======  =====  =====  ====================================================
 
 ``VDD`` and ``VSS`` are pins on their M9 straps (section 7.1), which lie
@@ -518,7 +532,7 @@ inside the M9 obstruction.
 The extraction rules of the kit hold one corner, so one SPEF serves SS, TT
 and FF, and ``flow/views.tcl`` stops if the rules ever hold more. The via
 resistances come from the technology set-up, which stores them in the
-database, since the kit's LEF gives none. Run 014's SPEF holds 128,878
+database, since the kit's LEF gives none. Run 021's SPEF holds 126,314
 nets. Read against ``prd.v`` it annotates every driver except the 12 input
 ports, which the block does not read (``apb_paddr[1:0]``,
 ``apb_pwdata[31:22]``).
@@ -546,7 +560,7 @@ enter it. ``VDD`` and ``VSS`` are written as ``pg_pin`` groups and the cell
 area as the outline (58,420 um2).
 
 The following table gives what each model holds, from the check of run
-014, the same at every corner.
+021, the same at every corner.
 
 ===================================  ======================================================
 item                                 content
@@ -575,42 +589,42 @@ it the port must stay, and for an output the arrival after the launching
 edge. Each figure is the worst of its group. The block is timed three
 times. Under the model's own conditions (no derate, no uncertainty, no
 driving cell) it gave the models' setup and hold exactly, and every latest
-clock-to-output and input-to-output within 3.2 ps (the script fails beyond
+clock-to-output and input-to-output within 3.8 ps (the script fails beyond
 5 ps). With the SDC's derates and uncertainty applied again, and then its
 driving cells, it is timed as sign-off times it.
 
 The following table compares the models with the routed block under
 sign-off's conditions, in ps, from ``build/prd/reports/views_ports_*.txt``
-of run 017.
+of run 021.
 
 ========  =========================  =======  ========  =======  ========  =======  ========
 group     figure                     SS       SS        TT       TT        FF       FF
                                      model    sign-off  model    sign-off  model    sign-off
 ========  =========================  =======  ========  =======  ========  =======  ========
-``re``    setup before the edge      -113.4   -52.7     -109.8   -62.8     -91.7    -50.4
-``re``    hold after the edge        239.0    275.5     177.7    206.7     157.2    181.8
-``crc``   setup before the edge      -143.9   -90.1     -115.4   -67.1     -98.8    -53.5
-``crc``   hold after the edge        215.3    251.1     180.9    210.2     162.3    186.8
-``apb``   setup before the edge      337.1    359.5     244.4    274.2     195.0    227.2
-``apb``   hold after the edge        73.0     127.6     60.7     99.2      57.9     87.2
-``apb``   clock to output, latest    558.5    629.3     400.2    448.0     313.6    348.1
-``apb``   clock to output, earliest  405.9    277.6     297.0    200.2     232.9    155.8
-``apb``   input to output            518.0    554.5     374.5    400.0     295.3    314.7
-``term``  clock to output, latest    616.4    664.4     451.1    484.9     357.8    383.9
-``term``  clock to output, earliest  544.2    513.5     404.3    380.8     322.3    303.1
-``sym``   clock to output, latest    484.0    523.6     359.7    387.7     289.9    311.5
-``sym``   clock to output, earliest  437.0    413.8     330.0    311.4     268.0    252.6
-``irq``   clock to output, latest    268.8    324.7     194.8    231.8     153.5    179.6
-``irq``   clock to output, earliest  267.4    280.4     194.7    201.5     153.1    156.6
+``re``    setup before the edge      -139.3   -82.2     -134.4   -83.4     -119.2   -75.6
+``re``    hold after the edge        251.3    291.3     194.1    225.4     168.6    193.2
+``crc``   setup before the edge      -134.8   -83.7     -112.1   -65.7     -99.5    -55.7
+``crc``   hold after the edge        232.8    269.7     193.3    223.5     171.4    196.5
+``apb``   setup before the edge      379.5    404.4     268.8    297.9     204.5    236.2
+``apb``   hold after the edge        82.1     142.1     65.9     107.2     59.7     90.8
+``apb``   clock to output, latest    580.7    658.0     413.9    464.8     324.3    360.7
+``apb``   clock to output, earliest  421.0    309.7     307.5    228.3     240.7    181.3
+``apb``   input to output            525.0    560.2     376.9    401.3     292.2    310.8
+``term``  clock to output, latest    614.6    663.9     456.1    491.0     372.2    399.5
+``term``  clock to output, earliest  571.1    534.9     428.3    400.4     346.7    324.2
+``sym``   clock to output, latest    476.5    517.4     355.2    384.3     287.3    309.6
+``sym``   clock to output, earliest  457.3    433.0     343.9    324.6     278.4    262.6
+``irq``   clock to output, latest    281.4    343.2     202.6    242.7     159.3    187.2
+``irq``   clock to output, earliest  277.2    294.4     202.0    211.3     158.6    163.2
 ========  =========================  =======  ========  =======  ========  =======  ========
 
 A negative setup means that the port may change after the clock edge at
-the block's pin, because the port registers are clocked about 370 ps (SS)
+the block's pin, because the port registers are clocked about 380 ps (SS)
 after it. The difference between the two columns has two parts, which the
 script's report gives separately. The derates and the uncertainty add, at
-SS for example, 29 ps to the hold of ``re_*`` and 57 ps to its setup. The
+SS for example, 31 ps to the hold of ``re_*`` and 56 ps to its setup. The
 ``BUFx2_ASAP7_75t_R`` that the SDC places on every input, the clock pins
-included, adds another 7.5 ps to that hold and 3.3 ps to that setup; with
+included, adds another 9.0 ps to that hold and 1.2 ps to that setup; with
 ``core_clk`` on the north edge its wire to the tree's root is short (in
 run 014, with the port on the south edge, it added 83 ps to the hold and
 took 67 ps off the setup). In the SoC its own
@@ -620,30 +634,30 @@ none, so the SoC must keep that margin at the block's ports. A derate set
 on the model's cell in the SoC's timing was not tried.
 
 The model's earliest clock-to-output lies later than the routed block's
-earliest path under sign-off's conditions: for the APB outputs by 128 ps
-at SS and 77 ps at FF, for ``term_*`` and ``sym_*`` by up to 31 ps at SS
-and 19 ps at FF. Hold at the SoC on these outputs must be checked with the
-sign-off figures above, or flat with ``prd.v`` and ``prd.spef``.
+earliest path under sign-off's conditions: for the APB outputs by 111.3
+ps at SS and 59.4 ps at FF, for ``term_*`` and ``sym_*`` by up to 36.2 ps
+at SS and 22.5 ps at FF. Hold at the SoC on these outputs must be checked
+with the sign-off figures above, or flat with ``prd.v`` and ``prd.spef``.
 
 10.7 Run time
 -------------
 
 The following table gives the run time of each step of ``make views`` on
-run 017's final database, on 2 threads (``CORES_views``), with the steps run
-one at a time while the sign-off command ran beside them on 8 jobs and a
-second sign-off run on 6. Each time runs from the creation of the step's
-log to that of the next. The steps took 1,132 s together. Peak memory was
-not recorded.
+run 021's final database, on 2 threads (``CORES_views``), with the steps run
+one at a time. From the TT model on, a sign-off run with the release bars
+ran beside them on 6 jobs. Each time runs from the creation of the step's
+log to that of the next (for the last step, to that of the sign-off log).
+The steps took 1,208 s together. Peak memory was not recorded.
 
 ===============================  ===================================  ==========
 step                             writes                               time (s)
 ===============================  ===================================  ==========
-copy of the GDS, ``views.tcl``   GDS, abstract, both netlists, SPEF   81
-``flow/views_sdc.tcl``, func     ``prd_func.sdc``                     135
-``flow/views_sdc.tcl``, shift    ``prd_shift.sdc``                    134
-``flow/views_timing.tcl``        one model, each of SS, TT and FF     66 to 92
-``views-check``                  both read-back checks                54
-``flow/views_ports.tcl``         one comparison, each corner          151 to 174
+copy of the GDS, ``views.tcl``   GDS, abstract, both netlists, SPEF   82
+``flow/views_sdc.tcl``, func     ``prd_func.sdc``                     127
+``flow/views_sdc.tcl``, shift    ``prd_shift.sdc``                    111
+``flow/views_timing.tcl``        one model, each of SS, TT and FF     70 to 81
+``views-check``                  both read-back checks                69
+``flow/views_ports.tcl``         one comparison, each corner          192 to 200
 ===============================  ===================================  ==========
 
 The steps of different modes or corners are independent once the SPEF and
@@ -652,26 +666,35 @@ the functional SDC are written, and can run in parallel under ``make -j``.
 11 Open items
 =============
 
-Run 017's sign-off ended with SIGNOFF PASS: no sign-off check fails, and
-no row of ``signoff/pending`` covers one. Every port path meets its
-budget. The following table gives what stays open with release 1.0: the
-flow figures that ``scripts/targets.py`` missed (the row ``targets`` of
-``signoff/pending``) and the thinnest margin at sign-off. The tree's 40
-delay buffers, at most three in series, meet the specification's tree
-targets (section 7.1).
+Release 1.0 (run 017) carries two faults of the reset handshakes. With
+both resets at their minimum length the core could capture a setup that the
+APB reset had withdrawn, and an APB reset left the core's status request
+standing, so that the first status copy after it held a snapshot taken
+before the reset. Commit ``82a01e3`` mends both (block specification,
+section 5.1), and run 021 is the layout of the mend.
+
+Run 021's sign-off ended with SIGNOFF PASS, and no row of
+``signoff/pending`` covers a sign-off check. Every port path meets its
+budget. The following table gives what stays open with run 021: the flow
+figure that ``scripts/targets.py`` missed (the row ``targets`` of ``signoff/pending``),
+the mutant that sign-off's bench leaves alive and the thinnest margin at
+sign-off. The endpoint correlation of run 021 is 0.0% at placement and at
+global route, within its limit. The tree's 33 delay buffers, at most three
+in series, meet the specification's tree targets (section 7.1).
 
 ==============================  =============================  ===================================================
 item                            figure                         cause and state
 ==============================  =============================  ===================================================
-endpoint correlation at         25.9% (limit 5%)               clock skew between gated lane branches (83.3 ps
-placement                                                      median) and the estimate's wire delay (42.3 ps);
-                                                               flow figure, see the flow correlation record
-endpoint correlation after      17.3% (limit 5%)               the estimate's wire delay on many-sink nets
-the tree                                                       (51.7 ps median), the clock within 4 ps of
-                                                               sign-off; the fitted resistance of ``d9ad0da``
-                                                               came after the release and is measured to global
-                                                               route only (run 018)
-hold at FF                      +0.7 ps (limit 0)              ``ingress/bcast[22]`` to
-                                                               ``g_lane[1].lane/entry_side[15]``; met, with no
-                                                               margin, after the ECO's full re-route
+endpoint correlation after      9.6% (limit 5%)                all 96 are registers of lane 1's accumulator.
+the tree                                                       Their data paths are 49.6 ps longer at sign-off
+                                                               (median), with 11.4 ps less skew there
+                                                               (``scripts/endpoint_delta.py``). Flow figure.
+mutant 12                       29 of 30 mutants caught        the ``~core_reset_apb`` term of ``status_strobe``
+                                (bar 85%)                      in ``rtl/prd_cdc.sv``. No port shows it, and the
+                                                               probe that catches it reaches inside the RTL
+                                                               (verification plan, section 7).
+hold at FF                      +8.1 ps (limit 0)              ``g_lane[0].lane/accum/pair_ant1[11]`` to
+                                                               ``g_lane[0].lane/accum/lane_out[76]``. The ECO's
+                                                               routed check read +8.1 ps as well
+                                                               (``reports/eco_routed.txt``).
 ==============================  =============================  ===================================================
