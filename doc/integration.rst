@@ -685,10 +685,12 @@ in series, meet the specification's tree targets (section 7.1).
 ==============================  =============================  ===================================================
 item                            figure                         cause and state
 ==============================  =============================  ===================================================
-endpoint correlation after      9.6% (limit 5%)                all 96 are registers of lane 1's accumulator.
-the tree                                                       Their data paths are 49.6 ps longer at sign-off
-                                                               (median), with 11.4 ps less skew there
-                                                               (``scripts/endpoint_delta.py``). Flow figure.
+endpoint correlation after      9.6% (limit 5%)                all 96 are registers of lane 1's accumulator,
+the tree                                                       reached from one register of its derotator over
+                                                               a net of 30 sinks. Their data paths are 49.6 ps
+                                                               longer at sign-off (median), with 11.4 ps less
+                                                               skew there (``scripts/endpoint_delta.py``).
+                                                               Flow figure.
 mutant 12                       29 of 30 mutants caught        the ``~core_reset_apb`` term of ``status_strobe``
                                 (bar 85%)                      in ``rtl/prd_cdc.sv``. No port shows it, and the
                                                                probe that catches it reaches inside the RTL

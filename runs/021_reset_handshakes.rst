@@ -287,12 +287,14 @@ with sign-off's SS parasitics, and ``scripts/endpoint_delta.py`` with the
      g_lane[1].lane/accum                96
 
 Every optimistic endpoint lies in lane 1's accumulator, and the whole miss
-is data path that sign-off finds longer, while its skew is kinder. Lane
-1's cells lie in two regions of the die, a band along the north edge and
-the south-west corner (the picture of section 5), so these paths may be
-long wires between them whose estimate after the tree is short. They were
-not traced further in this run, and the target stays in
-``signoff/pending``.
+is data path that sign-off finds longer, while its skew is kinder. With
+``ENDPOINT_REACH`` on the final database, all 96 paths start at one
+register, ``g_lane[1].lane/derotate/side_out[16]``, and are short (start
+to end 17.7 um, median; 82.1 um through their cells). Its output is
+inverted by an ``INVx5`` whose net drives 30 gates of the
+accumulator, a net of the fanout at which the fitted estimate is still
+short (below). The path was not timed stage by stage beyond these
+figures, and the target stays in ``signoff/pending``.
 
 ``scripts/wire_fit.py`` on the final database with sign-off's SS
 parasitics compares the placement estimate's Elmore wire delay, with the
@@ -318,8 +320,8 @@ three sinks about 0.74 long.
 
 * ``scripts/targets.py`` fails on the endpoint correlation after the tree
   (section 7), so ``make signoff`` exits 1, as it did for run 017.
-* The optimistic endpoints after the tree were not traced to the wires
-  that make their data paths longer.
+* The one net behind the optimistic endpoints after the tree was found,
+  but its delay was not compared stage by stage, and no fix was tried.
 * The ECO used one repair round (``ECO_REPAIR_ROUNDS = 1``); the routed
   check after the full route met both margins without a second.
 * Placement stopped with RSZ-0062 on the clock-gate enable paths from the

@@ -622,10 +622,12 @@ split by ``scripts/endpoint_delta.py`` at the tree's 40 ps margin:
 Sign-off's skew is kinder than the tree's by 11.4 ps, so the miss is data
 path alone, about 50 ps on each of the 96 endpoints, and only in lane 1's
 accumulator. Over all 1,000 endpoints the data term is 8.6 ps (median).
-Lane 1's cells lie in a band along the north edge and in the south-west
-corner of the die, so the likely cause is long wires between the two
-regions, whose length or layer changes between the tree's estimate and
-the route. The paths were not traced to their wires.
+All 96 paths start at one register, ``g_lane[1].lane/derotate/side_out[16]``
+(``ENDPOINT_REACH`` on the final database), whose output is inverted by an
+``INVx5`` that drives 30 gates of the accumulator on one net. The paths
+are short (start to end 17.7 um, median; 82.1 um through their cells), so
+the miss is that net's wire delay, of the fanout that the fit below still
+finds short, not distance.
 
 ``scripts/wire_fit.py`` on the final database with sign-off's SS
 parasitics compares the placement estimate's Elmore wire delay, with the

@@ -67,7 +67,7 @@ that produced it. Setup is at SS and hold at FF, in ps.
 | SLVT share | at most 35% of cells | 32.47% on the final database | `scripts/targets.py` on run 021 |
 | stage setup margins | at most 8% of the period | 8%, 4%, 2% (place, tree, global route) | `scripts/targets.py` on run 021 |
 | layer capacitance, estimate against extraction | within 10% | M2 +2.5%, M3 +5.7%, M4 +9.9%, M5 +0.9%, M6 +1.3%, M7 +3.9% | `scripts/targets.py` on run 021 |
-| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 0.0% at placement, 9.6% after the tree (miss), 0.0% at global route; the 96 optimistic endpoints after the tree all lie in lane 1's accumulator, with a data path 49.6 ps longer at sign-off (median) | `scripts/targets.py` and `scripts/endpoint_delta.py` on run 021 |
+| endpoint correlation, 1,000 worst sign-off endpoints | at most 5% more optimistic at a stage | 0.0% at placement, 9.6% after the tree (miss), 0.0% at global route; the 96 optimistic endpoints after the tree all lie in lane 1's accumulator and start at one register whose output net has 30 sinks, with a data path 49.6 ps longer at sign-off (median) | `scripts/targets.py` and `scripts/endpoint_delta.py` on run 021 |
 | estimated against extracted wire delay | (flow figure) | 1.05 over 301,612 sinks with the fitted resistance; 1.37 at 32 sinks and more, 0.73 to 0.74 at one to three | `scripts/wire_fit.py` on run 021 |
 | routed port-register clocks | reported | `core_clk` port registers at 377.8 to 404.7 ps at SS and 237.4 to 259.0 ps at FF; `apb_clk` 202.0 to 224.0 ps at SS | `scripts/targets.py` on run 021 |
 | port-register skew, `core_clk` | at most 50 ps from the mean | 24.9 ps at SS, 20.3 at TT, 19.8 at FF, 0 of 124 over | run 021 sign-off `clocks` |
@@ -157,9 +157,11 @@ every commit.
 - Endpoint correlation after the tree misses: 9.6% against 5% in run 021
   (`signoff/pending`, row `targets`). The 96 optimistic endpoints all lie
   in lane 1's accumulator, whose data paths are 49.6 ps longer at sign-off
-  (median) while sign-off's skew is 11.4 ps kinder. Lane 1's cells lie in
-  two regions (the picture above), and the paths between them were not
-  traced further. Placement and global route meet the target (0.0%).
+  (median) while sign-off's skew is 11.4 ps kinder. All start at one
+  register, `g_lane[1].lane/derotate/side_out[16]`, whose inverted output
+  drives 30 gates on one net, a fanout at which the fitted estimate is
+  still short. No fix has been tried. Placement and global route meet the
+  target (0.0%).
   Attempts so far: the clock model (run 014), the 80 ps margin (run 016),
   the delay-buffer fix (run 017), the fitted resistance (runs 018 to 021),
   the clock model from leaf depth (runs 020 and 021).
